@@ -1,0 +1,91 @@
+# ==============================================================================
+# bte_final.limits.toml
+# Specification limits, final revision with known-bit aiding
+# ==============================================================================
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+
+# Ceiling at twice the planned 32,500 cells
+cells = 65000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 6.982
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "core_clk"
+modes          = ["func"]
+period_ns      = 6.982
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name           = "axi_clk"
+modes          = ["func"]
+period_ns      = 13.964
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["scan_shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.21]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "corr_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+
+[[timing.port]]
+name      = "est_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["func"]
+input_ns  = [0.0, 6.3]
+output_ns = [0.0, 6.3]
+
+[[timing.port]]
+name      = "pt_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# One channel update per 640/LANES cycles, sustained
+[[goal]]
+figure = "update_lane_cycles"
+value  = "bench_update_cycles * bench_lanes"
+max    = 640
