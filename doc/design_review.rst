@@ -1,0 +1,120 @@
+###########################
+SIEGENITE-BTE Design Review
+###########################
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and the corrected plan was reviewed a second time.
+Every finding was shown with a concrete failing case. Rows DR-1 to DR-9 come
+from the first review and R2-1 to R2-5 from the second. All are serious,
+because each breaks the function, the update rate or sign-off. Runs are named
+by the testbench's ``test`` plusarg, and sections are those of the
+SIEGENITE-BTE Specification unless the Interface Specification is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Bins never merge. At full scale the gap to a wrong bin passes 2^15 in
+       the second update and the modulo compare picks the wrong bin.
+     - Serious
+     - Per-channel reference and floor D applied at metric load (sections
+       2.5, 3.2 and 3.3).
+     - ``test=long``, ``test=step``
+   * - DR-2
+     - With blocks sent channel by channel, each update waits for its older
+       half, and the interval reached 189 cycles against 160.
+     - Serious
+     - Stages budgeted at 640/LANES - 32 cycles, older half released after
+       the last window read (section 6).
+     - ``test=workload``
+   * - DR-3
+     - One traceback and estimator stage of about 115 cycles did not shrink
+       with lanes and missed 106.7 cycles at six lanes.
+     - Serious
+     - Split into C1 and C2, with four wipe paths and stage L under stage B
+       (section 6.2).
+     - ``test=workload``
+   * - DR-4
+     - The first update after reset read unwritten SRAM words, and X reached
+       every later estimate of the channel.
+     - Serious
+     - First update from zero predecessors and equal metrics, with no
+       estimate (section 2.5).
+     - ``test=first_x``, gate-level runs from random states
+   * - DR-5
+     - An aiding mask written just after its update started was applied to
+       the next eight blocks and never cleared.
+     - Serious
+     - AID names its update, COUNT is read-only, late masks are counted.
+       The base reserves the fields (section 11).
+     - ``test=axi_map``, final-revision aiding runs
+   * - DR-6
+     - A core reset cleared both pass-through stages and lost six words of a
+       bus without a ready.
+     - Serious
+     - Pass-through flip-flops have no reset.
+     - ``test=core_reset``
+   * - DR-7
+     - The spine held half of the cells at nearly 100% local density while
+       the window channels were at 16%.
+     - Serious
+     - Intake and lag moved to the window channels, at most 65% per region
+       (section 8.3).
+     - Floorplan density check, placed layout picture
+   * - DR-8
+     - A 17 um2 mean cell does not hold in IHP. The netlist is near
+       700,000 um2 and needs about 2.51 mm2 at 50%.
+     - Serious
+     - Outline from per-unit flip-flop counts, core near 1,940 x 1,295 um
+       (section 8.1).
+     - First scan-inserted netlist, floorplan check
+   * - DR-9
+     - With SRAM and flip-flops clocked together, about 900 SRAM inputs missed
+       hold by 0.7 ns at the slow corner.
+     - Serious
+     - SRAM clock at least 0.75 ns ahead of its own flip-flops (section 8.5).
+     - Routed timing at both corners, run record
+   * - R2-1
+     - Disabling a channel with both halves full left its older half held,
+       and the shared link hung for all channels.
+     - Serious
+     - Disabled beats discarded, disable clears the channel, cancels its
+       queued update and sets the first-update flag. Halves of an update in
+       flight stay protected until its release (Interface Specification,
+       section 2.5).
+     - ``test=disable``
+   * - R2-2
+     - With latency free, 1.2 ns on ``clk`` and 0.8 ns on ``axi_clk`` break
+       cross-domain hold, and a new final tree moves the pass-through timing.
+     - Serious
+     - One published mean latency per corner for both trees, each within
+       0.1 ns, both revisions held to it (section 8.5). Published after
+       clock tree synthesis, which has not been run yet.
+     - Clock tree run record, sign-off of both revisions
+   * - R2-3
+     - After a core reset in mid-block, resent beats 2 and 3 were stored as
+       beats 0 and 1 and the taps stayed misaligned.
+     - Serious
+     - Every ``corr_last`` zeroes the beat counter, and a block counts only
+       with ``corr_last`` on its fourth beat.
+     - ``test=core_reset``, ``test=malformed``
+   * - R2-4
+     - With aiding a bin's best metric can fall, so the spread exceeds
+       D + 8 bm_max.
+     - Serious
+     - D + 16 bm_max = 32,720 < 2^15 with D = 8192, valid flags in the aided
+       trellis (section 3.2).
+     - ``test=long``, final-revision aiding runs
+   * - R2-5
+     - An asynchronous reset of one domain changed flip-flops between the
+       other domain's sampling edges.
+     - Serious
+     - Flip-flops read by the other domain reset through D from a fully
+       synchronized reset (section 7.2).
+     - ``test=axi_reset``, ``test=core_reset``

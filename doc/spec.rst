@@ -1,0 +1,855 @@
+###########################
+SIEGENITE-BTE Specification
+###########################
+
+========
+1 Design
+========
+
+SIEGENITE-BTE is the open-loop block tracking estimator of an assisted GNSS
+receiver. It serves 16 channels. For every data bit of a channel the
+correlator bank sends one block of eight complex taps, and each time eight new
+blocks of a channel are stored the block runs one update. An update searches
+32 frequency bins, each with an eight-state trellis over the signs of the last
+three bits. It traces back the best hypothesis, wipes the decided bits from the
+eight older blocks and sums their taps. From the sums it reports frequency,
+carrier phase, code delay and two tap magnitudes in one 128-bit estimate word.
+Assisted Doppler and code phase are written through AXI4-Lite and added to the
+bin and fit results.
+
+A block lasts 20 ms on GPS L1 and 4 ms on Galileo E1, so a channel updates
+every 160 ms or 32 ms. The top module is ``siegenite_bte``. Its one parameter,
+``LANES``, sets the number of ACS lanes. It is 4 by default, may be 3 to 6, and
+is fixed after the first synthesis at the value whose cell count lies nearest
+30,000. The block is built in IHP SG13G2 with twelve
+RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs and closed flat at 143.22 MHz.
+
+Two revisions share one outline, one pin placement and one macro placement.
+The base revision (sign-off name ``bte_base``) is specified here, and the final
+revision (``bte_final``) adds known-bit aiding as section 11 states. Ports,
+registers and the outcome of every conflict at them are given in the
+SIEGENITE-BTE Interface Specification. The reference model follows section 2
+bit for bit.
+
+===================
+2 Estimation method
+===================
+
+The prompt of block n is P(n). Its lag products with the three previous
+prompts, L_k(n) = P(n) conj(P(n-k)) for k = 1, 2, 3, carry the carrier rotation
+between blocks and the product of two data bits. Bin b assumes a rotation of
+(b - 16) pi/32 per block, so the grid spans half a turn per block. A wider grid
+would gain nothing, because a rotation of pi per block cannot be told apart
+from alternating bit signs. Each bin removes its rotation from the lag
+products, and its trellis finds the bit sequence that best explains them. The
+best state of the best bin gives the frequency and, through traceback, the bits
+of the older eight blocks. Those bits are wiped from all eight taps, which are
+then rotated by the best bin and summed. Without aiding, inverting every bit of
+a hypothesis leaves its metric unchanged, so the phase is defined modulo half a
+turn.
+
+The arithmetic below is exact. The shift ``>>>`` is arithmetic and rounds
+toward minus infinity. ``sat_N(x)`` clamps x to the symmetric range
+-(2^(N-1) - 1) to 2^(N-1) - 1. Path-metric arithmetic is modulo 2^16, and
+``signed(x)`` reads x as a 16-bit two's complement number. A bit value of 0
+stands for the sign +1 and a bit value of 1 for -1.
+
+2.1 Tables
+----------
+
+The rotation table holds c_m = round(127 cos(pi m/32)) and
+s_m = round(127 sin(pi m/32)) for m = 0 to 63, each 8-bit signed. The CORDIC
+angles A_i = round(65536 atan(2^-i) / (2 pi)) for i = 0 to 13 are listed below.
+
+::
+
+    8192  4836  2555  1297  651  326  163  81  41  20  10  5  3  1
+
+2.2 Lag products
+----------------
+
+The prompt is tap 3, with I and Q 16-bit signed. Only its top ten bits are
+used, P' = (I >>> 6, Q >>> 6). For block j = 0 to 7 of the new half and lag
+k = 1, 2, 3, the predecessor ``pred`` is block j - k of the new half when
+j >= k and block 8 + j - k of the older half otherwise. In a first update (section 2.5)
+the prompts of the older half are taken as zero.
+
+::
+
+    Lr   = I'_j I'_pred + Q'_j Q'_pred
+    Li   = Q'_j I'_pred - I'_j Q'_pred
+    Lr_s = sat_12(Lr >>> 7)
+    Li_s = sat_12(Li >>> 7)
+
+2.3 Rotation and branch metrics
+-------------------------------
+
+Bin b (0 to 31) has the offset f = b - 16 and the rotation f pi/32 per block.
+Its rotated lag term at step j is computed as follows.
+
+::
+
+    m   = (k f) mod 64
+    R_k = sat_10((Lr_s c_m + Li_s s_m) >>> 9)
+
+The state x = {b1, b2, b3} holds the three previous bits, with b1, the newest,
+in bit 2. A new bit u moves x to y = {u, b1, b2} with the branch metric below,
+in which u and s1 to s3 are the signs of the bits.
+
+::
+
+    bm(x, u) = u (s1 R_1 + s2 R_2 + s3 R_3)
+
+Only the four sums R_1 + R_2 + R_3, R_1 + R_2 - R_3, R_1 - R_2 + R_3 and
+R_1 - R_2 - R_3 occur, each with a sign. A branch metric fits 12 bits signed
+(section 3.1).
+
+2.4 Add-compare-select
+----------------------
+
+The new state y = {u, b1, b2} has two candidates, from x0 = {b1, b2, 0} and
+x1 = {b1, b2, 1}. Ties go to x0.
+
+::
+
+    m0 = PM[x0] + bm(x0, u)                          (mod 2^16)
+    m1 = PM[x1] + bm(x1, u)                          (mod 2^16)
+    if signed(m0 - m1) >= 0:   PM'[y] = m0, decision 0
+    else:                      PM'[y] = m1, decision 1
+
+An update steps every bin over blocks j = 0 to 7 of the new half, in order. It
+then writes the bin's eight metrics back to the path-metric SRAM and its 64
+decisions to the survivor SRAM at the new half. The decision for state y at
+step j is bit 8j + y of that word.
+
+2.5 Metric floor and reference
+------------------------------
+
+Each channel keeps a 16-bit reference REF in the scheduler. The floor distance
+is D = 8192 (section 3.2).
+
+The first update of a channel, after a core reset or after the channel is
+enabled, starts every metric of every bin at 0, takes REF as 0 and reads no
+path metrics. Every later update applies the floor as each bin's metrics are
+loaded, with Mb the bin's best metric (section 2.6).
+
+::
+
+    diff = signed(REF - Mb)
+    if diff > D:   every metric of the bin += diff - D   (mod 2^16)
+
+The floor moves all eight metrics of a bin together, so the bin's own
+decisions do not change. After the update REF becomes the final metric of the
+best state of the best bin.
+
+2.6 Best state and best bin
+---------------------------
+
+The best state of a bin is the first maximum over s = 0 to 7. The search starts
+with best = 0 and takes s whenever signed(PM[s] - PM[best]) > 0. The best bin
+b* is chosen from the 32 final bin bests by the same rule over b = 0 to 31, so
+a tie goes to the lower bin. The result is b*, its best state s* and their
+metric.
+
+2.7 Traceback
+-------------
+
+Traceback starts at y = s* and reads two survivor words of bin b*, first the
+new half's word W_new and then the older half's word W_old. Each word is
+followed from j = 7 down to 0.
+
+::
+
+    bit(j) = y[2]
+    d      = W[8j + y]
+    y      = {y[1], y[0], d}
+
+The sixteen steps end in the older half, whose bits bit_old(j) are kept. The
+wipe sign of block j is u(j) = +1 for bit_old(j) = 0 and -1 otherwise.
+
+2.8 Wipe, rotation and sums
+---------------------------
+
+Every tap t = 0 to 7 of every block j = 0 to 7 of the older half is wiped,
+rotated back by the best bin and summed, with f* = b* - 16.
+
+::
+
+    m   = (f* j) mod 64
+    X   = (I c_m + Q s_m) >>> 7
+    Y   = (Q c_m - I s_m) >>> 7
+    S_t = sum over j of u(j) (X, Y)
+
+The sums are 22-bit signed and cannot overflow. The rotation refers every
+block to the first block of the older half, so the phase of S_3 is the carrier
+phase of that block.
+
+2.9 Estimator
+-------------
+
+Tap magnitudes use a max-plus-three-eighths-min approximation.
+
+::
+
+    mag(x, y) = max(|x|, |y|) + ((3 min(|x|, |y|)) >> 3)
+    M_t       = mag(S_t)                                 t = 0 to 7
+
+The code delay comes from the seven tap magnitudes around the prompt. Tap t
+(t = 0 to 6) lies at (t - 3)/3 chip, so taps 0 to 2 sample the early slope of
+the correlation triangle and taps 4 to 6 the late slope.
+
+::
+
+    SL  = M0 + M1 + M2
+    SR  = M4 + M5 + M6
+    DEN = (M2 - M0) + (M4 - M6)                          (signed)
+
+    if DEN <= 0:   delay = 0, delay_valid = 0
+    else:          q           = ((SR - SL) 2048) / (9 DEN)   (truncated toward zero)
+                   delay       = clamp(q, -32767, 32767)      (2^-10 chip)
+                   delay_valid = 1
+
+The delay is the apex of a least-squares fit of two lines with slopes +s and
+-s, one through taps 0 to 2 at tau = -1, -2/3 and -1/3 chip and one through
+taps 4 to 6 at tau = 1/3, 2/3 and 1 chip. With the lines written as e + s tau
+and l - s tau, minimizing the squared error gives e = SL/3 + 2s/3,
+l = SR/3 + 2s/3 and s = 3 DEN/4. The lines meet at the delay below, which is
+2048 (SR - SL) / (9 DEN) in units of 2^-10 chip.
+
+::
+
+    tau = (l - e) / (2 s) = 2 (SR - SL) / (9 DEN)   chip
+
+The outer taps sit on the foot of the triangle. For a noiseless triangle with
+its peak at a delay d of at most 1/3 chip either way, the fit therefore returns
+10 d / (12 - 9 abs(d)). That is 0.83 d near zero and exact at abs(d) = 2/9.
+The divider tests the quotient against the clamp first and then forms 16
+quotient bits.
+
+Frequency and code are the assisted values plus the bin and the fit, with
+K = 50 for GPS L1 and K = 250 for Galileo E1 (section 3.4).
+
+::
+
+    frequency = (sext24(DOPPLER) + f* K) mod 2^24        (2^-6 Hz)
+    code      = (CODE + sext24(delay)) mod 2^24          (2^-10 chip)
+
+Note that the code sum wraps at 2^24 units (16,384 chips) and not at the code
+length, so software reduces it.
+
+The phase comes from CORDIC vectoring on (x, y) = S_3 with 26-bit internal
+words. Each iteration uses the x and y of the previous one.
+
+::
+
+    if x < 0:   x = -x, y = -y, z = 32768
+    else:       z = 0
+    for i = 0 to 13:
+        if y >= 0:   (x, y, z) = (x + (y >>> i), y - (x >>> i), z + A_i)
+        else:        (x, y, z) = (x - (y >>> i), y + (x >>> i), z - A_i)
+    phase = z mod 2^16                                   (2^-16 turn)
+
+The prompt and noise magnitudes are M3 and M7 scaled to 16 bits.
+
+::
+
+    prompt_mag = min(M3 >> 6, 65535)
+    noise_mag  = min(M7 >> 6, 65535)
+
+2.10 Estimate word
+------------------
+
+The estimate word carries the channel, SYSTEM and COUNT as sampled at the start
+of the update, delay_valid, b*, s*, frequency (24 bits, 2^-6 Hz), phase (16
+bits, 2^-16 turn), code (24 bits, 2^-10 chip), prompt_mag and noise_mag (16
+bits each). Its bit layout is given in the SIEGENITE-BTE Interface
+Specification, section 3.2.
+
+=============
+3 Derivations
+=============
+
+3.1 Full scale and branch-metric scaling
+----------------------------------------
+
+Full scale is a prompt of magnitude 32,767, the largest whose I and Q fit 16
+bits at every phase. Then P' has a magnitude of about 511, and a lag
+product's magnitude shifted by 7 is about 2,040, inside the 12-bit
+saturation. R_k in the matching bin is about 2,040 x 127 / 512 = 506. The shifts place a full-scale R_k just below the
+10-bit limit, so sat_10 only acts on inputs beyond full scale, such as I and Q
+both near -32,768. Whatever the input, R_k lies within +-511, so the largest
+branch metric is bounded as follows.
+
+::
+
+    bm_max = 3 x 511 = 1,533
+
+A branch metric therefore fits 12 bits signed. R_k scales with the prompt
+power, and a prompt at half amplitude gives about 127.
+
+3.2 Metric width and floor
+--------------------------
+
+Path metrics are 16 bits and compared modulo 2^16. A modulo compare is correct
+while the true difference stays below 2^15 = 32,768.
+
+Within a bin, every state at step t can be reached from the best state of step
+t - 3 by three branches worth at least -bm_max each, and no state gains more
+than 3 bm_max over three steps. The metrics of one bin therefore lie within
+6 bm_max = 9,198 of each other, and the two ACS candidates differ by at most
+8 bm_max = 12,264. The floor moves a whole bin and the first update starts
+from equal metrics, so this bound holds at all times.
+
+Across bins the spread depends on D. At load every bin best lies between
+REF - D and REF, because REF is the largest final best of the previous update.
+Without aiding, a bin's best metric never falls during a step, because one of
+the two branches leaving the best state has a non-negative metric. It rises by
+at most bm_max a step. After eight steps every bin best lies between REF - D
+and REF + 8 bm_max, a spread of D + 8 bm_max = 20,456 in the base.
+
+With aiding (section 11), a masked step admits one branch from each state, and
+a bin's best can fall by up to bm_max a step. The final bin bests then lie
+between REF - D - 8 bm_max and REF + 8 bm_max. The spread D + 16 bm_max also
+bounds REF - Mb at the next load, and the floor is chosen for it.
+
+::
+
+    D + 16 bm_max = 8,192 + 24,528 = 32,720 < 32,768
+
+D = 8,192 is the largest power of two that meets the bound. The base uses the
+same D, so both revisions follow a frequency drift in the same way.
+
+3.3 Drift response
+------------------
+
+The floor also limits how long a bin remembers. Take a channel that has tracked
+bin b0 for many updates. Every other bin loses metric to b0 in each block, and
+a bin n bins away loses about g_n per block, with A the value of R_k in the
+matching bin.
+
+::
+
+    g_n = A (3 - cos(n pi/32) - cos(2 n pi/32) - cos(3 n pi/32))
+
+Even the neighbours of b0 (g_1 = 0.067 A) reach the floor within about 30
+updates, and from then on every other bin starts each update at REF - D. When
+the frequency steps by n bins to b1 = b0 + n, b1 gains g_n per block on b0. It
+is reported once its lead passes D, after about D / g_n blocks.
+
+The table gives the response at full scale (A = 506). The rounded rotation
+table raises g_1 from 34 to 36 per block. The first update after the step
+gains less than the others, because its lag products straddle the step. The
+figures were worked out with the arithmetic of section 2 on noiseless blocks
+with random bits and the step at the start of an update. Times run to the end
+of the update that first reports b1.
+
+=======  ==========  ===========  ===========  ==============  =============
+Step     g_n per     D / g_n      Reported in  GPS L1          Galileo E1
+         block       blocks       update       (20 ms block)   (4 ms block)
+=======  ==========  ===========  ===========  ==============  =============
+1 bin    36          228          29th         4.64 s          0.93 s
+4 bins   499         16.4         3rd          0.48 s          96 ms
+=======  ==========  ===========  ===========  ==============  =============
+
+The response time scales with 1/A, that is with the inverse of the prompt
+power. At half amplitude the four-bin step takes the 9th update. Above five
+bins the old bin's best path no longer follows the true bits, and the
+neighbour of b1 nearer to b0 is reported for one update first. A step of six
+or eight bins at full scale reports that neighbour in the second update and b1
+in the third.
+
+The step run of the testbench (``test=step``) covers the four-bin step at full
+scale and compares every reported bin with the reference model. The one-bin
+response outlasts that run and is checked through the reference model only.
+
+3.4 Bin spacing and units
+-------------------------
+
+One bin is pi/32 per block, a 64th of a cycle. That is 1/(64 x 20 ms) =
+0.78125 Hz for GPS L1 and 1/(64 x 4 ms) = 3.90625 Hz for Galileo E1. The
+frequency unit of 2^-6 Hz makes a bin exactly 50 or 250 units. The 32 bins
+(f = -16 to 15) cover -12.5 Hz to +11.72 Hz around the assisted Doppler on GPS
+L1 and -62.5 Hz to +58.59 Hz on Galileo E1. The 24-bit signed DOPPLER covers
+about +-131 kHz. The code unit is 2^-10 chip, and the clamped delay covers
++-32 chips.
+
+=======
+4 Units
+=======
+
+Each unit is one module in its own file. The table gives the planned
+flip-flop and cell counts for LANES = 4. All counts are design estimates that
+the first scan-inserted netlist replaces.
+
+==========================  ================  ======  ======
+Unit                        Module            Flops   Cells
+==========================  ================  ======  ======
+Correlation intake          bte_intake        560     1,500
+Lag products                bte_lag           330     2,500
+ACS lane (four copies)      bte_acs_lane      1,680   12,800
+Scheduler                   bte_sched         500     1,300
+Traceback and wipe          bte_traceback     520     3,500
+Estimator                   bte_estimator     660     3,500
+Registers                   bte_regs          840     2,500
+Pass-through                bte_passthru      272     300
+Wrappers                    see below         1,688   2,100
+Total                                         7,050   30,000
+==========================  ================  ======  ======
+
+The functions and the main flip-flop groups are listed below.
+
+- ``bte_intake`` holds the two-entry skid buffer (138), the beat and half
+  state of 16 channels (256) and the 32-entry update queue (160). It writes
+  the correlation window.
+- ``bte_lag`` holds the prompt buffer of 11 blocks (220) and forms the lag
+  products of one block a cycle with three complex 10 x 10 multipliers. It
+  broadcasts them to every lane.
+- ``bte_acs_lane`` rotates the lag products by its bin, forms the branch
+  metrics and runs eight ACS cells in one cycle. It holds eight metrics (128),
+  a prefetch and a write-back word (128), the lag inputs (72) and the decisions
+  of one group (64), and it applies the floor.
+- ``bte_sched`` pops the update queue, samples the channel registers, runs the
+  stages and arbitrates the SRAMs. It holds REF (256), the update counts (128)
+  and the handoff to C1 (70), and it picks the best bin.
+- ``bte_traceback`` traces back 16 steps and runs four wipe-and-rotate paths,
+  one per window SRAM, into the 16 tap sums (352).
+- ``bte_estimator`` forms the magnitudes, the code-delay fit with its divider,
+  the CORDIC phase and the estimate word (129).
+- ``bte_regs`` is the AXI4-Lite slave with the channel registers (800), status
+  and identification.
+- ``bte_passthru`` holds the two stages of the 136-bit bus.
+- ``bte_sram`` holds the pin and read-capture flip-flops of one SRAM (140 each).
+  ``bte_clock_gate`` wraps the clock-gate cell and ``bte_reset_sync`` the
+  two-stage reset chains.
+
+A lane is about 3,200 cells, so LANES = 3, 5 and 6 give about 26,800, 33,200
+and 36,400 cells.
+
+==========
+5 Memories
+==========
+
+The twelve SRAMs are single-port, 256 words of 64 bits. Each sits behind
+``bte_sram``, and the top names them ``u_corr_sram_0`` to ``_3``,
+``u_pm_sram_0`` to ``_3`` and ``u_sv_sram_0`` to ``_3``. The scheduler's
+packed SRAM ports number them 0 to 3 (correlation window), 4 to 7 (path
+metrics) and 8 to 11 (survivors).
+
+A request presented in cycle t is registered at the end of cycle t into the
+pin flip-flops. The macro, whose clock arrives early (section 8.5), performs it
+at the end of cycle t + 1. Its output is captured at the end of cycle t + 2
+into ``rd_data`` with no logic in between. ``rd_data`` therefore shows the read
+of cycle t during cycle t + 3 and holds it until the next read is captured, so
+the read latency is exactly 3. A write requested in cycle t is seen by a read
+requested in cycle t + 1 or later. A_DLY is tied to 1, A_BM to all ones and
+the BIST inputs to 0. In test mode the enable pin flip-flops load 0.
+
+The word maps below are for channel c and bin b.
+
+=====  ==========  ====================  =========================================
+Group  SRAM        Address               Word
+=====  ==========  ====================  =========================================
+corr   k = 0..3    {c, half, blk[2:0]}   Beat k of the block: tap 2k in [31:0],
+                                         tap 2k+1 in [63:32], I in the low and Q
+                                         in the high 16 bits of each tap
+pm     b mod 4     {c, b[4:2], w}        w = 0 holds states 0 to 3, w = 1 states
+                                         4 to 7, state s in bits
+                                         [16(s mod 4)+15 : 16(s mod 4)]
+sv     b mod 4     {c, b[4:2], half}     Bit 8j + y is the decision for state y
+                                         at step j (block j of that half)
+=====  ==========  ====================  =========================================
+
+Each group is filled exactly. The window holds 16 channels x 16 blocks x 4
+beats, the path metrics 16 channels x 32 bins x 2 words and the survivors 16
+channels x 32 bins x 2 halves, each 1,024 words in four SRAMs of 256. The
+contents are not reset. The intake writes the window and reads nothing. Stage L
+and C1 read the window, the lanes alone read and write the path metrics, and
+the lanes write the survivors that C1 reads. The priority of each pair is
+given in the SIEGENITE-BTE Interface Specification, section 7.
+
+=================
+6 Update schedule
+=================
+
+6.1 Stages
+----------
+
+A channel's update is queued when its eighth new block is stored. The intake
+pushes {channel, half} onto the update queue, which keeps arrival order. The
+scheduler pops the head when stage B is idle and its handoff register to C1 is
+empty. At the pop it samples SYSTEM, DOPPLER and CODE of the channel and its
+update number COUNT, which then increments modulo 256. The update then runs
+through the overlapped stages below.
+
+- **L** reads the prompts from window SRAM 1 (beat 1, bits [63:32]) at blocks
+  5 to 7 of the older half and 0 to 7 of the new half. A first update reads
+  only the new half and uses zeros for the rest. The lag products are formed
+  one block a cycle just ahead of each bin group and broadcast to every lane,
+  so stage L adds no cycles to stage B.
+- **B** runs ceil(32/LANES) bin groups. In group g lane i takes bin
+  g LANES + i where that is below 32. The lanes run in lockstep, one trellis
+  step a cycle. The metrics of the next group are prefetched, and those of the
+  previous group written back, while the current group steps. With LANES = 4
+  lane i uses bank i alone. Other lane counts use a registered lane-to-bank
+  crossbar and stall while two lanes need one bank. After the last group the
+  scheduler picks the best bin and state and updates REF. A first update then
+  ends with no handoff and no estimate. Any other update is handed to C1.
+- **C1** reads the two survivor words of bin b* and traces back 16 steps. It
+  then reads blocks 0 to 7 of the older half from all four window SRAMs in
+  lockstep, wipes and rotates them and sums. Each of the four paths forms one
+  real dot product a cycle, so the four paths take two taps a cycle. It releases
+  the older half to the intake as soon as its last window read is granted.
+- **C2** computes the estimator of section 2.9 and loads the estimate
+  register. The CORDIC runs one iteration a cycle beside the divider.
+
+Estimates leave in the order in which updates start. A low ``est_ready`` holds
+the estimate and stalls C2, then C1, then stage B and finally the intake.
+
+6.2 Cycle counts
+----------------
+
+A bin group costs 8 steps, or 10 where two lanes share a bank. Stage B adds a
+fill of about 12 cycles for the first prompts, lag products and metric
+prefetch, the last write-back and the best-bin search, and about 14 behind the
+crossbar. C1 takes about 56 cycles from one accepted update to the next, of which
+about 32 are the wipe of 64 taps at two a cycle. C2 takes
+about 30 cycles for the magnitudes, the sums, 16 divider steps and the output,
+with the 15 CORDIC cycles alongside. Stages L, C1 and C2 do not depend on
+LANES.
+
+The sustained workload sends blocks channel by channel, and each update then
+loses about 32 cycles while its channel's next blocks wait for a released half.
+The mean interval between estimates is therefore about the longest stage plus
+32 cycles. Requirement 2 allows 160 cycles an update with four lanes, in
+inverse proportion to the lane count, which gives the bound below and a budget
+of 640/LANES - 32 cycles per stage.
+
+::
+
+    update_cycles x LANES <= 640
+
+The table gives the counts for every permitted lane count. Every figure in it
+is a design estimate that the sustained workload's measured figures replace.
+
+=====  ======  ==========  ========  ====  ====  =========  ========  ========
+LANES  Groups  Groups on   Stage B   C1    C2    Stage      Interval  Interval
+               one bank                          budget               x LANES
+=====  ======  ==========  ========  ====  ====  =========  ========  ========
+3      11      0           102       56    31    181        134       402
+4      8       0           76        56    31    128        108       432
+5      7       6           82        56    31    96         114       570
+6      6       5           72        56    31    74         104       624
+=====  ======  ==========  ========  ====  ====  =========  ========  ========
+
+Stage B is 11 x 8 + 14 for three lanes, 8 x 8 + 12 for four, 6 x 10 + 8 + 14
+for five and 5 x 10 + 8 + 14 for six. Three consecutive bins always fall in
+three banks, while every full group of five or six lanes puts two lanes on one
+bank. Six lanes leave the least margin, 104 cycles against a bound of 106.7.
+Four lanes take 76 cycles for stage B, well inside the 160 cycles of
+requirement 2.
+
+================================
+7 Clocks, resets, modes and DFT
+================================
+
+7.1 Clocks
+----------
+
+The block has two functional clocks and two scan clocks, as the table shows.
+The AXI clock is the core clock divided by two outside the block, with its
+rising edges aligned with every other core edge. All paths between the two
+domains are therefore timed synchronously, as paths of one core period, and
+there are no synchronizers between them.
+
+=========  =========  =========  ==========  ==================================
+Clock      Port       Period     Mode        Domain
+=========  =========  =========  ==========  ==================================
+core_clk   clk        6.982 ns   func        Datapath, SRAMs, pass-through
+axi_clk    axi_clk    13.964 ns  func        AXI4-Lite slave and registers
+scan_clk   clk        40 ns      scan_shift  Scan chains 0 to 6
+scan_aclk  axi_clk    40 ns      scan_shift  Scan chain 7
+=========  =========  =========  ==========  ==================================
+
+7.2 Resets
+----------
+
+Each domain has its own active-low reset, ``rst_n`` for the core and
+``axi_rst_n`` for AXI, each through its own ``bte_reset_sync``. The
+synchronizer has two outputs.
+
+- ``rst_async_n`` is asserted asynchronously and released after two clock
+  edges. It clears the ordinary flip-flops of the domain.
+- ``rst_sync_n`` comes from a separate two-stage chain without asynchronous
+  clear, so both its assertion and its release are synchronous. Every
+  flip-flop that the other domain reads is reset through its D input from this
+  output. These are the channel registers of ``bte_regs``, read by the core,
+  and the update counts and status flip-flops of the core, read by AXI. An
+  asynchronous clear of those would change them between the reading domain's
+  edges.
+
+In test mode both outputs follow the raw reset. The pass-through flip-flops
+have no reset. SRAM contents survive a reset, and a per-channel flag makes the
+next update of every channel a first update.
+
+A core reset alone clears the intake, the update queue, every stage, REF and
+the update counts, while the registers keep their values and the pass-through
+keeps flowing. An AXI reset alone returns every register to its default, which
+disables every channel, and the datapath runs on. The outcome at each port is
+given in the SIEGENITE-BTE Interface Specification, section 6.
+
+7.3 Modes and DFT
+-----------------
+
+The two modes are ``func`` (test_mode = 0, scan_en = 0) and ``scan_shift``
+(test_mode = 1, scan_en = 1). Every flip-flop becomes a scan flip-flop
+(sg13g2_sdfrbpq_1). The eight chains are stitched in the flow, chains 0 to 6
+in the core domain and chain 7 in the AXI domain, so no chain crosses a clock
+and no lockup latch is needed. With the estimates of section 4 the AXI domain
+holds about 840 flip-flops and each core chain about 890, so the chains are
+nearly balanced and one load takes about 36 us at 25 MHz. In the RTL
+``scan_in`` is unused and ``scan_out`` is tied to 0.
+
+In test mode the reset synchronizers are bypassed and the SRAM enables are
+held off, so shifting never writes an SRAM. ``scan_en`` drives the test enable
+of every clock gate. The clock gates are ``sg13g2_slgcp_1`` cells inside
+``bte_clock_gate``. There is one for each ACS lane (enabled while the lane is
+busy in stage B), one for the estimator (C2 busy or estimate register
+loading), one for the prompt buffer of ``bte_lag`` (prompt load) and one for
+each channel's register group (a write to the group or the synchronous reset).
+That is 22 gates with four lanes.
+
+===========================
+8 Floorplan and clocking
+===========================
+
+8.1 Outline
+-----------
+
+The outline is a rectangle, 3:2 wide. Utilization is the standard-cell area of
+the scan-inserted netlist, before placement buffering, over the core area less
+the macro area. It is 50% for the base and near 54% for the final revision.
+
+Every IHP flip-flop has a reset pin, and a scan flip-flop is 63.5 um2, so the
+area is estimated from the per-unit flip-flop counts of section 4 and a mean
+of about 11 um2 per gate. The 7,050 flip-flops and 22,950 gates of section 4
+give 447,700 + 252,500 um2, about 700,000 um2. Each SRAM is 784.48 x 118.78 um
+(93,181 um2), and the twelve take 1,118,200 um2. The core area follows below.
+
+::
+
+    700,000 / 0.50 + 1,118,200 = 2,518,200 um2
+    width = sqrt(1.5 x 2,518,200) = 1,943 um,   height = 1,296 um
+
+The core is set near 1,940 x 1,295 um (2.51 mm2). The final revision adds
+about 46,000 um2 and reaches 53.5% in the same outline. These are design
+estimates. The first scan-inserted netlist fixes the figures, and the outline
+becomes a sign-off target at RTL freeze.
+
+8.2 Arrangement
+---------------
+
+R0 macros have their pins on the bottom edge and MX macros on the top edge, so
+each pair of macros faces a shared channel that holds the logic using them.
+The sketch shows the arrangement.
+
+::
+
+                         north: corr_* pins
+     +------------------------+---------+------------------------+
+     | u_corr_sram_0   R0     |         | u_corr_sram_2   R0     |
+     |   window channel W     |         |   window channel E     |
+     | u_corr_sram_1   MX     |         | u_corr_sram_3   MX     |
+     |===== pass-through corridor  pt_in_* west ... pt_out_* east ===|
+     | u_pm_sram_0     R0     |  spine  | u_pm_sram_2     R0     |
+     |   lane 0               |         |   lane 2               |
+     | u_sv_sram_0     MX     |         | u_sv_sram_2     MX     |
+     | u_pm_sram_1     R0     |         | u_pm_sram_3     R0     |
+     |   lane 1               |         |   lane 3               |
+     | u_sv_sram_1     MX     |         | u_sv_sram_3     MX     |
+     +------------------------+---------+------------------------+
+              south: est_*, s_axi_*, clocks, resets, test pins
+
+Each macro column is one macro (784.48 um) wide, and the spine between them is
+about 350 um, which leaves about 10 um on each side. From north to south the
+stack holds a 15 um margin, a window pair with its 150 um channel, the 60 um
+corridor, two lane pairs with 150 um channels and a 40 um gap between them,
+and a 15 um margin. Six macros of 118.78 um and these spaces add up to
+1,293 um.
+
+The window channels hold the intake, the lag products and the pin and capture
+flip-flops of their SRAMs. From north to south the spine holds the broadcast
+root, the scheduler, traceback and estimator, and the registers and the
+estimate output. Each lane sits in the channel between its path-metric and
+survivor banks, with its ACS cells near the spine end. The pass-through's
+first stage stands near the west edge and its second near the east edge, and
+the corridor carries the bus on Metal3 and Metal5.
+
+If LANES is not 4, lanes 4 and 5 share the channels of lanes 0 and 1, or lane
+3's channel is left to the scheduler, and the floorplan is redrawn before
+placement.
+
+8.3 Region density
+------------------
+
+Density is budgeted per region as well as in total. No region exceeds 65% with
+the base's scan-inserted netlist, which leaves room below 70% for the final
+revision's extra logic, most of it in the lanes. The table gives the design
+estimates from section 4. The final column assumes the aiding registers in the
+spine and about 2,000 gates spread over the lanes.
+
+==================  ==========  ======================  ==========  =========
+Region              Area (um2)  Contents                Base        Final
+==================  ==========  ======================  ==========  =========
+Window channels     235,300     Intake, lag, 4 SRAM     54%         54%
+                                wrappers
+Lane channels       470,700     4 lanes, 8 SRAM         64%         69%
+                                wrappers
+Spine               421,800     Scheduler, traceback,   60%         66%
+                                estimator, registers
+Corridor            116,400     Pass-through            15%         15%
+==================  ==========  ======================  ==========  =========
+
+Each pass-through stage (136 flip-flops, about 8,800 um2) is spread over at
+least 230 um of the corridor's length, so its end of the corridor also stays
+below 65%.
+
+8.4 Pins
+--------
+
+The correlation link (71 pins) enters on the north edge. The estimate link,
+AXI4-Lite, clocks, resets and test pins (264 pins) leave on the south edge.
+The pass-through enters on the west edge and leaves on the east edge, and bit
+i leaves at the height at which it enters. Its 136 pins per side lie within
+the corridor on Metal3 and Metal5, where 68 pins per layer at one track pitch
+(0.42 um) take about 29 um of the 60 um corridor. The pass-through pin heights
+are published after the first scan-inserted netlist, and both neighbours then
+adopt them.
+
+8.5 Clocking
+------------
+
+Each functional clock has one tree. The read access of the SRAM is long and
+its input hold is large. At the slow corner the clock-to-output is 5.15 to
+5.29 ns, and A_DIN needs about 1.05 ns of hold and A_ADDR about 0.85 ns (0.41
+and 0.34 ns at the fast corner), while setup is negative. A write flip-flop
+has a clock-to-output of about 0.35 ns. With a hold uncertainty of 50 ps, the
+SRAM clock pin must lead its own write and capture flip-flops by the amount
+below at the slow corner.
+
+::
+
+    lead >= 1.05 - 0.35 + 0.05 = 0.75 ns
+
+The lead also adds to the read path, which then has about 1.6 ns of slack
+after a 5.3 ns access, setup uncertainty and 5% OCV. At the fast corner the
+earliest A_DOUT change comes about 1.85 ns after the macro clock, so the lead
+is kept below about 1.5 ns to leave hold margin at the capture flip-flop. The
+SRAM figures are taken from the macro's slow and fast Liberty models. The
+slack is a design estimate until the routed timing replaces it.
+
+The clock latency is not left free. For each corner one mean latency target is
+published for both trees, and the mean latency of ``clk`` and of ``axi_clk``
+at their registers, SRAM clock pins excluded, must each lie within 0.1 ns of
+it. Port budgets count from that mean arrival, and the hold of every path
+between the domains is checked with the two trees at their published
+latencies. The final revision's trees are held to the same targets and
+tolerance, so the timing that the neighbours see at the ports and on the
+pass-through does not move. The targets are published after the clock tree
+synthesis of the base, which has not been run yet.
+
+8.6 Routing
+-----------
+
+The SRAMs block Metal1 to Metal4, and signals may not use TopMetal1. The spine
+is therefore the only vertical path for signals, and Metal5 is the only signal
+layer over a macro. Two wide buses compete for it. The lag broadcast (72 bits)
+runs from the spine root to every lane's input register in one full cycle, and
+the 136-bit pass-through crosses about 1,900 um between its stages in one
+full cycle. Both use repeaters along the corridor and the channels. Where
+either misses setup after routing, timing-driven layer reassignment, checked
+against hold, is an available means (Novel Airgap Insertion and Layer
+Reassignment for Timing Optimization Guided by Slack Dependency, introduction,
+problem formulation).
+
+=======================
+9 Power grid and layers
+=======================
+
+Signals use Metal1 to Metal5. The grid uses the Metal1 rails of the cell rows,
+horizontal Metal5 straps and vertical TopMetal1 straps, and the block's supply
+pins are the TopMetal1 straps. TopMetal2 is left to the chip. Over each SRAM
+the Metal5 straps cross its Metal4 VDD!, VDDARRAY! and VSS! pins and connect
+to them. Metal5 is the only signal layer there, so the strap pitch over a
+macro leaves at least two thirds of its tracks free. A strap pair that blocks
+n tracks is repeated no closer than every 3n tracks.
+
+Static IR drop stays within 3% on VDD and within 3% on VSS, which is 32 mV at
+the slow corner's 1.08 V. The limit is this block's share, counted from its
+TopMetal1 pins, because the chip's grid adds its own drop above them. The drop
+is measured at sign-off with the activity of the sustained workload.
+
+==================
+10 Timing budgets
+==================
+
+The slow corner is 1.08 V and 125 C with 5% OCV, and hold is also checked at
+the fast corner. Setup uncertainty is 0.21 ns and hold uncertainty 50 ps.
+Budgets at the ports count from the mean clock arrival of section 8.5, and
+every minimum external delay is 0 ns. The table gives the budget of each class
+of path at the slow corner. The figures inside the block are design estimates
+until placed timing replaces them.
+
+============================================  ==================================
+Path                                          Budget
+============================================  ==================================
+Correlation inputs to the first flip-flop     2.8 ns outside, about 3.5 ns inside
+Pass-through inputs to stage 1                3.1 ns outside, about 3.5 ns inside
+``corr_ready`` and pass-through outputs       Straight from a flip-flop, 2.8 and
+                                              3.1 ns outside
+Estimate link                                 3.5 ns outside, about 3.2 ns inside
+AXI4-Lite                                     6.3 ns outside, about 7.4 ns inside
+Core to AXI and AXI to core                   One core period, hold at the
+                                              shared edge
+SRAM read into its capture flip-flop          5.3 ns access, about 1.6 ns slack
+                                              with the 0.75 ns lead
+Flip-flop into an SRAM input                  Hold up to 1.05 ns, met by the
+                                              lead at both corners
+ACS loop, register to register                At most 4.9 ns in the base
+Lag broadcast, spine to lane input register   One full cycle
+Pass-through middle stage, west to east       One full cycle over about 1,900 um
+Scan ports in scan_shift                      16 ns outside, 40 ns period
+============================================  ==================================
+
+The ACS loop is held to 4.9 ns so that the final revision's valid flags and
+branch masks, which lie on the compare path, fit the same cycle. Placed timing
+at the slow corner, with scan flip-flops, clock gates, OCV and uncertainty
+included, must be within 5% of the period (0.35 ns) before routing starts.
+
+============
+11 Revisions
+============
+
+There are no partitions. The one level has two sign-off configurations,
+``bte_base`` and ``bte_final``, each with the modes ``func`` and
+``scan_shift``. The final revision is built from the base's RTL and the aiding
+patch, inside the base's outline, pins and macro placement. It adds no port,
+because the register map already reserves each channel's aiding register.
+
+The final revision adds known-bit aiding, about 8% more logic and much of it
+on the compare path.
+
+- Each channel's AID register holds eight predicted signs (SIGN), eight mask
+  bits (MASK) and the number of the update that they apply to (UPDATE).
+- A mask applies only to the update whose number matches UPDATE. It is cleared
+  when that update samples it, and it is counted as late if that update has
+  already started. The late count is read in COUNT.
+- Where mask bit j is set, step j of every bin admits only the branch whose
+  new bit matches sign bit j. A state that no admitted branch reaches carries a
+  cleared valid flag, takes part in no compare and cannot become the best
+  state. Traceback and bit wipe use the predicted sign where the mask is set.
+- The metric bound D + 16 bm_max < 2^15 of section 3.2 holds with the same D.
+- ID reads REVISION = 2.
+
+The final revision's utilization is near 54%, its region densities stay below
+70% (section 8.3), and its clock trees meet the latency targets of the base
+(section 8.5).
