@@ -1,0 +1,1 @@
+tb/bte_tb.sv
