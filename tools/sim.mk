@@ -1,0 +1,39 @@
+# =============================================================================
+# sim.mk
+# Testbench runs in the four-state simulator
+# =============================================================================
+
+ifndef BENCH_RUNS
+include tb/bench.mk
+endif
+
+POPPY_DIR  ?= $(BENCH_DIR)/poppy
+POPPY_SEED ?= 1
+
+# Memories and flops start unknown, so the first update after reset runs from
+# unknown SRAM contents
+POPPY_SIM := poppy sim -f $(BENCH_RTL) -f tb/files.f $(BENCH_MODELS) -DFUNCTIONAL \
+             --top bte_tb --seed $(POPPY_SEED) --threads $(BENCH_JOBS) \
+             --build-threads $(BENCH_JOBS) --cache $(POPPY_DIR)/cache
+
+.PHONY: sim-poppy
+
+sim-poppy:
+	@mkdir -p $(POPPY_DIR); \
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(POPPY_DIR)/$$(echo $$run | tr '=,' '_-').log; \
+	    start=$$(date +%s.%N); \
+	    $(POPPY_SIM) +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    status=$$?; \
+	    end=$$(date +%s.%N); \
+	    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
+	            && ! grep -q "BENCH FAIL" $$log; then \
+	        result=pass; \
+	    else \
+	        result=FAIL; failed=1; \
+	    fi; \
+	    printf '%-22s %-5s %6.2f s  %s\n' $$run $$result $$(echo "$$end - $$start" | bc) \
+	        "$$(grep -h '^FIGURE\|BENCH FAIL' $$log | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
