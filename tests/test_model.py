@@ -185,13 +185,16 @@ def test_disable_restarts_channel():
 # =============================================================================
 
 if __name__ == '__main__':
+    passes = 0
     failures = 0
     for name, function in sorted(globals().items()):
         if name.startswith('test_') and callable(function):
             try:
                 function()
+                passes += 1
                 print('PASS', name)
             except AssertionError as error:
                 failures += 1
                 print('FAIL', name, error)
+    print(f'{passes} passed, {failures} failed')
     sys.exit(1 if failures else 0)

@@ -1,0 +1,295 @@
+# ==============================================================================
+# place.tcl
+# Global placement, repair and legal placement
+# ==============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set place_density 0.60
+set report_dir    [file dirname $::env(OUT_DB)]
+file mkdir $report_dir
+set sdc_file      [file join [file dirname [info script]] .. constraints siegenite_bte.sdc]
+
+set_thread_count $flow_threads
+
+# ------------------------------------------------------------------------------
+# Design and corners
+# ------------------------------------------------------------------------------
+
+define_corners {*}$corner_names
+foreach corner $corner_names {
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(IN_DB)
+
+set block [ord::get_db_block]
+
+# Any warning while the constraints are read means a name that matches nothing
+set ::env(SDC_MODE) func
+utl::teeStringBegin
+read_sdc $sdc_file
+set sdc_log [utl::teeStringEnd]
+if {[regexp -line {^.*(not found|does nothing).*$} $sdc_log line]} {
+  error "place: the constraints name something that is not in the design: $line"
+}
+
+source $rc_script
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------------------
+# Checks before placement
+# ------------------------------------------------------------------------------
+
+# Inputs without a delay must be the resets, which set_max_delay bounds
+with_output_to_variable open_inputs {check_setup -verbose -no_input_delay}
+foreach line [split $open_inputs "\n"] {
+  if {[regexp {^  (\S+)$} $line -> port] && $port ni {rst_n axi_rst_n}} {
+    error "place: input $port has no input delay"
+  }
+}
+
+# Endpoints that a set_max_delay alone bounds, such as a reset
+# synchronizer's data input, count as constrained
+with_output_to_variable open_ends {check_setup -verbose -unconstrained_endpoints}
+foreach line [split $open_ends "\n"] {
+  if {[regexp {^  (\S+)$} $line -> name]} {
+    set pins [get_pins -quiet $name]
+    set path ""
+    if {[llength $pins] > 0} {
+      with_output_to_variable path {report_checks -to $pins -format end}
+    }
+    if {![string match "*max_delay*" $path]} {
+      error "place: endpoint $name is unconstrained"
+    }
+  }
+}
+
+with_output_to_variable setup_log {
+  check_setup -verbose -no_output_delay -multiple_clock -no_clock -loops -generated_clocks
+}
+if {[string match "*Warning*" $setup_log]} {
+  puts $setup_log
+  error "place: the constraints leave paths unconstrained"
+}
+
+# Macros must be placed, inside the core, on the manufacturing grid and apart
+set grid   [[ord::get_db_tech] getManufacturingGrid]
+set core   [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set macro_faults 0
+foreach inst $macros {
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    puts "place: macro $name is [$inst getPlacementStatus], not fixed"
+    incr macro_faults
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "place: macro $name lies outside the core"
+    incr macro_faults
+  }
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    puts "place: macro $name is off the manufacturing grid"
+    incr macro_faults
+  }
+}
+foreach first $macros {
+  foreach second [lrange $macros [expr {[lsearch $macros $first] + 1}] end] {
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+        [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      puts "place: macros [$first getName] and [$second getName] overlap"
+      incr macro_faults
+    }
+  }
+}
+if {$macro_faults > 0} {
+  error "place: $macro_faults macro placement faults"
+}
+
+# ------------------------------------------------------------------------------
+# Netlist clean-up
+# ------------------------------------------------------------------------------
+
+# The flow leaves scan_en free, so that its net gets a buffer tree and the
+# shift paths are timed; each sign-off mode holds it by case analysis.
+unset_case_analysis [get_ports scan_en]
+
+# Synthesis buffers go, tie trees included, and each tied pin gets its own
+# tie cell next to it
+remove_buffers
+repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
+
+buffer_ports -inputs -outputs
+
+# Each SRAM output goes straight into its capture flop. Repair would buffer
+# these nets for the Liberty's capacitance limit, which no wire can meet.
+set_dont_touch [get_nets -of_objects [get_pins -hierarchical */A_DOUT*]]
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# SRAM pin flops
+# ------------------------------------------------------------------------------
+
+# The flops that drive an SRAM's inputs, and the read capture with its
+# enable mux, are moved in front of their pins; legal placement then packs
+# them into the rows along the macro's edge. The placer alone leaves read
+# captures halfway to their readers, and the SRAM output then drives a wire
+# far longer than its tables cover.
+set pin_gap [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+
+proc move_to_pin {inst iterm macro gap} {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    return
+  }
+  set pin [$iterm getBBox]
+  set box [$macro getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+  if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+    set y [expr {[$box yMin] - $gap - [[$inst getMaster] getHeight]}]
+  } else {
+    set y [expr {[$box yMax] + $gap}]
+  }
+  $inst setLocation $x $y
+}
+
+set moved 0
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $macro} {
+          continue
+        }
+        # Gates of the capture enable lead to the flop within a few steps
+        for {set step 0} {$step < 4 && $inst ne ""} {incr step} {
+          move_to_pin $inst $iterm $macro $pin_gap
+          incr moved
+          if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+            break
+          }
+          set loads [[[$inst getFirstOutput] getNet] getITerms]
+          set inst ""
+          if {[llength $loads] == 2} {
+            foreach next $loads {
+              if {[$next isInputSignal]} {
+                set inst [$next getInst]
+              }
+            }
+          }
+        }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
+        move_to_pin [$driver getInst] $iterm $macro $pin_gap
+        incr moved
+      }
+    }
+  }
+}
+puts "Cells moved to SRAM pins: $moved"
+detailed_placement
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+
+# Hold is left to the clock tree, where the SRAM clocks move early
+repair_timing -setup
+
+# Setup repair pads the few SRAM inputs whose hold it made worse. These pads
+# go again, so that all SRAM hold is repaired at the clock tree.
+set pads {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} {
+        break
+      }
+      lappend pads [[$driver getInst] getName]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+}
+if {[llength $pads] > 0} {
+  remove_buffers {*}[lsort -unique $pads]
+}
+puts "Hold pads taken off SRAM inputs: [llength [lsort -unique $pads]]"
+
+# ------------------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+  error "place: the placement is not legal: $message"
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        puts "place: [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        incr unconnected
+      }
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "place: $unconnected supply pins are unconnected"
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
+source [file join [file dirname [info script]] report_timing.tcl]
+
+# ------------------------------------------------------------------------------
+# Output
+# ------------------------------------------------------------------------------
+
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def

@@ -1,0 +1,74 @@
+# ==============================================================================
+# settings.tcl
+# Kit views, layers and threads of the flow
+# ==============================================================================
+
+set top_module  siegenite_bte
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+# The kit's views as its flow directory holds them, which sign-off reads too
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lef     $platform_dir/lef/$sram_master.lef
+set lef_files    [list $tech_lef $cell_lef $sram_lef]
+
+# Liberty by corner; the SRAM's fast view is characterized at -55 C
+set corner_libs(slow)    [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                               $platform_dir/lib/${sram_master}_slow_1p08V_125C.lib]
+set corner_libs(typical) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                               $platform_dir/lib/${sram_master}_typ_1p20V_25C.lib]
+set corner_libs(fast)    [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                               $platform_dir/lib/${sram_master}_fast_1p32V_m55C.lib]
+
+# Single-corner steps read the slow views
+set lib_files $corner_libs(slow)
+
+# Wire values fitted by the kit's flow, and its extraction rules
+set rc_script        $platform_dir/setRC.tcl
+set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+
+set tie_high       {sg13g2_tiehi L_HI}
+set tie_low        {sg13g2_tielo L_LO}
+set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1}
+
+# Scan flip-flops come in by the swap after the floorplan, clock gates only
+# where the RTL places them, and delay cells with hold repair
+set synth_dont_use [concat $dont_use_cells {sg13g2_sdf* sg13g2_dlygate*}]
+
+# Plain flip-flop and its scan twin
+array set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set clock_layer_min  Metal3
+set clock_layer_max  Metal5
+
+# ------------------------------------------------------------------------------
+# Corners and threads
+# ------------------------------------------------------------------------------
+
+set corner_names {slow fast}
+
+set flow_threads 4
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+  set flow_threads $::env(FLOW_THREADS)
+}

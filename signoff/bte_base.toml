@@ -1,0 +1,107 @@
+# ==============================================================================
+# bte_base.toml
+# Sign-off configuration, base revision
+# ==============================================================================
+
+include = "signoff/bte_base.limits.toml"
+design  = "design.json"
+
+# Clocks of one tester or of one divider run in step
+related_clocks = [["core_clk", "axi_clk"], ["scan_clk", "scan_aclk"]]
+
+[vars]
+lanes = "3"
+
+[files]
+synth = "build/lanes$lanes/synth/siegenite_bte.v"
+def   = "build/lanes$lanes/final/final.def"
+gds   = "build/lanes$lanes/final/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/siegenite_bte.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/siegenite_bte.sdc"]
+vars = { SDC_MODE = "scan_shift" }
+
+# ------------------------------------------------------------------------------
+# Ports outside their own mode
+# ------------------------------------------------------------------------------
+
+# In functional mode the stitched chains still end at scan_out, which is held
+# to the budget of the estimate link on the same edge
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+# Functional ports keep the tester's budget while the chains shift, so that
+# every output stays a timed endpoint in that mode too
+[[timing.port]]
+name      = "corr_*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = "est_*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name      = "pt_*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# ------------------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[timing.macro_pin]]
+name   = ["u_*_sram_*.u_macro/A_DOUT*"]
+reason = "the SRAM's Liberty limits A_DOUT to 6.4e-14 pF, which no wire meets; its tables end at 0.064 pF, which the constraints set"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan, and the chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["scan_shift"]
+reason = "test mode bypasses both reset synchronizers, so the tester drives every clear straight from the pin"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "asynchronous outside resets, each asserted at once and released through its own two-stage synchronizer"
