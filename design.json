@@ -38,7 +38,8 @@
       "+test=disable",
       "+test=axi",
       "+test=long",
-      "+test=step"
+      "+test=step",
+      "+test=toggle"
     ]
   },
   "spec": "doc/spec.rst",

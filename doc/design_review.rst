@@ -88,7 +88,7 @@ SIEGENITE-BTE Specification unless the Interface Specification is named.
        queued update and sets the first-update flag. Halves of an update in
        flight stay protected until its release (Interface Specification,
        section 2.5).
-     - ``test=disable``
+     - ``test=disable``, ``test=toggle``
    * - R2-2
      - With latency free, 1.2 ns on ``clk`` and 0.8 ns on ``axi_clk`` break
        cross-domain hold, and a new final tree moves the pass-through timing.

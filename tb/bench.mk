@@ -25,7 +25,8 @@ BENCH_RUNS := test=workload \
               test=disable \
               test=axi \
               test=long \
-              test=step
+              test=step \
+              test=toggle
 
 BENCH_MODELS := tb/sg13g2_slgcp_1.v \
                 $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \

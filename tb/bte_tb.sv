@@ -27,6 +27,7 @@ module bte_tb;
   localparam logic [7:0] OP_REGMAP      = 8'h0D;
   localparam logic [7:0] OP_WAIT_STATUS = 8'h0E;
   localparam logic [7:0] OP_READ_EXACT  = 8'h0F;
+  localparam logic [7:0] OP_TEST_MODE   = 8'h10;
   localparam logic [7:0] OP_END         = 8'hFF;
   localparam logic [7:0] OP_MISSING     = 8'hEE;
 
@@ -34,7 +35,7 @@ module bte_tb;
   localparam logic [3:0] DROP_CHAN      = 4'h2;
   localparam logic [3:0] EXPECT_LAST    = 4'hF;
 
-  localparam int STREAM_DEPTH   = 4096;
+  localparam int STREAM_DEPTH   = 8192;
   localparam int EXPECT_DEPTH   = 256;
   localparam int REQUEST_DEPTH  = 16;
   localparam int ARRIVAL_DEPTH  = 256;
@@ -741,6 +742,21 @@ module bte_tb;
       for (int offset = 0; offset < 12; offset += 4)
         reg_read(reg_group(c, offset));
 
+    // every channel register, one byte strobe at a time
+    for (int c = 0; c < 16; c++) begin
+      for (int offset = 0; offset < 12; offset += 4)
+        for (int b = 0; b < 4; b++) begin
+          case (offset)
+            0:       pattern = ~{30'b0, shadow_ctrl[c][1], 1'b1};
+            4:       pattern = ~{8'b0, shadow_doppler[c]};
+            default: pattern = ~{8'b0, shadow_code[c]};
+          endcase
+          reg_write(reg_group(c, offset), pattern, 4'b0001 << b);
+          reg_read(reg_group(c, offset));
+        end
+      reg_write(reg_group(c, 0), 32'hFFFF_FFFE, 4'hF);
+    end
+
     // byte strobes
     reg_write(reg_group(3, 4), 32'h0011_2233, 4'hF);
     reg_write(reg_group(3, 4), 32'hFFAA_BBCC, 4'b0101);
@@ -1183,6 +1199,13 @@ module bte_tb;
         end
         OP_REGMAP: request(REQ_REGMAP, '0, '0, '0, 1'b1, result);
         OP_WAIT_STATUS: request(REQ_WAIT_STATUS, '0, entry[31:0], '0, 1'b1, result);
+        OP_TEST_MODE: begin
+          wait (requests_completed == requests_posted);
+          test_mode = 1'b1;
+          repeat (int'(entry[31:0])) core_tick();
+          test_mode = 1'b0;
+          core_tick();
+        end
         OP_END: begin
           corr_valid = 1'b0;
           random_axi = 1'b0;

@@ -34,6 +34,7 @@ OP_TOTAL       = 0x0C
 OP_REGMAP      = 0x0D
 OP_WAIT_STATUS = 0x0E
 OP_READ_EXACT  = 0x0F
+OP_TEST_MODE   = 0x10
 OP_END         = 0xFF
 
 # Expected entries: [135:132] flags, [131:128] epoch, [127:0] estimate word
@@ -103,6 +104,21 @@ class Case:
     def sync(self, chan):
         self.emit(OP_SYNC, chan=chan, data=self.model.channels[chan].count)
 
+    def wait_status(self, mask, value):
+        self.emit(OP_WAIT_STATUS, data=(mask << 8) | value)
+
+    def test_mode(self, cycles):
+        self.emit(OP_TEST_MODE, data=cycles)
+
+    # The model runs an update when its half completes. A queued update that a
+    # disable cancels is taken back here, with its number and its estimate.
+    def cancel(self, chan, updates):
+        records = [r for r in self.model.updates if r['chan'] == chan][-updates:]
+        for record in records:
+            self.model.updates.remove(record)
+            self.expected = [e for e in self.expected if e[3] is not record]
+        self.model.channels[chan].count = (self.model.channels[chan].count - updates) & 0xFF
+
     # Correlation beats
     def beat(self, chan, data, last):
         self.emit(OP_BEAT, chan=chan, last=last, data=data)
@@ -163,6 +179,28 @@ def standard_assist(chan):
     doppler = (chan * 0x1357 - 0x8000) & 0xFFFFFF
     code = (0x10000 + chan * 0x2468) & 0xFFFFFF
     return system, doppler, code
+
+
+# Weak and offset signals spread the code-delay fit over small and large
+# divisors and quotients, including clamped and invalid fits.
+def delay_source(chan, seed):
+    rng = random.Random(seed * 1000 + chan)
+    kind = chan % 4
+    if kind == 0:
+        amplitude, noise, offset = 0.0, rng.uniform(0.5, 2.5), 0.0
+    elif kind == 1:
+        amplitude = rng.uniform(0, 12)
+        noise, offset = rng.uniform(1.0, 5.0), rng.uniform(-0.5, 0.5)
+    elif kind == 2:
+        amplitude = rng.uniform(200, 3000)
+        noise, offset = amplitude * rng.uniform(0.01, 0.1), rng.uniform(-0.7, 0.7)
+    else:
+        amplitude = rng.uniform(5000, 32000)
+        noise = amplitude * rng.uniform(0.005, 0.05)
+        offset = rng.choice((-1, 1)) * rng.uniform(0.55, 0.68)
+    return bm.SignalSource(seed * 100 + chan, amplitude, rng.randint(-14, 14), code_offset=offset,
+                           phase=rng.uniform(0, 6.28), noise=noise,
+                           noise_tap=rng.uniform(1, 60) if kind < 2 else rng.uniform(50, 900))
 
 
 def setup(case, chans, seed):
@@ -386,6 +424,58 @@ def case_disable():
     return case
 
 
+def case_toggle():
+    case = Case('toggle')
+    chans = list(range(16))
+    setup(case, chans, 8)
+    case.rounds(chans, bm.HALF_BLOCKS)
+    case.drain()
+
+    # every channel disabled and enabled again while its update runs
+    for chan in chans:
+        case.rounds([chan], bm.HALF_BLOCKS)
+        case.wait_status(0x2, 0x2)
+        case.set_enable(chan, False)
+        case.set_enable(chan, True)
+        case.rounds([chan], bm.HALF_BLOCKS)
+        case.drain()
+
+    # both halves queued behind a held pipeline, then cancelled by a disable
+    for fillers, targets in ((chans[8:], chans[:8]), (chans[:8], chans[8:])):
+        case.emit(OP_EST_READY, data=0)
+        case.rounds(fillers, bm.HALF_BLOCKS)
+        case.wait_status(0x9, 0x9)
+        for chan in targets:
+            case.set_enable(chan, False)
+            case.set_enable(chan, True)
+            case.rounds([chan], 2 * bm.HALF_BLOCKS)
+            case.set_enable(chan, False)
+            case.set_enable(chan, True)
+            case.cancel(chan, 2)
+        case.emit(OP_EST_READY, data=1)
+        case.drain()
+        for chan in chans:
+            case.read_exact(reg_count(chan), case.model.channels[chan].count)
+        case.rounds(targets, bm.HALF_BLOCKS)
+        case.drain()
+
+    # test mode alone resets nothing
+    case.test_mode(8)
+    for chan in chans:
+        case.read_exact(reg_count(chan), case.model.channels[chan].count)
+        for offset in (0, 4, 8):
+            case.emit(OP_READ, data=(reg_ctrl(chan) + offset) << 32)
+
+    # code-delay fit over a wide range
+    for chan in chans:
+        case.sources[chan] = delay_source(chan, 8)
+        system, doppler, _ = standard_assist(chan)
+        code = (0xFFFFF0, 0x000010, 0x800000, 0x123456)[chan % 4]
+        case.configure(chan, True, system, doppler, code)
+    case.rounds(chans, 6 * bm.HALF_BLOCKS)
+    return case
+
+
 def case_axi():
     case = Case('axi')
     case.emit(OP_REGMAP)
@@ -441,7 +531,7 @@ def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else HERE
     cases = [case_workload(), case_random(1), case_random(2), case_core_reset(),
              case_axi_reset(), case_first(), case_malformed(), case_disable(), case_axi(),
-             case_long(), case_step()]
+             case_long(), case_step(), case_toggle()]
     total = 0
     for case in cases:
         case.finish()
