@@ -140,6 +140,14 @@ set_dont_touch [get_nets -of_objects [get_pins -hierarchical */A_DOUT*]]
 # Global placement
 # ------------------------------------------------------------------------------
 
+# Channels between facing SRAMs hold the lag products, the lanes, traceback,
+# estimator and intake, and fill past the 65% budget of a region when placed
+# at the global target density. One site of padding on those units' cells
+# moves the overflow into the spine, which stays near 53%.
+set padded_cells [get_cells {u_sched.u_lag.* u_sched.g_lane* u_traceback.* u_estimator.* u_intake.*}]
+set_placement_padding -instances $padded_cells -right 1
+puts "Padded cells: [llength $padded_cells]"
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ------------------------------------------------------------------------------
