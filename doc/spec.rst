@@ -377,24 +377,33 @@ about +-131 kHz. The code unit is 2^-10 chip, and the clamped delay covers
 4 Units
 =======
 
-Each unit is one module in its own file. The table gives the planned
-flip-flop and cell counts for LANES = 4. All counts are design estimates that
-the first scan-inserted netlist replaces.
+Each unit is one module in its own file. The table gives the flip-flop and
+cell counts of the synthesized netlist at the slow corner for LANES = 3 (run
+R01 of the run records), with the plan's cell estimates for four lanes beside
+them. Buffers and tie cells are counted with their unit.
 
-==========================  ================  ======  ======
-Unit                        Module            Flops   Cells
-==========================  ================  ======  ======
-Correlation intake          bte_intake        560     1,500
-Lag products                bte_lag           330     2,500
-ACS lane (four copies)      bte_acs_lane      1,680   12,800
-Scheduler                   bte_sched         500     1,300
-Traceback and wipe          bte_traceback     520     3,500
-Estimator                   bte_estimator     660     3,500
-Registers                   bte_regs          840     2,500
-Pass-through                bte_passthru      272     300
-Wrappers                    see below         1,688   2,100
-Total                                         7,050   30,000
-==========================  ================  ======  ======
+==========================  ================  ======  ======  =======
+Unit                        Module            Flops   Cells   Planned
+==========================  ================  ======  ======  =======
+Correlation intake          bte_intake        580     2,356   1,500
+Lag products                bte_lag           372     6,601   3,500
+ACS lane (three copies)     bte_acs_lane      1,803   21,037  14,000
+Scheduler                   bte_sched         609     4,001   1,000
+Traceback and wipe          bte_traceback     801     8,091   2,500
+Estimator                   bte_estimator     444     4,220   4,000
+Registers                   bte_regs          860     4,247   3,000
+Pass-through                bte_passthru      272     272     300
+SRAM and reset wrappers     see below         1,688   5,508   1,500
+Top-level glue                                0       2,085   \-
+Total                                         7,429   58,418  31,300
+==========================  ================  ======  ======  =======
+
+The netlist is about twice the planned size. A lane holds six 12 x 8
+rotation multiply-adds and 601 flip-flops, the lag products three complex
+10 x 10 multipliers, and the traceback eight 16 x 8 multipliers for its four
+wipe paths. LANES = 3 gives the count nearest 30,000 of the permitted lane
+counts (62,396 cells at four lanes, 77,585 at five and 84,330 at six), so the
+block is built with three lanes.
 
 The functions and the main flip-flop groups are listed below.
 
@@ -421,9 +430,6 @@ The functions and the main flip-flop groups are listed below.
 - ``bte_sram`` holds the pin and read-capture flip-flops of one SRAM (140 each).
   ``bte_clock_gate`` wraps the clock-gate cell and ``bte_reset_sync`` the
   two-stage reset chains.
-
-A lane is about 3,200 cells, so LANES = 3, 5 and 6 give about 26,800, 33,200
-and 36,400 cells.
 
 ==========
 5 Memories
@@ -629,21 +635,22 @@ The outline is a rectangle, 3:2 wide. Utilization is the standard-cell area of
 the scan-inserted netlist, before placement buffering, over the core area less
 the macro area. It is 50% for the base and near 54% for the final revision.
 
-Every IHP flip-flop has a reset pin, and a scan flip-flop is 63.5 um2, so the
-area is estimated from the per-unit flip-flop counts of section 4 and a mean
-of about 11 um2 per gate. The 7,050 flip-flops and 22,950 gates of section 4
-give 447,700 + 252,500 um2, about 700,000 um2. Each SRAM is 784.48 x 118.78 um
-(93,181 um2), and the twelve take 1,118,200 um2. The core area follows below.
+Every IHP flip-flop has a reset pin, and a scan flip-flop is 63.5 um2. The
+plan estimated 7,050 flip-flops and 22,950 gates at a mean of about 11 um2,
+about 700,000 um2, and a core near 1,940 x 1,295 um. The scan-inserted
+netlist at three lanes measures 948,106 um2 with 7,429 flip-flops. Each SRAM
+is 784.48 x 118.78 um (93,181 um2), and the twelve take 1,118,166 um2. The
+core follows from these figures.
 
 ::
 
-    700,000 / 0.50 + 1,118,200 = 2,518,200 um2
-    width = sqrt(1.5 x 2,518,200) = 1,943 um,   height = 1,296 um
+    948,106 / 0.50 + 1,118,166 = 3,014,378 um2
+    width = sqrt(1.5 x 3,014,378) = 2,126 um,   height = 1,418 um
 
-The core is set near 1,940 x 1,295 um (2.51 mm2). The final revision adds
-about 46,000 um2 and reaches 53.5% in the same outline. These are design
-estimates. The first scan-inserted netlist fixes the figures, and the outline
-becomes a sign-off target at RTL freeze.
+The floorplan rounds this to the placement grid: the core is 2134.56 x
+1413.72 um and the die 2154.72 x 1436.40 um, with an aspect ratio of 1.500.
+Utilization is 49.91%. The final revision adds about 8% of logic, which gives
+about 54% in the same outline.
 
 8.2 Arrangement
 ---------------
@@ -669,12 +676,13 @@ The sketch shows the arrangement.
      +------------------------+---------+------------------------+
               south: est_*, s_axi_*, clocks, resets, test pins
 
-Each macro column is one macro (784.48 um) wide, and the spine between them is
-about 350 um, which leaves about 10 um on each side. From north to south the
-stack holds a 15 um margin, a window pair with its 150 um channel, the 60 um
-corridor, two lane pairs with 150 um channels and a 40 um gap between them,
-and a 15 um margin. Six macros of 118.78 um and these spaces add up to
-1,293 um.
+Each macro column is one macro (784.48 um) wide and sits against the core's
+west or east edge, and the spine between them is 565.28 um wide. From north
+to south the stack holds a window pair with its 181.94 um channel, the
+85.76 um corridor, two lane pairs with 181.94 um channels and a 40.40 um gap
+between them. Macros keep halos of 7.68 um across and 7.56 um along their
+rows. The corridor is wider than the plan's 60 um so that the bus takes at
+most a third of the Metal3 and Metal5 tracks in it.
 
 The window channels hold the intake, the lag products and the pin and capture
 flip-flops of their SRAMs. From north to south the spine holds the broadcast
@@ -684,30 +692,38 @@ survivor banks, with its ACS cells near the spine end. The pass-through's
 first stage stands near the west edge and its second near the east edge, and
 the corridor carries the bus on Metal3 and Metal5.
 
-If LANES is not 4, lanes 4 and 5 share the channels of lanes 0 and 1, or lane
-3's channel is left to the scheduler, and the floorplan is redrawn before
-placement.
+With three lanes, the lanes reach all four banks through the scheduler's
+crossbar. Placement puts them in the west channels and the west window, and
+fills the two east lane channels with the traceback, estimator, registers and
+intake that overflow the spine.
 
 8.3 Region density
 ------------------
 
-Density is budgeted per region as well as in total. No region exceeds 65% with
-the base's scan-inserted netlist, which leaves room below 70% for the final
-revision's extra logic, most of it in the lanes. The table gives the design
-estimates from section 4. The final column assumes the aiding registers in the
-spine and about 2,000 gates spread over the lanes.
+Density is budgeted per region as well as in total. No region may exceed 65%
+with the base's scan-inserted netlist, which leaves room below 70% for the
+final revision's extra logic, most of it in the lanes. The table gives each
+region's free area and its density after placement at three lanes (run R03),
+counting the cells of the scan-inserted netlist only. Lane channel N lies
+between u_pm_sram_N and u_sv_sram_N, and every channel also holds the pin and
+capture flip-flops of its two SRAMs.
 
-==================  ==========  ======================  ==========  =========
-Region              Area (um2)  Contents                Base        Final
-==================  ==========  ======================  ==========  =========
-Window channels     235,300     Intake, lag, 4 SRAM     54%         54%
-                                wrappers
-Lane channels       470,700     4 lanes, 8 SRAM         64%         69%
-                                wrappers
-Spine               421,800     Scheduler, traceback,   60%         66%
-                                estimator, registers
-Corridor            116,400     Pass-through            15%         15%
-==================  ==========  ======================  ==========  =========
+==================  ==========  ============================  ========
+Region              Free (um2)  Main contents                 Density
+==================  ==========  ============================  ========
+Window west         127,509     Lanes, lag products           64.4%
+Window east         127,561     Traceback                     59.3%
+Lane channel 0      127,509     Lanes 2 and 1                 59.4%
+Lane channel 1      127,509     Lane 0                        61.3%
+Lane channel 2      127,561     Traceback, estimator, intake  63.4%
+Lane channel 3      127,561     Estimator, registers          62.2%
+Spine               786,049     Scheduler and the rest        52.5%
+Corridor            106,774     Pass-through                  16.2%
+==================  ==========  ============================  ========
+
+One site of placement padding on the cells of the lag products, lanes,
+traceback, estimator and intake keeps the channels under the limit, because
+the placer's own view of the free area, without the corridor, is 66% full.
 
 Each pass-through stage (136 flip-flops, about 8,800 um2) is spread over at
 least 230 um of the corridor's length, so its end of the corridor also stays

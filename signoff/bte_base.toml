@@ -105,3 +105,14 @@ scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "asynchronous outside resets, each asserted at once and released through its own two-stage synchronizer"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# The requirements plan about 30,000 cells. The locked cells limit lets
+# synthesis hold 1.5 times 60,000, so this goal holds the netlist to 1.5
+# times the planned size instead.
+[[goal]]
+figure = "logic_cells"
+max    = 45000
