@@ -107,6 +107,24 @@ modes  = ["func"]
 reason = "asynchronous outside resets, each asserted at once and released through its own two-stage synchronizer"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["est_data[6]", "est_data[7]", "est_data[120]", "est_data[121]", "est_data[122]",
+          "est_data[123]", "est_data[124]", "est_data[125]", "est_data[126]", "est_data[127]"]
+reason = "reserved bits of the estimate word, which the interface specification defines as 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb[3]",
+          "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+          "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word aligned, protection is ignored, and no register holds a bit in byte 3"
+
+# ------------------------------------------------------------------------------
 # Goals
 # ------------------------------------------------------------------------------
 

@@ -1313,15 +1313,15 @@ module bte_tb;
     $display("%s: period %.3f ns, %0d expected estimates", case_name, period_ns, expect_count);
 
     // both resets from time zero, released together a quarter period after an
-    // AXI edge; the register map run also starts in test mode
+    // AXI edge; the register map run also starts in test mode. scan_en stays
+    // low, because in a netlist with stitched chains it would shift the
+    // pass-through flops, whose words are checked from the first cycle.
     half_ns = period_ns / 2.0;
     if (test_name == "axi") begin
       @(negedge clk);
       test_mode = 1'b1;
-      scan_en   = 1'b1;
       repeat (6) @(negedge clk);
       test_mode = 1'b0;
-      scan_en   = 1'b0;
     end
     repeat (16) @(posedge clk);
     @(posedge axi_clk);
