@@ -37,3 +37,20 @@ sim-poppy:
 	        "$$(grep -h '^FIGURE\|BENCH FAIL' $$log | tr '\n' ' ')"; \
 	done; \
 	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Scan and reset benches
+# -----------------------------------------------------------------------------
+
+CHECK_THREADS ?= 4
+CELL_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+# $(call simulate,TOP,SOURCES,PLUSARGS,LOG); the build cache sits beside the log
+simulate = poppy sim $(2) -DFUNCTIONAL --top $(1) --seed $(POPPY_SEED) \
+             --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+             --cache $(dir $(4))cache $(3) > $(4) 2>&1
+
+# $(call simulate_netlist,TOP,SOURCES,PLUSARGS,LOG): the kit's cell models
+# without their timing
+simulate_netlist = $(call simulate,$(1),$(2) $(CELL_MODELS)/sg13g2_udp.v \
+                     $(CELL_MODELS)/sg13g2_stdcell.v -nospecify,$(3),$(4))
