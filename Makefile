@@ -23,7 +23,7 @@ export FLOW_THREADS
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth units floorplan scan pdn place timing check-floorplan check-floorplan-bad picture \
+.PHONY: all synth units floorplan scan pdn place cts global-route route eco final gds timing check-floorplan check-floorplan-bad picture \
         signoff-function model-test \
         eqcheck early sweep ci ci-flow clean FORCE
 
@@ -107,6 +107,72 @@ $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
 	IN_DB=$(BUILD)/pdn/pdn.odb OUT_DB=$@ $(call layout,flow/place.tcl,$(@D)/place.log)
 	cat $(@D)/timing_summary.rpt
 
+cts: $(BUILD)/cts/cts.odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb flow/cts.tcl flow/report_timing.tcl \
+                         scripts/clock_report.tcl $(SDC) $(SETTINGS) $(TOOLS) FORCE
+	$(call hash,$(LAYOUT_VERSION))
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	IN_DB=$(BUILD)/place/place.odb OUT_DB=$@ $(call layout,flow/cts.tcl,$(@D)/cts.log)
+	cat $(@D)/cts_summary.rpt
+
+# Global route alone, to judge congestion before the long detailed route
+global-route: $(BUILD)/route/global.odb
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.odb flow/route.tcl flow/report_timing.tcl \
+                           scripts/clock_report.tcl $(SDC) $(SETTINGS) $(TOOLS) FORCE
+	$(call hash,$(LAYOUT_VERSION))
+
+$(BUILD)/route/global.odb: $(BUILD)/route/inputs.sha
+	ROUTE_STEPS=global IN_DB=$(BUILD)/cts/cts.odb OUT_DB=$(@D)/route.odb \
+	  $(call layout,flow/route.tcl,$(@D)/global.log)
+
+route: $(BUILD)/route/route.odb
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
+	IN_DB=$(BUILD)/cts/cts.odb OUT_DB=$@ $(call layout,flow/route.tcl,$(@D)/route.log)
+	cat $(@D)/route_summary.rpt
+
+# Timing repair on the routed database, rounds of incremental routing
+eco: $(BUILD)/eco/eco.odb
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb flow/eco.tcl flow/spef.tcl flow/parasitics.tcl \
+                         scripts/scale_spef.py flow/report_timing.tcl $(SDC) $(SETTINGS) $(TOOLS) FORCE
+	$(call hash,$(LAYOUT_VERSION))
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	IN_DB=$(BUILD)/route/route.odb OUT_DB=$@ $(call layout,flow/eco.tcl,$(@D)/eco.log)
+
+final: $(BUILD)/final/final.odb
+
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb flow/finish.tcl flow/parasitics.tcl scripts/scale_spef.py \
+                           flow/report_timing.tcl scripts/clock_report.tcl $(SDC) $(SETTINGS) $(TOOLS) FORCE
+	$(call hash,$(LAYOUT_VERSION))
+
+$(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
+	IN_DB=$(BUILD)/eco/eco.odb OUT_DB=$@ $(call layout,flow/finish.tcl,$(@D)/finish.log)
+	cat $(@D)/checks.rpt
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+PYTHON_EXE   ?= python3
+PLATFORM_DIR := $(shell printf 'source $(SETTINGS)\nputs $$platform_dir\n' | tclsh)
+LEF_FILES    := $(shell printf 'source $(SETTINGS)\nputs $$lef_files\n' | tclsh)
+GDS_MAP      := $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+
+gds: $(BUILD)/final/final.gds
+
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/final/final.def \
+	  $(foreach lef,$(LEF_FILES),--lef $(lef)) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
+	  --map $(GDS_MAP) --top $(TOP) --out $@ > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
+	tail -1 $(@D)/gds.log
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
@@ -129,11 +195,11 @@ check-floorplan-bad: $(BUILD)/place/place.odb
 	NETLIST_DEF=$(BUILD)/scan/scan.def tests/cases/floorplan_bad/run.sh \
 	  $(BUILD)/place/place.def $(BUILD)/floorplan_bad
 
-picture: $(BUILD)/place/place.png
+picture: $(BUILD)/place/place.png $(BUILD)/final/final.png
 
-$(BUILD)/place/place.png: $(BUILD)/place/place.odb scripts/layout_picture.tcl
-	LAYOUT_DEF=$(BUILD)/place/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
+$(BUILD)/%.png: $(BUILD)/%.odb scripts/layout_picture.tcl
+	LAYOUT_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(dir $@)picture.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -169,6 +235,109 @@ JOB_LIBS = $(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')
 
 early: $(BUILD)/place/place.odb
 	signoff run $(SIGNOFF) -D lanes=$(LANES) --early $(BUILD)/place/place.def
+
+# ------------------------------------------------------------------------------
+# Scan shift and reset checks
+# ------------------------------------------------------------------------------
+
+.PHONY: scan-flush scan-flush-bad reset-x reset-x-bad
+
+SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODEL   := $(SRAM_VERILOG)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Any stage after stitching, such as SCAN_STAGE=route, or any netlist given
+# as SCAN_NETLIST
+SCAN_STAGE   ?= place
+SCAN_DB      ?= $(BUILD)/$(SCAN_STAGE)/$(SCAN_STAGE).odb
+SCAN_DIR     := $(BUILD)/scan_flush/$(SCAN_STAGE)
+SCAN_NETLIST ?= $(SCAN_DIR)/$(SCAN_STAGE).v
+SCAN_CHAINS  ?= $(BUILD)/place/scan_chains.txt
+SCAN_BENCH   := tests/scan/scan_flush_tb.sv
+SCAN_LENGTHS := awk '{count[$$1]++} END {for (chain in count) printf "+length_%d=%d ", chain, count[chain]}'
+
+$(SCAN_DIR)/$(SCAN_STAGE).v: $(SCAN_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	IN_DB=$< OUT_NETLIST=$@ $(call layout,scripts/write_netlist.tcl,$(@D)/netlist.log)
+
+# $(call scan_flush_run,NETLIST,LOG): the chain report, status of the run
+scan_flush_run = mkdir -p $(dir $(2)); lengths=$$($(SCAN_LENGTHS) $(SCAN_CHAINS)); \
+  start=$$(date +%s.%N); \
+  $(call simulate_netlist,scan_flush_tb,$(SCAN_BENCH) $(1) $(SRAM_MODEL),$$lengths,$(2)); \
+  status=$$?; \
+  grep -E '^(chain|SCAN FLUSH)' $(2); \
+  printf 'netlist %s, %.1f s\n' $(1) $$(echo "$$(date +%s.%N) - $$start" | bc)
+
+scan-flush: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH)
+	@$(call scan_flush_run,$(SCAN_NETLIST),$(SCAN_DIR)/flush.log); \
+	[ $$status -eq 0 ] && grep -qx 'SCAN FLUSH PASS' $(SCAN_DIR)/flush.log \
+	  || { tail -n 20 $(SCAN_DIR)/flush.log; exit 1; }
+
+# Two chains trade heads in a copy of the netlist, which the flush must reject
+scan-flush-bad: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH) tests/scan/break_chain.py
+	@mkdir -p $(SCAN_DIR)/bad
+	python3 tests/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/bad/broken.v
+	@$(call scan_flush_run,$(SCAN_DIR)/bad/broken.v,$(SCAN_DIR)/bad/flush.log); \
+	if [ $$status -ne 0 ] && grep -q '^SCAN FLUSH FAIL: ' $(SCAN_DIR)/bad/flush.log; then \
+	    echo "broken netlist rejected, as it must be"; \
+	else \
+	    tail -n 20 $(SCAN_DIR)/bad/flush.log; echo "broken netlist not rejected"; exit 1; \
+	fi
+
+RESET_X_DIR    := $(BUILD)/reset_x
+RESET_X_BENCH  := tests/reset_x/reset_x_tb.sv
+RESET_X_MODELS := tb/sg13g2_slgcp_1.v $(SRAM_MODEL)
+RESET_X_RUNS   := core axi both
+
+# $(call reset_x_runs,FILE_LIST,DIR): one run a reset, from an unknown start;
+# leaves the number of failed runs in failed
+reset_x_runs = mkdir -p $(2); failed=0; \
+  for reset in $(RESET_X_RUNS); do \
+    start=$$(date +%s.%N); \
+    $(call simulate,reset_x_tb,-f $(1) $(RESET_X_BENCH) $(RESET_X_MODELS),+reset=$$reset,$(2)/$$reset.log); \
+    status=$$?; \
+    if [ $$status -eq 0 ] && grep -qx 'RESET X PASS' $(2)/$$reset.log; then \
+        result=pass; \
+    else \
+        result=FAIL; failed=$$((failed + 1)); \
+    fi; \
+    printf '%-5s %-5s %5.1f s  %s\n' $$reset $$result $$(echo "$$(date +%s.%N) - $$start" | bc) \
+      "$$(grep -h '^reset ' $(2)/$$reset.log)"; \
+  done
+
+reset-x: rtl/files.f $(RTL_FILES) $(RESET_X_BENCH)
+	@$(call reset_x_runs,rtl/files.f,$(RESET_X_DIR)/rtl); \
+	if [ $$failed -ne 0 ]; then tail -n 20 $(RESET_X_DIR)/rtl/*.log; exit 1; fi
+
+# A copy of the RTL in which one AXI flop loses its reset must fail the runs
+# that reset the AXI domain, and by the check, not by a build error
+reset-x-bad: rtl/files.f $(RTL_FILES) $(RESET_X_BENCH) tests/reset_x/drop_reset.py
+	python3 tests/reset_x/drop_reset.py rtl/files.f $(RESET_X_DIR)/bad/rtl
+	@$(call reset_x_runs,$(RESET_X_DIR)/bad/rtl/files.f,$(RESET_X_DIR)/bad); \
+	if [ $$(grep -lx 'RESET X FAIL' $(RESET_X_DIR)/bad/axi.log $(RESET_X_DIR)/bad/both.log | wc -l) -eq 2 ]; then \
+	    echo "unknown outputs of the bad copy found, as they must be"; \
+	else \
+	    echo "bad copy not rejected"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+
+# Everything to GDS, the project's own checks on the final layout, each with
+# its failing case, the clock report, and the sign-off command's whole run.
+# The own checks run first and stop the target if one fails; the sign-off
+# command's verdict is its last line.
+.PHONY: signoff own-checks
+
+own-checks: gds
+	$(MAKE) --no-print-directory SCAN_STAGE=final scan-flush scan-flush-bad
+	$(MAKE) --no-print-directory reset-x reset-x-bad check-floorplan check-floorplan-bad
+	cat $(BUILD)/final/checks.rpt $(BUILD)/final/timing_summary.rpt
+	sed -n '1,/^$$/p' $(BUILD)/final/clock.rpt
+
+signoff: own-checks
+	signoff run $(SIGNOFF) -D lanes=$(LANES) -j $(FLOW_THREADS) --out build/signoff/bte_base
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -62,6 +62,34 @@ set signal_layer_max Metal5
 set clock_layer_min  Metal3
 set clock_layer_max  Metal5
 
+# Share of each layer's tracks that global routing leaves to detailed
+# routing. Placement reads the same figures for its routability passes. At
+# 0.1 on every layer the first routed run (R06) closed with no violation.
+set global_route_adjustments {Metal2 0.1 Metal3 0.1 Metal4 0.1 Metal5 0.1}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Liberty's fanout limit binds the clock tree too
+set max_fanout         8
+set clock_root_buffer  sg13g2_buf_16
+set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_clock_buffer  sg13g2_buf_16
+
+# Buffers that delay the register trees' roots, and the lead of the mean
+# register arrival over the latest SRAM clock pin at the slow corner
+set clock_delay_buffer    sg13g2_buf_4
+set clock_delay_cells_max 24
+set sram_lead_target      1.05
+
+# ------------------------------------------------------------------------------
+# Repair margins
+# ------------------------------------------------------------------------------
+
+set setup_margin 0.0
+set hold_margin  0.05
+
 # ------------------------------------------------------------------------------
 # Corners and threads
 # ------------------------------------------------------------------------------
