@@ -360,6 +360,18 @@ set blockage [odb::dbBlockage_create $block [expr {round([lindex $fence(west) 1]
   [expr {round([lindex $fence(east) 0] * $dbu)}] $corridor_rows_high]
 $blockage setSoft
 
+# The 40 um gaps between the back-to-back lane pairs have no SRAM pins, and
+# the macros on both sides block Metal1 to Metal4 above and below. Logic
+# placed there could only leave through the gap's ends, which are the mouths
+# of the lane channels, so placement keeps it out.
+set gap_lly [expr {round([lindex [macro_box $sram(pm,1)] 3] * $dbu)}]
+set gap_ury [expr {round([lindex [macro_box $sram(sv,0)] 1] * $dbu)}]
+foreach index {1 3} {
+  set box [$sram(pm,$index) getBBox]
+  set gap_blockage [odb::dbBlockage_create $block [$box xMin] $gap_lly [$box xMax] $gap_ury]
+  $gap_blockage setSoft
+}
+
 # ------------------------------------------------------------------------------
 # Pass-through pins
 # ------------------------------------------------------------------------------

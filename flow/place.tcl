@@ -132,6 +132,30 @@ repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 
 buffer_ports -inputs -outputs
 
+# The pass-through port buffers join their stage's fence. Left outside it,
+# they stood beyond the fence's inner end or above the SRAMs' edge, and every
+# bit crossed the fence's end twice.
+set port_buffers 0
+foreach {pattern side} {pt_in_* west pt_out_* east} {
+  set group [$block findGroup passthru_$side]
+  if {$group eq "NULL"} {
+    error "place: no group passthru_$side"
+  }
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        $group addInst $inst
+        incr port_buffers
+      }
+    }
+  }
+}
+puts "Pass-through port buffers fenced: $port_buffers"
+
 # Each SRAM output goes straight into its capture flop. Repair would buffer
 # these nets for the Liberty's capacitance limit, which no wire can meet.
 set_dont_touch [get_nets -of_objects [get_pins -hierarchical */A_DOUT*]]
@@ -147,6 +171,13 @@ set_dont_touch [get_nets -of_objects [get_pins -hierarchical */A_DOUT*]]
 set padded_cells [get_cells {u_sched.u_lag.* u_sched.g_lane* u_traceback.* u_estimator.* u_intake.*}]
 set_placement_padding -instances $padded_cells -right 1
 puts "Padded cells: [llength $padded_cells]"
+
+# Routability passes estimate congestion with the router's own layers and
+# adjustments
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_placement -timing_driven -routability_driven -density $place_density
 
