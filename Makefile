@@ -3,7 +3,7 @@
 # Build of SIEGENITE-BTE from RTL to placement
 # ==============================================================================
 
-LANES         ?= 3
+LANES         ?= 4
 FLOW_THREADS  ?= 4
 SYNTH_THREADS ?= 8
 SWEEP_LANES   ?= 3 4 5 6

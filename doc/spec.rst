@@ -378,32 +378,38 @@ about +-131 kHz. The code unit is 2^-10 chip, and the clamped delay covers
 =======
 
 Each unit is one module in its own file. The table gives the flip-flop and
-cell counts of the synthesized netlist at the slow corner for LANES = 3 (run
-R01 of the run records), with the plan's cell estimates for four lanes beside
-them. Buffers and tie cells are counted with their unit.
+cell counts of the synthesized netlist at the slow corner for LANES = 4, the
+built lane count (run R08 of the run records), with the plan's cell
+estimates beside them. Buffers and tie cells are counted with their unit.
 
 ==========================  ================  ======  ======  =======
 Unit                        Module            Flops   Cells   Planned
 ==========================  ================  ======  ======  =======
-Correlation intake          bte_intake        580     2,356   1,500
-Lag products                bte_lag           372     6,601   3,500
-ACS lane (three copies)     bte_acs_lane      1,803   21,037  14,000
-Scheduler                   bte_sched         609     4,001   1,000
-Traceback and wipe          bte_traceback     801     8,091   2,500
-Estimator                   bte_estimator     444     4,220   4,000
-Registers                   bte_regs          860     4,247   3,000
+Correlation intake          bte_intake        580     2,346   1,500
+Lag products                bte_lag           372     6,683   3,500
+ACS lane (four copies)      bte_acs_lane      2,404   28,300  14,000
+Scheduler                   bte_sched         609     3,379   1,000
+Traceback and wipe          bte_traceback     801     8,255   2,500
+Estimator                   bte_estimator     444     4,182   4,000
+Registers                   bte_regs          860     4,255   3,000
 Pass-through                bte_passthru      272     272     300
-SRAM and reset wrappers     see below         1,688   5,508   1,500
-Top-level glue                                0       2,085   \-
-Total                                         7,429   58,418  31,300
+SRAM and reset wrappers     see below         1,688   4,031   1,500
+Top-level glue                                0       693     \-
+Total                                         8,030   62,396  31,300
 ==========================  ================  ======  ======  =======
 
 The netlist is about twice the planned size. A lane holds six 12 x 8
 rotation multiply-adds and 601 flip-flops, the lag products three complex
 10 x 10 multipliers, and the traceback eight 16 x 8 multipliers for its four
-wipe paths. LANES = 3 gives the count nearest 30,000 of the permitted lane
-counts (62,396 cells at four lanes, 77,585 at five and 84,330 at six), so the
-block is built with three lanes.
+wipe paths. The first synthesis (R01) counted 58,418 cells at three lanes,
+77,585 at five and 84,330 at six, and three lanes, the count nearest 30,000,
+were built first. At three lanes every lane reaches all four path-metric and
+survivor banks through the scheduler's crossbar, and the crossbar's buses
+overflowed the mouths of the lane channels at global route however the lanes
+were placed (R04 to R07). With four lanes each lane uses its own pair of
+banks, as the plan draws them, and the design routes with no overflow, so the
+block is built with four lanes (R07, R08). The final revision's aiding logic,
+most of it in the lanes, does not add to cross-channel traffic either.
 
 The functions and the main flip-flop groups are listed below.
 
@@ -554,6 +560,11 @@ bank. Six lanes leave the least margin, 104 cycles against a bound of 106.7.
 Four lanes take 76 cycles for stage B, well inside the 160 cycles of
 requirement 2.
 
+At the built lane count the sustained workload measured stage B at 84 cycles,
+C1 at 56 and C2 at 32, and a mean of 114.94 cycles an update over whole
+rounds of 16 updates: 114.94 x 4 = 459.8, against the bound of 640 (sign-off
+bench run of R09).
+
 ================================
 7 Clocks, resets, modes and DFT
 ================================
@@ -638,19 +649,19 @@ the macro area. It is 50% for the base and near 54% for the final revision.
 Every IHP flip-flop has a reset pin, and a scan flip-flop is 63.5 um2. The
 plan estimated 7,050 flip-flops and 22,950 gates at a mean of about 11 um2,
 about 700,000 um2, and a core near 1,940 x 1,295 um. The scan-inserted
-netlist at three lanes measures 948,106 um2 with 7,429 flip-flops. Each SRAM
+netlist at four lanes measures 1,022,001 um2 with 8,030 flip-flops. Each SRAM
 is 784.48 x 118.78 um (93,181 um2), and the twelve take 1,118,166 um2. The
 core follows from these figures.
 
 ::
 
-    948,106 / 0.50 + 1,118,166 = 3,014,378 um2
-    width = sqrt(1.5 x 3,014,378) = 2,126 um,   height = 1,418 um
+    1,022,001 / 0.50 + 1,118,166 = 3,162,168 um2
+    width = sqrt(1.5 x 3,162,168) = 2,178 um,   height = 1,452 um
 
-The floorplan rounds this to the placement grid: the core is 2134.56 x
-1413.72 um and the die 2154.72 x 1436.40 um, with an aspect ratio of 1.500.
-Utilization is 49.91%. The final revision adds about 8% of logic, which gives
-about 54% in the same outline.
+The floorplan rounds this to the placement grid: the core is 2185.44 x
+1447.74 um at (10.08, 11.34) um and the die 2205.60 x 1470.42 um, with an
+aspect ratio of 1.500. Utilization is 49.96%. The final revision adds about
+8% of logic, which gives about 54% in the same outline.
 
 8.2 Arrangement
 ---------------
@@ -677,10 +688,10 @@ The sketch shows the arrangement.
               south: est_*, s_axi_*, clocks, resets, test pins
 
 Each macro column is one macro (784.48 um) wide and sits against the core's
-west or east edge, and the spine between them is 565.28 um wide. From north
-to south the stack holds a window pair with its 181.94 um channel, the
-85.76 um corridor, two lane pairs with 181.94 um channels and a 40.40 um gap
-between them. Macros keep halos of 7.68 um across and 7.56 um along their
+west or east edge, and the spine between them is 616.16 um wide. From north
+to south the stack holds a window pair with its 193.28 um channel, the
+85.76 um corridor (927.28 to 1013.04 um), two lane pairs with 193.28 um
+channels and a 40.40 um gap between them. Macros keep halos of 7.68 um across and 7.56 um along their
 rows. The corridor is wider than the plan's 60 um so that the bus takes at
 most a third of the Metal3 and Metal5 tracks in it.
 
@@ -692,10 +703,13 @@ survivor banks, with its ACS cells near the spine end. The pass-through's
 first stage stands near the west edge and its second near the east edge, and
 the corridor carries the bus on Metal3 and Metal5.
 
-With three lanes, the lanes reach all four banks through the scheduler's
-crossbar. Placement puts them in the west channels and the west window, and
-fills the two east lane channels with the traceback, estimator, registers and
-intake that overflow the spine.
+Placement at four lanes (R08) puts most of each lane in its own channel and
+the rest in the spine beside it, the lag products in the west window and most
+of the traceback in the east window; the spine holds the scheduler,
+registers, intake, estimator and the rest. The 40 um gaps between the lane
+pairs carry soft placement blockages, because logic there could only leave
+through the channel mouths, and the pass-through's port buffers stand inside
+their stages' fences.
 
 8.3 Region density
 ------------------
@@ -703,7 +717,7 @@ intake that overflow the spine.
 Density is budgeted per region as well as in total. No region may exceed 65%
 with the base's scan-inserted netlist, which leaves room below 70% for the
 final revision's extra logic, most of it in the lanes. The table gives each
-region's free area and its density after placement at three lanes (run R03),
+region's free area and its density after placement at four lanes (run R08),
 counting the cells of the scan-inserted netlist only. Lane channel N lies
 between u_pm_sram_N and u_sv_sram_N, and every channel also holds the pin and
 capture flip-flops of its two SRAMs.
@@ -711,19 +725,20 @@ capture flip-flops of its two SRAMs.
 ==================  ==========  ============================  ========
 Region              Free (um2)  Main contents                 Density
 ==================  ==========  ============================  ========
-Window west         127,509     Lanes, lag products           64.4%
-Window east         127,561     Traceback                     59.3%
-Lane channel 0      127,509     Lanes 2 and 1                 59.4%
-Lane channel 1      127,509     Lane 0                        61.3%
-Lane channel 2      127,561     Traceback, estimator, intake  63.4%
-Lane channel 3      127,561     Estimator, registers          62.2%
-Spine               786,049     Scheduler and the rest        52.5%
-Corridor            106,774     Pass-through                  16.2%
+Window west         136,405     Lag products                  53.9%
+Window east         136,461     Traceback                     57.2%
+Lane channel 0      136,405     Lane 0                        58.6%
+Lane channel 1      136,405     Lane 1                        58.3%
+Lane channel 2      136,461     Lane 2                        57.5%
+Lane channel 3      136,461     Lane 3                        57.8%
+Spine               878,941     Scheduler and the rest        55.4%
+Corridor            106,774     Pass-through                  16.3%
 ==================  ==========  ============================  ========
 
 One site of placement padding on the cells of the lag products, lanes,
 traceback, estimator and intake keeps the channels under the limit, because
-the placer's own view of the free area, without the corridor, is 66% full.
+the placer's own view of the free area, without the corridor and the gaps,
+is fuller than the regions' share of the core.
 
 Each pass-through stage (136 flip-flops, about 8,800 um2) is spread over at
 least 230 um of the corridor's length, so its end of the corridor also stays
@@ -770,8 +785,19 @@ it. Port budgets count from that mean arrival, and the hold of every path
 between the domains is checked with the two trees at their published
 latencies. The final revision's trees are held to the same targets and
 tolerance, so the timing that the neighbours see at the ports and on the
-pass-through does not move. The targets are published after the clock tree
-synthesis of the base, which has not been run yet.
+pass-through does not move.
+
+The targets, published after the base's clock trees (R09), are below. The
+flow's clock report measured the means on the final database with the
+extraction of each corner; ``make check-latency`` holds each tree to its
+target and fails on targets 0.3 ns off.
+
+=======  ============  ==============  ==============
+Corner   Target (ns)   core_clk (ns)   axi_clk (ns)
+=======  ============  ==============  ==============
+slow     1.90 +- 0.1   1.893           1.894
+fast     0.80 +- 0.1   0.780           0.799
+=======  ============  ==============  ==============
 
 8.6 Routing
 -----------

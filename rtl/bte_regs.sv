@@ -4,7 +4,7 @@
 // =============================================================================
 
 module bte_regs #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic             axi_clk,
   input  logic             axi_rst_n,

@@ -4,7 +4,7 @@
 // =============================================================================
 
 module bte_sched #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -4,7 +4,7 @@
 // =============================================================================
 
 module siegenite_bte #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   // Each raw reset also feeds a synchronous chain as data.
   // verilator lint_off SYNCASYNCNET

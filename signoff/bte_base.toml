@@ -10,7 +10,7 @@ design  = "design.json"
 related_clocks = [["core_clk", "axi_clk"], ["scan_clk", "scan_aclk"]]
 
 [vars]
-lanes = "3"
+lanes = "4"
 
 [files]
 synth = "build/lanes$lanes/synth/siegenite_bte.v"
