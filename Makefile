@@ -1,6 +1,6 @@
 # ==============================================================================
 # Makefile
-# Build of SIEGENITE-BTE from RTL to placement
+# Build of SIEGENITE-BTE from RTL to GDS, with its checks
 # ==============================================================================
 
 LANES         ?= 4
@@ -321,6 +321,31 @@ reset-x-bad: rtl/files.f $(RTL_FILES) $(RESET_X_BENCH) tests/reset_x/drop_reset.
 	fi
 
 # ------------------------------------------------------------------------------
+# Published clock latency
+# ------------------------------------------------------------------------------
+
+# Mean register arrival of each tree per corner, as published to chip
+# integration (specification, Clocking), and the tolerance that both trees
+# of both revisions keep
+CLOCK_LATENCY   := slow=1.90 fast=0.80
+LATENCY_TOL     := 0.1
+LATENCY_CHECK    = python3 scripts/check_clock_latency.py $(BUILD)/final/clock.rpt \
+                     --clock core_clk --clock axi_clk --tolerance $(LATENCY_TOL)
+
+.PHONY: check-latency check-latency-bad
+
+check-latency: $(BUILD)/final/final.odb scripts/check_clock_latency.py
+	$(LATENCY_CHECK) $(foreach target,$(CLOCK_LATENCY),--target $(target))
+
+# Targets 0.3 ns early must fail
+check-latency-bad: $(BUILD)/final/final.odb scripts/check_clock_latency.py
+	@if $(LATENCY_CHECK) --target slow=1.60 --target fast=0.50; then \
+	    echo "latency check passed targets 0.3 ns off"; exit 1; \
+	else \
+	    echo "targets 0.3 ns off rejected, as they must be"; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
@@ -333,6 +358,7 @@ reset-x-bad: rtl/files.f $(RTL_FILES) $(RESET_X_BENCH) tests/reset_x/drop_reset.
 own-checks: gds
 	$(MAKE) --no-print-directory SCAN_STAGE=final scan-flush scan-flush-bad
 	$(MAKE) --no-print-directory reset-x reset-x-bad check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory check-latency check-latency-bad
 	cat $(BUILD)/final/checks.rpt $(BUILD)/final/timing_summary.rpt
 	sed -n '1,/^$$/p' $(BUILD)/final/clock.rpt
 

@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_clock_latency.py
+# Mean clock latency of each tree against the published target of its corner
+# ==============================================================================
+#
+# Reads the clock report of a stage (scripts/clock_report.tcl) and fails when
+# the mean register arrival of a clock lies further than the tolerance from
+# the target of its corner, or when a clock or corner is missing.
+
+import argparse
+import re
+import sys
+
+ROW = re.compile(r"^(\w+)\s+(slow|fast|typical)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report")
+    parser.add_argument("--target", action="append", required=True, metavar="CORNER=NS")
+    parser.add_argument("--clock", action="append", required=True)
+    parser.add_argument("--tolerance", type=float, default=0.1)
+    args = parser.parse_args()
+
+    targets = {}
+    for item in args.target:
+        corner, value = item.split("=")
+        targets[corner] = float(value)
+
+    means = {}
+    with open(args.report) as report:
+        for line in report:
+            match = ROW.match(line)
+            if match:
+                means[(match.group(1), match.group(2))] = float(match.group(5))
+
+    failures = 0
+    for clock in args.clock:
+        for corner, target in targets.items():
+            if (clock, corner) not in means:
+                print(f"FAIL  {clock} {corner}: no row in {args.report}")
+                failures += 1
+                continue
+            mean = means[(clock, corner)]
+            ok = abs(mean - target) <= args.tolerance
+            failures += not ok
+            print(f"{'PASS' if ok else 'FAIL'}  {clock:9s} {corner:5s} mean {mean:.3f} ns, "
+                  f"target {target:.2f} +- {args.tolerance:.2f} ns")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
