@@ -23,13 +23,7 @@ set_thread_count $flow_threads
 # Design and corners
 # ------------------------------------------------------------------------------
 
-define_corners {*}$corner_names
-foreach corner $corner_names {
-  foreach lib $corner_libs($corner) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(IN_DB)
+read_design $::env(IN_DB)
 
 set block [ord::get_db_block]
 

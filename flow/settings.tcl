@@ -100,3 +100,19 @@ set flow_threads 4
 if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
   set flow_threads $::env(FLOW_THREADS)
 }
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+# Liberty views of every corner, then a stage's database
+proc read_design {db_file} {
+  global corner_names corner_libs
+  define_corners {*}$corner_names
+  foreach corner $corner_names {
+    foreach lib $corner_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $db_file
+}

@@ -8,13 +8,7 @@
 if {![info exists report_dir]} {
   source [file join [file dirname [info script]] .. flow settings.tcl]
   set report_dir $::env(REPORT_DIR)
-  define_corners {*}$corner_names
-  foreach corner $corner_names {
-    foreach lib $corner_libs($corner) {
-      read_liberty -corner $corner $lib
-    }
-  }
-  read_db $::env(IN_DB)
+  read_design $::env(IN_DB)
   set ::clock_tree_built 1
   set ::env(SDC_MODE) func
   read_sdc [file join [file dirname [info script]] .. constraints siegenite_bte.sdc]
