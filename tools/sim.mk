@@ -16,9 +16,9 @@ POPPY_SIM := poppy sim -f $(BENCH_RTL) -f tb/files.f $(BENCH_MODELS) -DFUNCTIONA
              --top bte_tb --seed $(POPPY_SEED) --threads $(BENCH_JOBS) \
              --build-threads $(BENCH_JOBS) --cache $(POPPY_DIR)/cache
 
-.PHONY: sim-poppy
+.PHONY: sim-4state
 
-sim-poppy:
+sim-4state:
 	@mkdir -p $(POPPY_DIR); \
 	failed=0; \
 	for run in $(BENCH_RUNS); do \
