@@ -23,9 +23,9 @@ export FLOW_THREADS
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth units floorplan scan pdn place cts global-route route eco final gds timing check-floorplan check-floorplan-bad picture \
+.PHONY: doc-picture all synth units floorplan scan pdn place cts global-route route eco final gds timing check-floorplan check-floorplan-bad picture \
         signoff-function model-test \
-        eqcheck early sweep ci ci-flow clean FORCE
+        equiv early sweep ci ci-flow clean FORCE
 
 all: place
 
@@ -201,18 +201,26 @@ $(BUILD)/%.png: $(BUILD)/%.odb scripts/layout_picture.tcl
 	LAYOUT_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(dir $@)picture.log 2>&1
 
+# The README's picture of the routed design: 600 pixels wide, quantized to 24
+# colours so that it stays small in the repository
+doc-picture: $(BUILD)/final/final.odb scripts/layout_picture.tcl
+	LAYOUT_DEF=$(BUILD)/final/final.def PICTURE_PNG=$(BUILD)/final/final_600.png PICTURE_WIDTH=600 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+	  > $(BUILD)/final/doc_picture.log 2>&1
+	convert $(BUILD)/final/final_600.png -colors 24 PNG8:doc/images/bte_base_routed.png
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 
-eqcheck: $(BUILD)/eqcheck/pass
+equiv: $(BUILD)/equiv/pass
 
-$(BUILD)/eqcheck/inputs.sha: $(BUILD)/synth/$(TOP).v rtl/files.f $(RTL_FILES) $(EQUIV_JOB) \
+$(BUILD)/equiv/inputs.sha: $(BUILD)/synth/$(TOP).v rtl/files.f $(RTL_FILES) $(EQUIV_JOB) \
                               $(TOOLS) FORCE
 	$(call hash,lanes $(LANES) $(SYNTH_VERSION) $(EQUIV_VERSION))
 
 # The netlist's copy loses the scan outputs, as the reference does
-$(BUILD)/eqcheck/pass: $(BUILD)/eqcheck/inputs.sha
+$(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha
 	rm -rf $(@D)/in $@
 	mkdir -p $(@D)/in
 	$(call reference,$(@D)/in/ref.v)
@@ -371,7 +379,7 @@ signoff: own-checks
 
 # Synthesis to legal placement, with the stages' own checks, then equivalence
 # and the early sign-off
-ci-flow: place check-floorplan check-floorplan-bad eqcheck early
+ci-flow: place check-floorplan check-floorplan-bad equiv early
 
 # Function checks of the sign-off command on the RTL and the bench
 signoff-function:

@@ -94,9 +94,10 @@ SIEGENITE-BTE Specification unless the Interface Specification is named.
        cross-domain hold, and a new final tree moves the pass-through timing.
      - Serious
      - One published mean latency per corner for both trees, each within
-       0.1 ns, both revisions held to it (section 8.5). Published after
-       clock tree synthesis, which has not been run yet.
-     - Clock tree run record, sign-off of both revisions
+       0.1 ns, both revisions held to it: 1.90 ns slow, 0.80 ns fast
+       (section 8.5).
+     - ``make check-latency`` on the final database (R09), sign-off clocks
+       check; the final revision is not built yet
    * - R2-3
      - After a core reset in mid-block, resent beats 2 and 3 were stored as
        beats 0 and 1 and the taps stayed misaligned.

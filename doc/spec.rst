@@ -813,6 +813,16 @@ against hold, is an available means (Novel Airgap Insertion and Layer
 Reassignment for Timing Optimization Guided by Slack Dependency, introduction,
 problem formulation).
 
+At four lanes the base routes with the router's layer adjustments at 0.1 on
+every layer, no global-route overflow and no router violation (R08). The
+wires between the pass-through's two fenced stages lie between y = 917.28 and
+1011.36 um, inside the corridor (927.28 to 1013.04 um) but for a few within
+10 um below it (read from the final DEF of R09); the stages' port buffers
+stand inside their fences (R07). Both buses
+met setup after routing, so layer reassignment was not used. The worst
+routed paths lie inside the lag products, which repair on the routed
+database brought to a positive slack (R09).
+
 =======================
 9 Power grid and layers
 =======================
@@ -895,3 +905,16 @@ on the compare path.
 The final revision's utilization is near 54%, its region densities stay below
 70% (section 8.3), and its clock trees meet the latency targets of the base
 (section 8.5).
+
+=============
+12 RTL freeze
+=============
+
+The base revision's RTL is frozen at commit 57be84c, which set LANES = 4. The
+frozen outline is the die of 2205.60 x 1470.42 um (3:2) with its core of
+2185.44 x 1447.74 um at (10.08, 11.34) um, at a utilization of 49.96% of the
+scan-inserted netlist (section 8.1). The pass-through pins stand at
+y = 941.64 + 0.42 i um for data bit i and y = 995.40 + 0.42 j um for control
+bit j, on both edges (Integration Notes, section 2). After the freeze an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.

@@ -1,6 +1,6 @@
-############################################################
+###############################################################
 R06 Gap blockages, layer adjustments and a detailed-route probe
-############################################################
+###############################################################
 
 Soft placement blockages over both 40 um gaps between the lane pairs
 (``flow/floorplan.tcl``), at three lanes, judged at global route:

@@ -12,15 +12,17 @@ ends or above and below the corridor, and every bit crossed the fence's end
 twice. ``flow/place.tcl`` now puts the buffers of ``pt_in_*`` into the west
 stage's group and those of ``pt_out_*`` into the east stage's.
 
-================  ==========  ==========
-Figure            Three lanes Four lanes
-================  ==========  ==========
-Overflow          84          0
-Total demand      661,899     594,846
-Setup WNS, tree   +0.652 ns   +0.263 ns
-Hold WHS, tree    +0.201 /    +0.178 /
-                  +0.047 ns   +0.042 ns
-================  ==========  ==========
+================  ============  ============
+Figure            Three lanes   Four lanes
+================  ============  ============
+Overflow          84            0
+Total demand      661,899       594,846
+Setup WNS, tree   +0.652 ns     +0.263 ns
+Hold WHS, tree    +0.201 ns     +0.178 ns
+                  slow,         slow,
+                  +0.047 ns     +0.042 ns
+                  fast          fast
+================  ============  ============
 
 The total demand at three lanes fell from 788,819 to 661,899 track edges.
 The 84 left were all in the mouth of lane channel 0 (Metal5, 72), where the

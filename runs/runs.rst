@@ -14,10 +14,20 @@ Run    Commit    LANES  Stage       WNS ns   TNS ns   Hold ns          Overflow 
 R01    cfed71e   3-6    synthesis   \-       \-       \-               \-        \-   840,272 (3)
 R02    (before)  4      placement   -0.196   -0.842   -0.708 / -0.294  \-        \-   \-
 R03    c14fef5   3      placement   +0.643   0        -0.700 / -0.291  \-        \-   840,272
+R04    8130d41   3      global      +0.648   0        +0.213 / +0.050  29,022    \-   840,272
+R05    a7264ef   3      global      \-       \-       \-               812 best  \-   840,272
+R06    a7264ef   3      global      +0.609   0        +0.197 / +0.051  1,906     \-   840,272
+R07    a7264ef   3, 4   global      +0.263   0        +0.178 / +0.042  84 / 0    \-   905,444 (4)
+R08    57be84c   4      sign-off    -0.169   -3.359   +0.201 / +0.054  0         0    905,444
+R09    0643355   4      sign-off    +0.073   0        +0.201 / +0.054  0         0    905,444
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
-commit of its own, and its synthesis area was not kept.
+commit of its own, and its synthesis area was not kept. From R04 on, WNS and
+hold are the flow's figures after the clock tree up to R07, and sign-off's
+at R08 and R09. The commit of R04 to R07 is the one that holds their
+scripts; their runs used settings that those commits changed again, as each
+record says.
 
 Records:
 
@@ -26,3 +36,14 @@ Records:
 - ``r02_first_placement.rst``: the first placement at four lanes.
 - ``r03_region_density.rst``: placement at three lanes, and the padding that
   brought every region under 65%.
+- ``r04_global_route_three_lanes.rst``: the first clock tree and global route,
+  overflowing at the lane channels' mouths.
+- ``r05_lane_placement_trials.rst``: lane fences, padding and mouth blockages
+  that did not help.
+- ``r06_adjustments_and_probe.rst``: gap blockages, layer adjustments of 0.1,
+  and a detailed route run as a probe despite overflow.
+- ``r07_port_buffers.rst``: the pass-through port buffers fenced, and four
+  lanes routing with no overflow.
+- ``r08_four_lanes_first_signoff.rst``: four lanes to GDS and the first whole
+  sign-off, with its three misses.
+- ``r09_signoff.rst``: the repaired layout's whole sign-off.
