@@ -126,18 +126,6 @@ proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-proc near_port {port} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set box   [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set core  [$block getCoreArea]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set x [expr {min(max($x, [$core xMin] / double($dbu) + 2.0), [$core xMax] / double($dbu) - 2.0)}]
-  set y [expr {min(max($y, [$core yMin] / double($dbu) + 2.0), [$core yMax] / double($dbu) - 2.0)}]
-  return [list $x $y]
-}
-
 # Loads of the clk port net that belong to the register tree
 set register_roots [lmap iterm [$clock_net getITerms] {sta_pin $iterm}]
 

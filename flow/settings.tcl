@@ -116,3 +116,17 @@ proc read_design {db_file} {
   }
   read_db $db_file
 }
+
+# Place in the core, in microns, nearest to a port's pin, for a buffer that
+# serves the port
+proc near_port {port} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set box   [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set core  [$block getCoreArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x [expr {min(max($x, [$core xMin] / double($dbu) + 2.0), [$core xMax] / double($dbu) - 2.0)}]
+  set y [expr {min(max($y, [$core yMin] / double($dbu) + 2.0), [$core yMax] / double($dbu) - 2.0)}]
+  return [list $x $y]
+}
