@@ -3,14 +3,12 @@
 # Build of SIEGENITE-BTE from RTL to GDS, with its checks
 # ==============================================================================
 
-LANES         ?= 4
+LANES         := 4
 FLOW_THREADS  ?= 4
 SYNTH_THREADS ?= 8
-SWEEP_LANES   ?= 3 4 5 6
-SWEEP_THREADS ?= 4
 
 TOP       := siegenite_bte
-BUILD     := build/lanes$(LANES)
+BUILD     := build/base
 SDC       := constraints/siegenite_bte.sdc
 SETTINGS  := flow/settings.tcl
 SIGNOFF   := signoff/bte_base.toml
@@ -25,7 +23,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: doc-picture all synth units floorplan scan pdn place cts global-route route eco final gds timing check-floorplan check-floorplan-bad picture \
         signoff-function model-test \
-        equiv early sweep ci ci-flow clean FORCE
+        equiv early ci ci-flow clean FORCE
 
 all: place
 
@@ -61,13 +59,6 @@ $(BUILD)/synth/units.rpt: $(BUILD)/synth/$(TOP).v flow/report_units.tcl
 
 $(BUILD)/scan/units.rpt: $(BUILD)/scan/scan.odb flow/report_units.tcl
 	IN_DB=$< UNIT_REPORT=$@ $(call layout,flow/report_units.tcl,$(@D)/units.log)
-
-# Several lane counts side by side: make -j4 sweep
-sweep: $(addprefix sweep-,$(SWEEP_LANES))
-	@for lanes in $(SWEEP_LANES); do echo "LANES = $$lanes"; cat build/lanes$$lanes/synth/units.rpt; echo; done
-
-sweep-%:
-	$(MAKE) --no-print-directory LANES=$* SYNTH_THREADS=$(SWEEP_THREADS) build/lanes$*/synth/units.rpt
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -242,7 +233,7 @@ JOB_LIBS = $(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')
 # ------------------------------------------------------------------------------
 
 early: $(BUILD)/place/place.odb
-	signoff run $(SIGNOFF) -D lanes=$(LANES) --early $(BUILD)/place/place.def
+	signoff run $(SIGNOFF) --early $(BUILD)/place/place.def
 
 # ------------------------------------------------------------------------------
 # Scan shift and reset checks
@@ -371,7 +362,7 @@ own-checks: gds
 	sed -n '1,/^$$/p' $(BUILD)/final/clock.rpt
 
 signoff: own-checks
-	signoff run $(SIGNOFF) -D lanes=$(LANES) -j $(FLOW_THREADS) --out build/signoff/bte_base
+	signoff run $(SIGNOFF) -j $(FLOW_THREADS) --out build/signoff/bte_base
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -383,7 +374,7 @@ ci-flow: place check-floorplan check-floorplan-bad equiv early
 
 # Function checks of the sign-off command on the RTL and the bench
 signoff-function:
-	signoff run $(SIGNOFF) -D lanes=$(LANES) --only lock,design,bench,coverage,mutants \
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/function -j $(FLOW_THREADS)
 
 model-test:

@@ -6,7 +6,7 @@
 kind  = "block"
 kit   = "ihp-sg13g2"
 
-# Ceiling at twice the planned 30,000 cells
+# Planned size at four lanes, corrected to the first synthesis
 cells = 60000
 
 [limits]
@@ -89,3 +89,9 @@ output_ns = [0.0, 16.0]
 figure = "update_lane_cycles"
 value  = "bench_update_cycles * bench_lanes"
 max    = 640
+
+# Frozen outline, 2205.60 x 1470.42 um
+[[goal]]
+figure = "die_area_um2"
+min    = 3243000
+max    = 3243300

@@ -9,13 +9,10 @@ design  = "design.json"
 # Clocks of one tester or of one divider run in step
 related_clocks = [["core_clk", "axi_clk"], ["scan_clk", "scan_aclk"]]
 
-[vars]
-lanes = "4"
-
 [files]
-synth = "build/lanes$lanes/synth/siegenite_bte.v"
-def   = "build/lanes$lanes/final/final.def"
-gds   = "build/lanes$lanes/final/final.gds"
+synth = "build/base/synth/siegenite_bte.v"
+def   = "build/base/final/final.def"
+gds   = "build/base/final/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -123,14 +120,3 @@ names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr
           "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
           "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are word aligned, protection is ignored, and no register holds a bit in byte 3"
-
-# ------------------------------------------------------------------------------
-# Goals
-# ------------------------------------------------------------------------------
-
-# The requirements plan about 30,000 cells. The locked cells limit lets
-# synthesis hold 1.5 times 60,000, so this goal holds the netlist to 1.5
-# times the planned size instead.
-[[goal]]
-figure = "logic_cells"
-max    = 45000

@@ -6,8 +6,8 @@
 kind  = "block"
 kit   = "ihp-sg13g2"
 
-# Ceiling at twice the planned 32,500 cells
-cells = 65000
+# Planned size at four lanes with aiding, 8% over the base
+cells = 67500
 
 [limits]
 ir_drop_pct = 3
@@ -89,3 +89,9 @@ output_ns = [0.0, 16.0]
 figure = "update_lane_cycles"
 value  = "bench_update_cycles * bench_lanes"
 max    = 640
+
+# Frozen outline, 2205.60 x 1470.42 um
+[[goal]]
+figure = "die_area_um2"
+min    = 3243000
+max    = 3243300

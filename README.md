@@ -89,14 +89,13 @@ threads. Other targets:
 |---|---|
 | `make sim` | every testbench run in Verilator |
 | `make sim-4state` | every testbench run in the four-state simulator |
-| `make place` | placed database under `build/lanes4/place/` |
-| `make gds` | clock trees, routing, repair on the routed database, fill and `build/lanes4/final/final.gds` |
+| `make place` | placed database under `build/base/place/` |
+| `make gds` | clock trees, routing, repair on the routed database, fill and `build/base/final/final.gds` |
 | `make signoff` | everything to GDS, the own checks with their failing cases (scan flush of the final netlist, four-state reset runs, floorplan, clock latency), the clock report, and `signoff run signoff/bte_base.toml` |
 | `make global-route` | the route stage to the end of global route, for the congestion map (`scripts/congestion_map.py`) |
 | `make check-floorplan` | the placed design held to the floorplan plan |
 | `make equiv` | equivalence of the synthesized netlist and the RTL |
 | `make early` | sign-off of constraints on the placed design |
-| `make sweep` | synthesis at three to six lanes, side by side |
 | `make doc-picture` | the README's picture, with ImageMagick's `convert` |
 
 The project needs the installed sign-off command `signoff`, which alone signs
