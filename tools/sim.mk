@@ -3,16 +3,14 @@
 # Testbench runs in the four-state simulator
 # =============================================================================
 
-ifndef BENCH_RUNS
 include tb/bench.mk
-endif
 
 POPPY_DIR  ?= $(BENCH_DIR)/poppy
 POPPY_SEED ?= 1
 
 # Memories and flops start unknown, so the first update after reset runs from
 # unknown SRAM contents
-POPPY_SIM := poppy sim -f $(BENCH_RTL) -f tb/files.f $(BENCH_MODELS) -DFUNCTIONAL \
+POPPY_SIM := poppy sim -f $(BENCH_RTL) -f $(BENCH_TB) $(BENCH_MODELS) -DFUNCTIONAL \
              --top bte_tb --seed $(POPPY_SEED) --threads $(BENCH_JOBS) \
              --build-threads $(BENCH_JOBS) --cache $(POPPY_DIR)/cache
 

@@ -3,7 +3,7 @@
 # Synthesis of the top at the slow corner
 # ==============================================================================
 
-lassign $argv out_dir lanes threads
+lassign $argv out_dir lanes threads rtl_list
 source flow/settings.tcl
 set_thread_count $threads
 
@@ -21,7 +21,7 @@ set_dont_use $synth_dont_use
 # ------------------------------------------------------------------------------
 
 set sources {}
-set list_file [open rtl/files.f]
+set list_file [open $rtl_list]
 foreach line [split [read $list_file] "\n"] {
     set line [string trim $line]
     if {$line ne "" && ![string match "#*" $line] && ![string match "//*" $line]} {

@@ -13,7 +13,7 @@ EQUIV_VERSION  := $(shell eqcheck --version 2>/dev/null)
 # ------------------------------------------------------------------------------
 
 # $(call synthesize,OUT_DIR)
-synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(LANES) $(SYNTH_THREADS) \
+synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(LANES) $(SYNTH_THREADS) $(RTL_LIST) \
                > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
 # ------------------------------------------------------------------------------
