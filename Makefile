@@ -7,14 +7,32 @@ LANES         := 4
 FLOW_THREADS  ?= 4
 SYNTH_THREADS ?= 8
 
+# The base revision builds from rtl/ and tb/. The final revision builds from
+# a copy of both with the aiding patches of eco/ applied (make final-src).
+REVISION  ?= base
+BUILD     := build/$(REVISION)
+FINAL_SRC := build/final/src
+ifeq ($(REVISION),final)
+SRC_DIR   := $(FINAL_SRC)/
+SIGNOFF   := signoff/bte_final.toml
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" +", ",").lstrip("+") \
+               for r in json.load(open("eco/bte_final.json"))["bench"]["plusargs"]))')
+else
+SRC_DIR   :=
+SIGNOFF   := signoff/bte_base.toml
+endif
+
 TOP       := siegenite_bte
-BUILD     := build/base
 SDC       := constraints/siegenite_bte.sdc
 SETTINGS  := flow/settings.tcl
-SIGNOFF   := signoff/bte_base.toml
 TOOLS     := tools/tools.mk
-RTL_FILES := $(shell sed -e 's/\#.*//' -e 's://.*::' rtl/files.f)
+RTL_LIST  := $(SRC_DIR)rtl/files.f
+RTL_FILES := $(shell sed -e 's/\#.*//' -e 's://.*::' $(RTL_LIST) 2>/dev/null)
 SLOW_LIBS := $(shell printf 'source $(SETTINGS)\nputs $$lib_files\n' | tclsh)
+
+BENCH_RTL := $(RTL_LIST)
+BENCH_TB  := $(SRC_DIR)tb/files.f
+BENCH_DIR := build/$(REVISION)/tb
 
 export FLOW_THREADS
 
@@ -40,12 +58,39 @@ hash = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.
        if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # ------------------------------------------------------------------------------
+# Final revision sources
+# ------------------------------------------------------------------------------
+
+ECO_PATCHES := eco/aiding_rtl.patch eco/aiding_tb.patch
+
+.PHONY: final-src
+
+final-src: $(FINAL_SRC)/patched
+
+$(FINAL_SRC)/inputs.sha: rtl/files.f $(shell sed -e 's/\#.*//' -e 's://.*::' rtl/files.f) \
+                         tb/files.f $(wildcard tb/*) $(ECO_PATCHES) FORCE
+	$(call hash,final sources)
+
+# The copy's file lists name the copy, so that both revisions build from the
+# project's root
+$(FINAL_SRC)/patched: $(FINAL_SRC)/inputs.sha
+	rm -rf $(FINAL_SRC)/rtl $(FINAL_SRC)/tb $@
+	mkdir -p $(FINAL_SRC)
+	cp -r rtl tb $(FINAL_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(FINAL_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	sed -i -e 's|^rtl/|$(FINAL_SRC)/rtl/|' $(FINAL_SRC)/rtl/files.f
+	sed -i -e 's|^tb/|$(FINAL_SRC)/tb/|' $(FINAL_SRC)/tb/files.f
+	touch $@
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
 synth: $(BUILD)/synth/$(TOP).v
 
-$(BUILD)/synth/inputs.sha: rtl/files.f $(RTL_FILES) $(SDC) $(SETTINGS) tools/synth.tcl \
+$(BUILD)/synth/inputs.sha: $(RTL_LIST) $(RTL_FILES) $(SDC) $(SETTINGS) tools/synth.tcl \
                             $(TOOLS) FORCE
 	$(call hash,lanes $(LANES) $(SYNTH_VERSION))
 
@@ -206,7 +251,7 @@ doc-picture: $(BUILD)/final/final.odb scripts/layout_picture.tcl
 
 equiv: $(BUILD)/equiv/pass
 
-$(BUILD)/equiv/inputs.sha: $(BUILD)/synth/$(TOP).v rtl/files.f $(RTL_FILES) $(EQUIV_JOB) \
+$(BUILD)/equiv/inputs.sha: $(BUILD)/synth/$(TOP).v $(RTL_LIST) $(RTL_FILES) $(EQUIV_JOB) \
                               $(TOOLS) FORCE
 	$(call hash,lanes $(LANES) $(SYNTH_VERSION) $(EQUIV_VERSION))
 
@@ -304,14 +349,14 @@ reset_x_runs = mkdir -p $(2); failed=0; \
       "$$(grep -h '^reset ' $(2)/$$reset.log)"; \
   done
 
-reset-x: rtl/files.f $(RTL_FILES) $(RESET_X_BENCH)
-	@$(call reset_x_runs,rtl/files.f,$(RESET_X_DIR)/rtl); \
+reset-x: $(RTL_LIST) $(RTL_FILES) $(RESET_X_BENCH)
+	@$(call reset_x_runs,$(RTL_LIST),$(RESET_X_DIR)/rtl); \
 	if [ $$failed -ne 0 ]; then tail -n 20 $(RESET_X_DIR)/rtl/*.log; exit 1; fi
 
 # A copy of the RTL in which one AXI flop loses its reset must fail the runs
 # that reset the AXI domain, and by the check, not by a build error
-reset-x-bad: rtl/files.f $(RTL_FILES) $(RESET_X_BENCH) tests/reset_x/drop_reset.py
-	python3 tests/reset_x/drop_reset.py rtl/files.f $(RESET_X_DIR)/bad/rtl
+reset-x-bad: $(RTL_LIST) $(RTL_FILES) $(RESET_X_BENCH) tests/reset_x/drop_reset.py
+	python3 tests/reset_x/drop_reset.py $(RTL_LIST) $(RESET_X_DIR)/bad/rtl
 	@$(call reset_x_runs,$(RESET_X_DIR)/bad/rtl/files.f,$(RESET_X_DIR)/bad); \
 	if [ $$(grep -lx 'RESET X FAIL' $(RESET_X_DIR)/bad/axi.log $(RESET_X_DIR)/bad/both.log | wc -l) -eq 2 ]; then \
 	    echo "unknown outputs of the bad copy found, as they must be"; \
@@ -362,7 +407,7 @@ own-checks: gds
 	sed -n '1,/^$$/p' $(BUILD)/final/clock.rpt
 
 signoff: own-checks
-	signoff run $(SIGNOFF) -j $(FLOW_THREADS) --out build/signoff/bte_base
+	signoff run $(SIGNOFF) -j $(FLOW_THREADS) --out build/signoff/bte_$(REVISION)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

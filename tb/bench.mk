@@ -12,10 +12,11 @@ BENCH_DIR    ?= build/tb
 BENCH_JOBS   ?= 2
 BENCH_PERIOD ?= 6.982
 BENCH_RTL    ?= rtl/files.f
+BENCH_TB     ?= tb/files.f
 SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # One run a word; commas separate the plusargs of a run
-BENCH_RUNS := test=workload \
+BENCH_RUNS ?= test=workload \
               test=random,seed=1 \
               test=random,seed=2 \
               test=core_reset \
@@ -38,11 +39,11 @@ BENCH_BIN := $(BENCH_DIR)/obj_dir/Vbte_tb
 # Build
 # -----------------------------------------------------------------------------
 
-$(BENCH_BIN): $(BENCH_RTL) tb/files.f $(shell cat $(BENCH_RTL)) $(wildcard tb/*.sv) tb/sg13g2_slgcp_1.v
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(shell cat $(BENCH_RTL) $(BENCH_TB)) tb/sg13g2_slgcp_1.v
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	    -DFUNCTIONAL --top-module bte_tb --Mdir $(BENCH_DIR)/obj_dir \
-	    -f $(BENCH_RTL) -f tb/files.f $(BENCH_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
+	    -f $(BENCH_RTL) -f $(BENCH_TB) $(BENCH_MODELS) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
 # -----------------------------------------------------------------------------
