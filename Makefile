@@ -109,13 +109,39 @@ $(BUILD)/scan/units.rpt: $(BUILD)/scan/scan.odb flow/report_units.tcl
 # Layout stages
 # ------------------------------------------------------------------------------
 
+# The final revision is an ECO on the base's database. Its first stage takes
+# the base's floorplan and grid (pdn.odb) with the final netlist, the scan
+# swap follows, and placement starts from there; the later stages are the
+# base's. BASE_BUILD may name another build of the base with the same outline.
+ifeq ($(REVISION),final)
+BASE_BUILD     ?= build/base
+BASE_DB        := $(BASE_BUILD)/pdn/pdn.odb
+BASE_DEF       := $(BASE_BUILD)/final/final.def
+FLOORPLAN_FLOW := flow/final_floorplan.tcl
+PLACE_IN       := $(BUILD)/scan/scan.odb
+else
+BASE_DB        :=
+BASE_DEF       :=
+FLOORPLAN_FLOW := flow/floorplan.tcl
+PLACE_IN       := $(BUILD)/pdn/pdn.odb
+endif
+
+ifeq ($(REVISION)-$(BASE_BUILD),final-build/base)
+$(BASE_DB): FORCE
+	$(MAKE) --no-print-directory REVISION=base pdn
+
+$(BASE_DEF): FORCE
+	$(MAKE) --no-print-directory REVISION=base final
+endif
+
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(SETTINGS) $(TOOLS) FORCE
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v $(FLOORPLAN_FLOW) $(BASE_DB) $(SETTINGS) $(TOOLS) FORCE
 	$(call hash,$(LAYOUT_VERSION))
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
-	IN_NETLIST=$(BUILD)/synth/$(TOP).v OUT_DB=$@ $(call layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+	BASE_DB=$(BASE_DB) IN_NETLIST=$(BUILD)/synth/$(TOP).v OUT_DB=$@ \
+	  $(call layout,$(FLOORPLAN_FLOW),$(@D)/floorplan.log)
 
 scan: $(BUILD)/scan/scan.odb
 
@@ -135,12 +161,12 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha
 
 place: $(BUILD)/place/place.odb
 
-$(BUILD)/place/inputs.sha: $(BUILD)/pdn/pdn.odb flow/place.tcl flow/scan_stitch.tcl \
+$(BUILD)/place/inputs.sha: $(PLACE_IN) flow/place.tcl flow/scan_stitch.tcl \
                            flow/report_timing.tcl $(SDC) $(SETTINGS) $(TOOLS) FORCE
 	$(call hash,$(LAYOUT_VERSION))
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
-	IN_DB=$(BUILD)/pdn/pdn.odb OUT_DB=$@ $(call layout,flow/place.tcl,$(@D)/place.log)
+	IN_DB=$(PLACE_IN) OUT_DB=$@ $(call layout,flow/place.tcl,$(@D)/place.log)
 	cat $(@D)/timing_summary.rpt
 
 cts: $(BUILD)/cts/cts.odb
