@@ -245,17 +245,18 @@ $(BUILD)/timing/timing_summary.rpt: $(BUILD)/place/place.odb flow/report_timing.
 	@mkdir -p $(@D)
 	IN_DB=$< REPORT_DIR=$(@D) $(call layout,flow/report_timing.tcl,$(@D)/timing.log)
 
-# Utilization counts the scan-inserted netlist, before placement buffering
-check-floorplan: $(BUILD)/place/place.odb
-	IN_DB=$< NETLIST_DEF=$(BUILD)/scan/scan.def \
+# Utilization counts the scan-inserted netlist, before placement buffering.
+# The final revision's macros and die are also compared with the base's.
+check-floorplan: $(BUILD)/place/place.odb $(BASE_DEF)
+	REVISION=$(REVISION) BASE_DEF=$(BASE_DEF) IN_DB=$< NETLIST_DEF=$(BUILD)/scan/scan.def \
 	  $(call layout,scripts/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log) \
 	  || { cat $(BUILD)/place/check_floorplan.log; exit 1; }
 	cat $(BUILD)/place/check_floorplan.log
 
 # The same check must fail on a placement with a turned macro and a moved pin
-check-floorplan-bad: $(BUILD)/place/place.odb
-	NETLIST_DEF=$(BUILD)/scan/scan.def tests/cases/floorplan_bad/run.sh \
-	  $(BUILD)/place/place.def $(BUILD)/floorplan_bad
+check-floorplan-bad: $(BUILD)/place/place.odb $(BASE_DEF)
+	REVISION=$(REVISION) BASE_DEF=$(BASE_DEF) NETLIST_DEF=$(BUILD)/scan/scan.def \
+	  tests/cases/floorplan_bad/run.sh $(BUILD)/place/place.def $(BUILD)/floorplan_bad
 
 picture: $(BUILD)/place/place.png $(BUILD)/final/final.png
 
@@ -396,23 +397,31 @@ reset-x-bad: $(RTL_LIST) $(RTL_FILES) $(RESET_X_BENCH) tests/reset_x/drop_reset.
 
 # Mean register arrival of each tree per corner, as published to chip
 # integration (specification, Clocking), and the tolerance that both trees
-# of both revisions keep
+# of both revisions keep. Each SRAM clock pin also leads its own flip-flops
+# by at least SRAM_LEAD_MIN at the slow corner.
 CLOCK_LATENCY   := slow=1.90 fast=0.80
 LATENCY_TOL     := 0.1
+SRAM_LEAD_MIN   := 0.75
 LATENCY_CHECK    = python3 scripts/check_clock_latency.py $(BUILD)/final/clock.rpt \
-                     --clock core_clk --clock axi_clk --tolerance $(LATENCY_TOL)
+                     --clock core_clk --clock axi_clk --tolerance $(LATENCY_TOL) \
+                     --sram-report $(BUILD)/final/sram_clock.rpt
 
 .PHONY: check-latency check-latency-bad
 
 check-latency: $(BUILD)/final/final.odb scripts/check_clock_latency.py
-	$(LATENCY_CHECK) $(foreach target,$(CLOCK_LATENCY),--target $(target))
+	$(LATENCY_CHECK) $(foreach target,$(CLOCK_LATENCY),--target $(target)) --sram-lead-min $(SRAM_LEAD_MIN)
 
-# Targets 0.3 ns early must fail
+# Targets 0.3 ns early must fail, and so must a lead of 1.5 ns
 check-latency-bad: $(BUILD)/final/final.odb scripts/check_clock_latency.py
 	@if $(LATENCY_CHECK) --target slow=1.60 --target fast=0.50; then \
 	    echo "latency check passed targets 0.3 ns off"; exit 1; \
 	else \
 	    echo "targets 0.3 ns off rejected, as they must be"; \
+	fi
+	@if $(LATENCY_CHECK) $(foreach target,$(CLOCK_LATENCY),--target $(target)) --sram-lead-min 1.5; then \
+	    echo "latency check passed an SRAM clock lead below 1.5 ns"; exit 1; \
+	else \
+	    echo "an SRAM clock lead of 1.5 ns rejected, as it must be"; \
 	fi
 
 # ------------------------------------------------------------------------------

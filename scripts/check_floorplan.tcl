@@ -4,8 +4,10 @@
 # ==============================================================================
 
 # Inputs: IN_DB, or LAYOUT_DEF read with the kit's LEFs, and NETLIST_DEF, the
-# scan stage's DEF, for the utilization. Any FAIL, or an input that can't be
-# read, ends the run with 1.
+# scan stage's DEF, for the utilization. REVISION=final takes the final
+# revision's targets, and BASE_DEF, the base's layout, holds the macros and
+# the die to the base's. Any FAIL, or an input that can't be read, ends the
+# run with 1.
 
 set failures 0
 
@@ -34,9 +36,17 @@ set die_aspect         1.5
 set aspect_slack       0.002
 set macro_count        12
 set top_signal_layer   Metal5
+set base_required      0
 set pin_layers         {Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x      0.48
 set track_pitch_y      0.42
+
+# The final revision adds about 8% logic in the base's outline
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
+  set target_utilization 54.0
+  set region_density_max 70.0
+  set base_required      1
+}
 
 # Planned stack from north to south: group, west index, east index and
 # orientation. R0 has the pins on the bottom edge, MX on the top edge.
@@ -226,6 +236,77 @@ foreach first $macros {
 }
 verdict [expr {[llength $overlaps] == 0}] macro_overlap \
   [expr {[llength $overlaps] ? [join $overlaps ", "] : "none"}]
+
+# Each macro where the base has it: same name, origin and orientation, read
+# from the base's DEF
+proc def_orient {name} {
+  array set odb_orient {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+  return [expr {[info exists odb_orient($name)] ? $odb_orient($name) : $name}]
+}
+
+set base_def ""
+if {[info exists ::env(BASE_DEF)]} {
+  set base_def $::env(BASE_DEF)
+}
+if {$base_def ne ""} {
+  set base_macros [dict create]
+  set base_die    ""
+  if {[catch {
+    set def_file  [open $base_def]
+    set def_units 0
+    while {[gets $def_file line] >= 0} {
+      if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
+        continue
+      }
+      if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+        set base_die [list $x0 $y0 $x1 $y1]
+        continue
+      }
+      if {[regexp {^END COMPONENTS} $line]} {
+        break
+      }
+      if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:FIXED|PLACED|COVER|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
+             $line -> name master_name x y orient]} {
+        set master [$db findMaster $master_name]
+        if {$master ne "NULL" && [$master isBlock]} {
+          dict set base_macros $name [list $x $y [def_orient $orient]]
+        }
+      }
+    }
+    close $def_file
+    if {$def_units != $dbu || $base_die eq ""} {
+      error "units $def_units against $dbu, or no DIEAREA"
+    }
+  } message]} {
+    verdict 0 base_layout "$base_def unreadable: $message"
+  } else {
+    set moved {}
+    foreach inst $macros {
+      set name [$inst getName]
+      set here [list {*}[$inst getLocation] [$inst getOrient]]
+      if {![dict exists $base_macros $name]} {
+        lappend moved "$name not in the base"
+      } elseif {$here ne [dict get $base_macros $name]} {
+        lappend moved "$name at $here, base [dict get $base_macros $name]"
+      }
+    }
+    foreach name [dict keys $base_macros] {
+      if {[$block findInst $name] eq "NULL"} {
+        lappend moved "$name missing"
+      }
+    }
+    verdict [expr {[dict size $base_macros] > 0 && [llength $moved] == 0}] macro_placement_base \
+      [expr {[llength $moved] ? "[llength $moved] differ: [join [lrange $moved 0 2] {, }]" : \
+        "[dict size $base_macros] macros at the base's origins and orientations"}]
+    set die_here [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    verdict [expr {$die_here eq $base_die}] outline_base \
+      [format "die %.2f x %.2f um, base %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]] \
+        [microns [expr {[lindex $base_die 2] - [lindex $base_die 0]}]] \
+        [microns [expr {[lindex $base_die 3] - [lindex $base_die 1]}]]]
+  }
+} elseif {$base_required} {
+  verdict 0 base_layout "the final revision needs BASE_DEF, the base's layout"
+}
 
 # Keep-outs: each macro has a halo and no cell lies in it or under the macro
 set no_halo  {}

@@ -27,7 +27,11 @@ if [ "$status" -eq 0 ]; then
     echo "run.sh: the check passed a broken placement"
     exit 1
 fi
-for item in macro_orientation pin_edges passthrough_heights; do
+items="macro_orientation pin_edges passthrough_heights"
+if [ -n "${BASE_DEF:-}" ]; then
+    items="$items macro_placement_base"
+fi
+for item in $items; do
     if ! grep -q "^FAIL  $item " "$work_dir/check.log"; then
         echo "run.sh: $item did not fail"
         exit 1
