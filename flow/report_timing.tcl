@@ -102,3 +102,50 @@ close $worst
 
 puts [exec cat $report_dir/timing_summary.rpt]
 puts [exec cat $report_dir/worst_paths.rpt]
+
+# ------------------------------------------------------------------------------
+# ACS loop
+# ------------------------------------------------------------------------------
+
+# Worst path of each lane from its path-metric registers back to them, at the
+# slow corner, with its delay from the launching Q pin; the worst lane's path
+# is reported in full
+set loop_cells [dict create]
+foreach cell [get_cells -quiet u_sched.g_lane*.u_lane.path_metric*] {
+  if {[regexp {g_lane\\?\[([0-9]+)\\?\]} [get_full_name $cell] -> lane]} {
+    dict lappend loop_cells $lane $cell
+  }
+}
+set loop [open $report_dir/acs_loop.rpt w]
+puts $loop [format "%-5s %9s %9s %6s  %s" Lane "Slack" "Q to D" "Depth" "Start -> end"]
+set loop_worst ""
+foreach lane [lsort -integer [dict keys $loop_cells]] {
+  set cells [dict get $loop_cells $lane]
+  set path [lindex [find_timing_paths -from $cells -to $cells -path_delay max -scenes slow -group_path_count 1] 0]
+  if {$path eq ""} {
+    puts $loop [format "%-5s no path between its path-metric registers" $lane]
+    continue
+  }
+  set points [get_property $path points]
+  set gates {}
+  foreach point $points {
+    if {![catch {get_cells -of_objects [get_property $point pin]} cell] && $cell ne ""} {
+      lappend gates [get_full_name $cell]
+    }
+  }
+  set slack [get_property $path slack]
+  puts $loop [format "%-5s %9.3f %9.3f %6d  %s -> %s" $lane $slack \
+    [expr {[get_property $path arrival] - [get_property [lindex $points 0] arrival]}] \
+    [expr {max(0, [llength [lsort -unique $gates]] - 2)}] \
+    [get_full_name [get_property [lindex $points 0] pin]] [get_full_name [get_property [lindex $points end] pin]]]
+  if {$loop_worst eq "" || $slack < [lindex $loop_worst 1]} {
+    set loop_worst [list $lane $slack]
+  }
+}
+close $loop
+if {$loop_worst ne ""} {
+  set cells [dict get $loop_cells [lindex $loop_worst 0]]
+  report_checks -from $cells -to $cells -path_delay max -scenes slow -fields {slew capacitance fanout} \
+    -digits 3 > $report_dir/acs_loop_worst.rpt
+}
+puts [exec cat $report_dir/acs_loop.rpt]
