@@ -39,7 +39,7 @@ export FLOW_THREADS
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: doc-picture all synth units floorplan scan pdn place cts global-route route eco final gds timing check-floorplan check-floorplan-bad picture \
+.PHONY: bus-report doc-picture all synth units floorplan scan pdn place cts global-route route eco final gds timing check-floorplan check-floorplan-bad picture \
         signoff-function model-test \
         equiv early ci ci-flow clean FORCE
 
@@ -244,6 +244,20 @@ doc-picture: $(BUILD)/final/final.odb scripts/layout_picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
 	  > $(BUILD)/final/doc_picture.log 2>&1
 	convert $(BUILD)/final/final_600.png -colors 24 PNG8:doc/images/bte_base_routed.png
+
+# Where the lag broadcast and the pass-through run in the final layout
+bus-report: $(BUILD)/final/bus_route.rpt
+
+$(BUILD)/final/bus_route.rpt: $(BUILD)/final/final.odb scripts/bus_route.py
+	{ echo "Lag broadcast, root to each lane's input registers and on to their loads"; \
+	  python3 scripts/bus_route.py $(BUILD)/final/final.def --forward \
+	    --sink 'u_sched.g_lane[*].u_lane.lag_re_in[*]$$_DFF_P_/D' \
+	    --sink 'u_sched.g_lane[*].u_lane.lag_im_in[*]$$_DFF_P_/D'; \
+	  echo; echo "Pass-through, first stage to second stage"; \
+	  python3 scripts/bus_route.py $(BUILD)/final/final.def --group 'none' \
+	    --sink 'u_passthru.pt_out_*$$_DFF_P_/D'; } > $@.tmp
+	mv $@.tmp $@
+	cat $@
 
 # ------------------------------------------------------------------------------
 # Equivalence
