@@ -18,8 +18,10 @@ commit 57be84c, and the final revision keeps them.
 2 Pins
 =======
 
-Every signal pin lies on Metal2 to Metal5. The table gives the edge of each
-interface.
+The block has 607 signal pins. Their names, directions, widths and functions
+are listed in the SIEGENITE-BTE Interface Specification, section 1.2, and the
+abstract holds one pin for each, with VDD and VSS. Every signal pin lies on
+Metal2 to Metal5. The table gives the edge of each interface.
 
 =====================================================  =====  ===============
 Interface                                              Edge   Span (um)
@@ -35,15 +37,31 @@ Bit i of ``pt_out`` leaves the east edge at exactly the height at which bit i
 of ``pt_in`` enters the west edge. The data bits take y = 941.64 + 0.42 i um
 (i = 0 to 127) and the control bits y = 995.40 + 0.42 j um (j = 0 to 7).
 Even-numbered positions are on Metal3 and odd-numbered ones on Metal5. The
-floorplan stage writes the full list as ``passthrough_pins.rpt``.
+floorplan stage writes the full list as ``passthrough_pins.rpt``, and the
+abstract of section 6 gives every pin's shape.
 
 =========
 3 Supply
 =========
 
-The supply pins are the TopMetal1 straps of VDD and VSS, vertical and 37.8 um
-apart for each net. TopMetal2 is left to the chip. The block has one supply,
-and its SRAMs' VDD!, VDDARRAY! and VSS! pins are joined to it inside.
+The block has one supply, and its SRAMs' VDD!, VDDARRAY! and VSS! pins are
+joined to it inside. The supply pins are vertical TopMetal1 straps that run
+the height of the core, from y = 11.12 to 1459.30 um. TopMetal2 is left to
+the chip, which feeds the block by dropping TopVia2 from its own TopMetal2
+onto these straps. A via may land anywhere along a strap. The straps are
+given below.
+
+=====  ======  ===========  ================  ==================
+Net    Count   Width (um)   Pitch (um)        First to last x
+=====  ======  ===========  ================  ==================
+VDD    57      2.20         37.8              52.75 to 2169.55
+VSS    58      2.20         37.8              33.85 to 2188.45
+=====  ======  ===========  ================  ==================
+
+The x figures are the left edges of the straps. The block's share of the
+static IR drop is 3% on each rail, counted from these pins, so the chip's
+grid down to TopMetal1 must keep its own drop within the chip's share. The
+base measured 0.16% (1.9 mV) fed at the TopMetal1 pins (R09 sign-off).
 
 ===================
 4 Clocks and timing
@@ -70,6 +88,16 @@ Sign-off's own arrivals on the same layout are 1.948 / 1.910 ns slow and
 delivers ``clk`` and ``axi_clk`` to the pins with their edges aligned as the
 block assumes.
 
+The project's constraints refer each budget to the clock pin of the register
+nearest the mean arrival, which the sign-off installation finds on the
+layout. The standalone SDCs of section 6 carry the published latency as
+numbers instead. Because the reference is a register's clock pin, its
+arrival takes the 5% derate like any clock path, so the SDC adds 1.05 times
+the latency to the maximum input delay and 0.95 times it to the minimum, and
+subtracts 0.95 and 1.05 times it from the maximum and minimum output delay.
+The corner is chosen by ``SDC_CORNER`` (``slow`` or ``fast``, ``slow`` when
+unset). There is no published latency at the typical corner.
+
 Both neighbors of the pass-through bus are modelled by an ``sg13g2_buf_2``
 driver and a 20 fF load, with 3.1 ns of the cycle outside the block on each
 side. The bus has exactly two register stages and no reset, so it keeps
@@ -80,5 +108,156 @@ flowing through a reset of this block.
 ==========
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous, active low, and each is released
-inside the block through its own synchronizer. Each must be held for at least
-three edges of its own clock. In test mode both synchronizers are bypassed.
+inside the block through its own synchronizer. The rules below bind the chip.
+
+- Each reset must be held low for at least three rising edges of its own
+  clock, with that clock running.
+- Either reset may be asserted alone. A core reset alone leaves the registers
+  and the AXI4-Lite port working, and an AXI reset alone leaves the datapath
+  running, as the SIEGENITE-BTE Interface Specification, section 6, gives in
+  full.
+- While the logic behind a port is in reset, the port accepts no transfer.
+  After ``rst_n`` rises, ``corr_ready`` rises at the third ``clk`` edge.
+  After ``axi_rst_n`` rises, the first AXI4-Lite handshake comes at the fourth
+  ``axi_clk`` edge at the earliest.
+- Assertion reaches the flip-flops' clears within one core period (6.982 ns)
+  from the pin. Release has no timing relation to the pins, because each
+  synchronizer takes it.
+- The pass-through bus has no reset and keeps flowing through either reset.
+- In test mode (``test_mode`` high) both synchronizers are bypassed, and the
+  tester drives every clear straight from the pin.
+
+=================
+6 Hand-off views
+=================
+
+``make views`` writes the views of a revision from its final database into
+``views/`` under the revision's build folder (``build/base/views`` for the
+base). Every file is named after the top module, and the table lists them.
+
+==================================  ============================================
+File                                Content
+==================================  ============================================
+``siegenite_bte.gds``               Layout, the flow's final GDS
+``siegenite_bte.lef``               Abstract, written by ``flow/views_lef.tcl``
+``siegenite_bte.v``                 Netlist of the final database, with the scan
+                                    chains, fill and antenna cells
+``siegenite_bte_slow.lib``          Timing model of each corner, in ``func``
+``siegenite_bte_typical.lib``
+``siegenite_bte_fast.lib``
+``siegenite_bte_slow.spef``         Extracted parasitics of each corner
+``siegenite_bte_typical.spef``
+``siegenite_bte_fast.spef``
+``siegenite_bte_func.sdc``          Standalone constraints of each mode
+``siegenite_bte_scan_shift.sdc``
+==================================  ============================================
+
+The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole die, so the
+chip routes over the block on TopMetal2 alone. It carries no antenna figures,
+because those follow the block's own routing, so the chip's antenna check
+across the boundary is made on the merged GDS. The committed copy is
+``views/siegenite_bte.lef``, and sign-off compares it with the abstract that
+each revision writes.
+
+Each timing model is written in a session of its own with only its corner
+loaded, with the functional mode's constraints less the driving cell, and
+with that corner's parasitics. The parasitics are the nominal extraction with
+its capacitance scaled as sign-off scales it. The models carry no OCV derate,
+so the chip applies its own. The corners are given below.
+
+=========  ===========  ================  ============================
+Corner     Supply (V)   Temperature (C)   Parasitic capacitance scale
+=========  ===========  ================  ============================
+slow       1.08         125               1.12
+typical    1.20         25                1.00
+fast       1.32         -40               0.88
+=========  ===========  ================  ============================
+
+The fast model of the SRAMs is characterized at -55 C. The standalone SDCs
+are generated from the project's SDC by ``scripts/standalone_sdc.tcl`` and
+need nothing from the sign-off installation. ``make check-views`` reads each
+of them on the netlist with the slow parasitics and compares every port's
+setup and hold slack with that under the project's SDC, without the
+pessimism credit that the project's on-chip reference earns. Both modes read
+without a message and every port lies within 9 ps, the published latency's
+distance from the measured one. The check fails with the slow latency 0.1 ns
+off (1,144 port slacks out of 15 ps). With the credit, the project's SDC
+gives the outputs up to 0.195 ns more slack (``s_axi_rvalid``), so the
+standalone SDC is the more pessimistic of the two there.
+
+================
+7 Port timing
+================
+
+The port arcs of the timing models are read at 0.1 ns transition on every
+pin and a 20 fF load, against the budgets of the SIEGENITE-BTE Specification,
+section 10, which the sign-off limits hold. The margin of an input is the
+period less the published latency, the budget, the setup time and 0.21 ns of
+uncertainty for setup, and the latency less the hold time and 50 ps for hold.
+The margin of an output is the period and latency less the budget, the
+clock-to-output time and 0.21 ns for setup, and the least clock-to-output time
+less the latency and 50 ps for hold. Every minimum external delay is 0 ns.
+The table gives the worst port of each class, from the views of the final
+database of R09 (``make check-views``).
+
+=========  ==============  ======  ===========  ===========  ===========  ===================
+Ports      Arc             Corner  Model (ns)   Budget (ns)  Margin (ns)  Worst port
+=========  ==============  ======  ===========  ===========  ===========  ===================
+corr_*     setup           slow    0.621        2.8          1.451        ``corr_valid``
+corr_*     hold            slow    1.418        0.0          0.432        ``corr_data[49]``
+corr_*     hold            fast    0.592        0.0          0.158        ``corr_data[36]``
+corr_*     clock-to-out    slow    2.531        2.8          3.341        ``corr_ready``
+corr_*     min clk-to-out  slow    2.503        0.0          0.553        ``corr_ready``
+corr_*     min clk-to-out  fast    1.036        0.0          0.186        ``corr_ready``
+est_*      setup           slow    0.783        3.5          0.589        ``est_ready``
+est_*      hold            slow    1.103        0.0          0.747        ``est_ready``
+est_*      hold            fast    0.492        0.0          0.258        ``est_ready``
+est_*      clock-to-out    slow    3.681        3.5          1.491        ``est_data[17]``
+est_*      min clk-to-out  slow    2.402        0.0          0.452        ``est_data[96]``
+est_*      min clk-to-out  fast    1.010        0.0          0.160        ``est_data[96]``
+s_axi_*    setup           slow    2.834        6.3          2.720        ``s_axi_araddr[3]``
+s_axi_*    hold            slow    1.551        0.0          0.299        ``s_axi_bready``
+s_axi_*    hold            fast    0.670        0.0          0.080        ``s_axi_bready``
+s_axi_*    clock-to-out    slow    2.880        6.3          6.474        ``s_axi_rdata[2]``
+s_axi_*    min clk-to-out  slow    2.451        0.0          0.501        ``s_axi_wready``
+s_axi_*    min clk-to-out  fast    1.045        0.0          0.195        ``s_axi_wready``
+pt_*       setup           slow    -0.494       3.1          2.266        ``pt_in_data[67]``
+pt_*       hold            slow    1.318        0.0          0.532        ``pt_in_data[31]``
+pt_*       hold            fast    0.562        0.0          0.188        ``pt_in_data[31]``
+pt_*       clock-to-out    slow    3.450        3.1          2.122        ``pt_out_data[30]``
+pt_*       min clk-to-out  slow    2.345        0.0          0.395        ``pt_out_data[121]``
+pt_*       min clk-to-out  fast    0.990        0.0          0.140        ``pt_out_data[121]``
+=========  ==============  ======  ===========  ===========  ===========  ===================
+
+Every class meets its budget in the models. The least margin is AXI4-Lite
+input hold at the fast corner (80 ps). The figures carry no OCV derate, and
+sign-off's port slacks, which do, are the binding ones. The fast model's
+clock-to-output times are those of the fast corner (1.036 ns for
+``corr_ready``, against 2.531 ns slow). The check fails when the slow model
+stands in for the fast one, and also on a fast model written with the slow
+corner loaded in the same session, which takes the slow minimum period of
+both clocks (6.949 and 5.158 ns in place of 2.885 and 2.088 ns).
+
+==================
+8 Final revision
+==================
+
+The final revision adds known-bit aiding as an ECO on the base's database.
+It keeps the outline, the pins and their shapes, the macro placement, the
+supply straps and the clock latency targets, so it drops in for the base
+without a change to the chip's floorplan, routing or power connection.
+``make views``, run with the build folder of the final revision, writes the
+same set of files.
+
+- The abstract must equal the committed base abstract. It blocks every
+  occupied layer over the whole die and leaves out the routing-dependent
+  antenna figures, so it does not depend on the routing. Abstracts written
+  from the placed, the routed and the repaired database of R09 are identical.
+  Sign-off compares each revision's abstract with the committed one.
+- The GDS, the netlist and the parasitics are replaced. The netlist adds the
+  aiding logic and its registers.
+- The timing models differ, because the aiding lies on the compare path and
+  the ECO adds buffers. The chip is timed again with the final models.
+- The standalone SDCs change only if the project's constraints do. The
+  published latency and the port budgets stay the same, and both trees are
+  held to them by the same check.

@@ -97,6 +97,9 @@ threads. Other targets:
 | `make equiv` | equivalence of the synthesized netlist and the RTL |
 | `make early` | sign-off of constraints on the placed design |
 | `make doc-picture` | the README's picture, with ImageMagick's `convert` |
+| `make views` | the hand-off views (GDS, LEF, netlist, Liberty and SPEF at three corners, SDC of each mode) under `build/base/views/` |
+| `make check-views` | the standalone SDCs against the project's, and the Liberty port timing against the budgets, each with its failing case |
+| `make publish-abstract` | copies the built abstract to `views/siegenite_bte.lef`, which sign-off compares with each revision's |
 
 The project needs the installed sign-off command `signoff`, which alone signs
 the design off, the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, Verilator,
@@ -113,5 +116,6 @@ their versions and the step that each runs.
 | `flow/`, `scripts/` | layout stages and the project's own checks |
 | `tools/` | tool command lines, synthesis script, versions |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface specification, review table |
+| `doc/` | specification, interface specification, integration notes, review table |
+| `views/` | the published abstract |
 | `runs/` | table of runs and a record of each run that decided something |
