@@ -6,12 +6,12 @@
 # Included by the Makefile after TOP, BUILD, SDC and CLOCK_LATENCY. The views
 # of a revision are built from its final stage; VIEWS_SOURCE names another
 # folder that holds final.odb and final.gds.
-VIEWS_SOURCE ?= $(BUILD)/final
-VIEWS        := $(BUILD)/views
-VIEW_WORK    := $(VIEWS)/work
-VIEW_CORNERS := slow typical fast
-VIEW_MODES   := func scan_shift
-VIEW_LIMITS  := signoff/bte_base.limits.toml
+VIEWS_SOURCE  ?= $(BUILD)/final
+VIEWS         := $(BUILD)/views
+VIEW_WORK     := $(VIEWS)/work
+VIEW_CORNERS  := slow typical fast
+VIEW_MODES    := func scan_shift
+VIEW_LIMITS   ?= signoff/bte_base.limits.toml
 PUBLISHED_LEF := views/$(TOP).lef
 
 VIEW_FILES := $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v \
