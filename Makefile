@@ -426,7 +426,7 @@ own-checks: gds
 	cat $(BUILD)/final/checks.rpt $(BUILD)/final/timing_summary.rpt
 	sed -n '1,/^$$/p' $(BUILD)/final/clock.rpt
 
-signoff: own-checks
+signoff: own-checks views check-views
 	signoff run $(SIGNOFF) -j $(FLOW_THREADS) --out build/signoff/bte_$(REVISION)
 
 # ------------------------------------------------------------------------------
