@@ -427,7 +427,7 @@ own-checks: gds
 	sed -n '1,/^$$/p' $(BUILD)/final/clock.rpt
 
 signoff: own-checks views check-views
-	signoff run $(SIGNOFF) -j $(FLOW_THREADS) --out build/signoff/bte_$(REVISION)
+	signoff run $(SIGNOFF) --record -j $(FLOW_THREADS) --out build/signoff/bte_$(REVISION)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
