@@ -119,6 +119,7 @@ BASE_DB        := $(BASE_BUILD)/pdn/pdn.odb
 BASE_DEF       := $(BASE_BUILD)/final/final.def
 FLOORPLAN_FLOW := flow/final_floorplan.tcl
 PLACE_IN       := $(BUILD)/scan/scan.odb
+VIEW_LIMITS    := signoff/bte_final.limits.toml
 else
 BASE_DB        :=
 BASE_DEF       :=

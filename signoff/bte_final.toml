@@ -137,3 +137,12 @@ names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr
           "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
           "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are word aligned, protection is ignored, and no register holds a bit in byte 3"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The base's published abstract, which the final revision must write unchanged
+[[rebuilt]]
+committed = "views/siegenite_bte.lef"
+built     = "build/final/views/siegenite_bte.lef"
