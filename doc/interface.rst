@@ -325,10 +325,13 @@ DOPPLER   [23:0]   DOPPLER      Assisted Doppler, signed, 2^-6 Hz
 CODE      [23:0]   CODE         Assisted code phase, unsigned, 2^-10 chip
 AID       [7:0]    SIGN         Final revision. Predicted bit of block j in bit
                                 j, 0 for +1
-AID       [15:8]   MASK         Final revision. Bit j set aids block j
+AID       [15:8]   MASK         Final revision. Bit j set aids block j,
+                                cleared when sampled or late (SIEGENITE-BTE
+                                Specification, section 11.1)
 AID       [23:16]  UPDATE       Final revision. Number of the update aided
 COUNT     [7:0]    NEXT         Number of the channel's next update, modulo 256
-COUNT     [15:8]   LATE         Late aiding masks, 0 in the base
+COUNT     [15:8]   LATE         Late aiding masks, modulo 256, 0 in the
+                                base
 ========  =======  ===========  ================================================
 
 STATUS and COUNT are flip-flops of the core domain, and a read returns their

@@ -904,7 +904,100 @@ on the compare path.
 
 The final revision's utilization is near 54%, its region densities stay below
 70% (section 8.3), and its clock trees meet the latency targets of the base
-(section 8.5).
+(section 8.5). Without an aiding mask it behaves exactly as the base, except
+that ID reads REVISION = 2.
+
+11.1 Aiding register
+--------------------
+
+An update samples the AID register of its channel at its start edge, together
+with SYSTEM, DOPPLER and CODE, and compares it with its own number n. A mask
+is pending while MASK is not zero. The table gives the outcome for a pending
+mask, with d = (UPDATE - n) mod 256. An update without a pending mask is not
+aided, and a first update samples the register like any other.
+
+==========  ==========================  =======================================
+d           Update                      Mask
+==========  ==========================  =======================================
+0           Aided by SIGN and MASK      Cleared
+1 to 127    Not aided                   Kept for a later update
+128 to 255  Not aided                   Cleared, and LATE increments modulo 256
+==========  ==========================  =======================================
+
+A mask written after its update has started therefore stays pending until the
+next start of its channel, which counts it as late. The clear acts on MASK
+alone, and SIGN and UPDATE keep their values. It takes effect at the first
+``axi_clk`` edge after the start edge. A write of the MASK byte
+(``s_axi_wstrb[1]``) whose handshake edge is the start edge or a later one was
+not sampled, so its value is kept and judged at the next start. A write of the
+other bytes alone does not stop the clear.
+
+The outcome of other events is listed below.
+
+- A write to AID replaces a pending mask, and the replaced mask is not counted.
+- A core reset keeps AID, as it keeps every register, and clears LATE with
+  NEXT. A pending mask is then judged against the update numbers that follow
+  the reset. A mask sampled by an update that the reset stops stays cleared.
+- An AXI reset returns AID to 0, which drops a pending mask without counting
+  it. LATE keeps its value.
+- Disabling a channel leaves AID unchanged. A queued update that the disable
+  cancels samples nothing.
+
+11.2 Aided trellis
+------------------
+
+The sampled mask and signs apply to blocks 0 to 7 of the new half. The mask
+and signs of a channel's previous update stay in force for its blocks 5 to 7,
+which the next update counts as blocks -3 to -1. A first update takes blocks
+-3 to -1 as unmasked. A bit value v is admitted at block i when mask bit i is
+clear or v equals sign bit i.
+
+After step j, state y = {b_j, b_(j-1), b_(j-2)} is valid when each of its
+three bits is admitted at its block, and with j = -1 the same rule gives the
+states valid at the start of the update. A state that no admitted branch
+reaches is exactly one with a bit that is not admitted. The valid flags are
+therefore the same in every bin, and at least one state is always valid.
+
+The candidates x0 and x1 of state y at step j differ only in their bit of
+block j - 3. Where that block is masked, only the candidate whose bit equals
+the sign is valid, and the compare of section 2.4 is skipped, with s the sign
+bit of block j - 3.
+
+::
+
+    if mask(j - 3):   PM'[y] = m_s, decision s
+    else:             section 2.4
+
+Every state follows this rule. The metric and decision of an invalid state are
+never used, because no valid state takes it as a candidate and the searches
+below pass it over. The mask bits and signs of block j - 3 are registered ahead
+of step j, so the compare path gains one multiplexer on the decision.
+
+The best state of a bin (section 2.6) is the first maximum over its valid
+states. The search starts with the lowest valid state and takes a later valid
+state s whenever signed(PM[s] - PM[best]) > 0. The floor (section 2.5) takes
+Mb over the states valid at the start of the update and moves all eight
+metrics, valid or not. The final best of a bin is taken over the states valid
+after step 7. A first update starts with every state valid and every metric 0.
+
+Every valid state after step t is reached from every valid state after step
+t - 3 through admitted branches, so the valid metrics of a bin stay within
+6 bm_max of each other. Every valid state keeps at least one admitted branch,
+so the bin's best falls by at most bm_max a step, and the bound D + 16 bm_max
+of section 3.2 holds.
+
+11.3 Traceback, wipe and estimate
+---------------------------------
+
+Traceback (section 2.7) is unchanged. It starts at a valid state, whose bits
+are the signs of its masked blocks, and every decision at a step whose block
+j - 3 is masked names that block's sign. Traceback therefore gives the
+predicted sign at every masked block, in both halves, and the wipe (section
+2.8) uses it. The older half's blocks 5 to 7 are taken through the masks of
+the previous update that the new half's steps 0 to 2 apply.
+
+The estimate word keeps its layout (Interface Specification, section 3.2) and
+carries no aiding field. An aided update is known by its update number.
 
 =============
 12 RTL freeze
