@@ -181,7 +181,8 @@ check-floorplan: $(BUILD)/place/place.odb
 	  || { cat $(BUILD)/place/check_floorplan.log; exit 1; }
 	cat $(BUILD)/place/check_floorplan.log
 
-# The same check must fail on a placement with a turned macro and a moved pin
+# The same check must fail on a placement with a turned macro, moved pins and
+# a changed outline
 check-floorplan-bad: $(BUILD)/place/place.odb
 	NETLIST_DEF=$(BUILD)/scan/scan.def tests/cases/floorplan_bad/run.sh \
 	  $(BUILD)/place/place.def $(BUILD)/floorplan_bad

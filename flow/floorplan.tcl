@@ -7,16 +7,16 @@
 # Outline parameters
 # ------------------------------------------------------------------------------
 
-# Empty core sizes are derived from the netlist. Set both, in microns, to
-# freeze the outline; the derived figures are then only reported.
-set frozen_core_width   ""
-set frozen_core_height  ""
+source [file join [file dirname [info script]] settings.tcl]
+
+# The outline is frozen at the published core, and the derived figures are
+# only reported. With both sizes empty the core is derived from the netlist.
+set frozen_core_width   [lindex $outline_core_size 0]
+set frozen_core_height  [lindex $outline_core_size 1]
 
 set target_utilization  0.50
 set die_aspect          1.5
 set core_margin         10.0
-
-source [file join [file dirname [info script]] settings.tcl]
 
 # ------------------------------------------------------------------------------
 # Netlist
@@ -116,6 +116,18 @@ if {$frozen_core_width ne "" && $frozen_core_height ne ""} {
 set die_w [expr {$core_w + 2 * $margin_x}]
 set die_h [expr {$core_h + 2 * $margin_y}]
 set utilization [expr {$cell_area / ($core_w * $core_h - $macro_area)}]
+
+# Grid snapping or a new margin must not move the frozen outline
+if {$outline_source eq "frozen"} {
+  set built     [list $die_w $die_h $margin_x $margin_y $core_w $core_h]
+  set published [concat $outline_die $outline_core_origin $outline_core_size]
+  foreach value $built target $published {
+    if {abs($value - $target) > 0.0005} {
+      error [format "floorplan: die %.2f x %.2f with core at (%.2f, %.2f) of %.2f x %.2f um is not the published outline (%s)" \
+        {*}$built $published]
+    }
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Macro stack
@@ -395,13 +407,18 @@ foreach bterm [$block getBTerms] {
 set pt_inputs [lsort -index 1 -integer $pt_inputs]
 set pt_inputs [lsort -index 0 -decreasing $pt_inputs]
 
+# A frozen outline takes the published heights; a derived one centres the
+# pins on the corridor.
 set pin_count  [llength $pt_inputs]
 set pin_span   [expr {($pin_count - 1) * $track_pitch_y}]
 set corridor_y [expr {($corridor_top + $corridor_bottom) / 2.0}]
 set first_y    [snap [expr {$corridor_y - $pin_span / 2.0}] $track_pitch_y]
+if {$outline_source eq "frozen"} {
+  set first_y $passthrough_data_y
+}
 if {$first_y < $corridor_bottom || $first_y + $pin_span > $corridor_top} {
-  error [format "floorplan: %d pass-through pins need %.2f um, the corridor is %.2f um" \
-    $pin_count $pin_span [expr {$corridor_top - $corridor_bottom}]]
+  error [format "floorplan: %d pass-through pins need %.2f um from %.2f um, the corridor is %.2f to %.2f um" \
+    $pin_count $pin_span $first_y $corridor_bottom $corridor_top]
 }
 
 set pt_report {}
@@ -412,8 +429,16 @@ foreach entry $pt_inputs {
   if {[$block findBTerm $out_name] eq "NULL"} {
     error "floorplan: $in_name has no output $out_name"
   }
-  set layer [expr {$bit % 2 == 0 ? "Metal3" : "Metal5"}]
-  set y     [format %.3f [expr {$first_y + $bit * $track_pitch_y}]]
+  set y [expr {$first_y + $bit * $track_pitch_y}]
+  if {$outline_source eq "frozen"} {
+    set y [passthrough_pin_y $in_name]
+    if {$y eq ""} {
+      error "floorplan: $in_name has no published height"
+    }
+  }
+  set position [expr {round(($y - $first_y) / $track_pitch_y)}]
+  set layer [expr {$position % 2 == 0 ? "Metal3" : "Metal5"}]
+  set y     [format %.3f $y]
   place_pin -pin_name $in_name  -layer $layer -location [list 0 $y] -force_to_die_boundary
   place_pin -pin_name $out_name -layer $layer -location [list $die_w $y] -force_to_die_boundary
   lappend pt_report [list $in_name $out_name $layer]

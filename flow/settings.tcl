@@ -7,6 +7,36 @@ set top_module  siegenite_bte
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # ------------------------------------------------------------------------------
+# Published outline
+# ------------------------------------------------------------------------------
+
+# Frozen with the RTL and published to chip integration, in um. The
+# floorplan builds exactly this outline and these pin heights, and the
+# floorplan check fails on any other.
+set outline_die          {2205.60 1470.42}
+set outline_core_origin  {10.08 11.34}
+set outline_core_size    {2185.44 1447.74}
+
+set passthrough_data_y     941.64
+set passthrough_data_bits  128
+set passthrough_ctrl_y     995.40
+set passthrough_ctrl_bits  8
+set passthrough_pitch      0.42
+
+# Published height of a pass-through pin in um, the same on both edges;
+# empty for any other port
+proc passthrough_pin_y {name} {
+  global passthrough_data_y passthrough_data_bits passthrough_ctrl_y passthrough_ctrl_bits passthrough_pitch
+  if {![regexp {^pt_(in|out)_(data|ctrl)\\?\[([0-9]+)\\?\]$} $name -> side bus bit]} {
+    return ""
+  }
+  if {$bit >= [set passthrough_${bus}_bits]} {
+    return ""
+  }
+  return [expr {[set passthrough_${bus}_y] + $bit * $passthrough_pitch}]
+}
+
+# ------------------------------------------------------------------------------
 # Kit
 # ------------------------------------------------------------------------------
 
@@ -32,6 +62,7 @@ set lib_files $corner_libs(slow)
 # Wire values fitted by the kit's flow, and its extraction rules
 set rc_script        $platform_dir/setRC.tcl
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
+
 
 # ------------------------------------------------------------------------------
 # Cells

@@ -104,6 +104,26 @@ set aspect [expr {$die_h > 0 ? $die_w / $die_h : 0}]
 verdict [expr {abs($aspect / $die_aspect - 1) <= $aspect_slack}] outline_aspect \
   [format "%.2f x %.2f um, %.4f (target %.1f)" $die_w $die_h $aspect $die_aspect]
 
+# The published outline, to the database unit
+proc at_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set die_box  [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set die_want [list 0 0 [at_dbu [lindex $outline_die 0]] [at_dbu [lindex $outline_die 1]]]
+verdict [expr {$die_box eq $die_want}] outline_die \
+  [format "%.2f x %.2f um at (%.2f, %.2f) (published %.2f x %.2f at the origin)" $die_w $die_h \
+    [microns [$die xMin]] [microns [$die yMin]] {*}$outline_die]
+
+lassign $outline_core_origin core_x core_y
+lassign $outline_core_size core_w core_h
+set core_box  [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set core_want [list [at_dbu $core_x] [at_dbu $core_y] [at_dbu [expr {$core_x + $core_w}]] [at_dbu [expr {$core_y + $core_h}]]]
+verdict [expr {$core_box eq $core_want}] outline_core \
+  [format "%.2f x %.2f um at (%.2f, %.2f) (published %.2f x %.2f at (%.2f, %.2f))" \
+    [microns [$core dx]] [microns [$core dy]] [microns [$core xMin]] [microns [$core yMin]] \
+    $core_w $core_h $core_x $core_y]
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
@@ -547,6 +567,31 @@ foreach bterm [$block getBTerms] {
 verdict [expr {$pairs > 0 && [llength $unequal] == 0}] passthrough_heights \
   [expr {[llength $unequal] ? "[llength $unequal] unequal: [join [lrange $unequal 0 3] {, }]" : \
     [format "%d pairs level, %.2f to %.2f um" $pairs [microns $pt_low] [microns $pt_high]]}]
+
+# Every pass-through pin at its published height, and none missing
+set published  0
+set off_height {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match pt_* $name]} {
+    continue
+  }
+  set want [passthrough_pin_y $name]
+  if {$want eq ""} {
+    lappend off_height "$name unpublished"
+  } elseif {[llength [$bterm getBPins]] == 0} {
+    lappend off_height "$name unplaced"
+  } elseif {[pin_y $bterm] != [at_dbu $want]} {
+    lappend off_height [format "%s %.3f, not %.3f" $name [microns [pin_y $bterm]] $want]
+  } else {
+    incr published
+  }
+}
+set published_want [expr {2 * ($passthrough_data_bits + $passthrough_ctrl_bits)}]
+verdict [expr {[llength $off_height] == 0 && $published == $published_want}] passthrough_published \
+  [expr {[llength $off_height] ? "[llength $off_height] off: [join [lrange $off_height 0 3] {, }]" : \
+    [format "%d of %d pins, data from %.2f um, control from %.2f um, %.2f um apart" $published $published_want \
+      $passthrough_data_y $passthrough_ctrl_y $passthrough_pitch]}]
 
 set corridor ""
 if {[dict exists $regions corridor]} {

@@ -27,7 +27,7 @@ if [ "$status" -eq 0 ]; then
     echo "run.sh: the check passed a broken placement"
     exit 1
 fi
-for item in macro_orientation pin_edges passthrough_heights; do
+for item in macro_orientation pin_edges passthrough_heights outline_die outline_core passthrough_published; do
     if ! grep -q "^FAIL  $item " "$work_dir/check.log"; then
         echo "run.sh: $item did not fail"
         exit 1
