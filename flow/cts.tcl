@@ -22,7 +22,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set ::env(SDC_MODE) func
 read_sdc $sdc_file
-source $rc_script
+set_corner_rc
 set_dont_use $dont_use_cells
 
 # Repair times the shift paths too, and keeps the scan_en tree

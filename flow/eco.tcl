@@ -31,7 +31,7 @@ set ::clock_tree_built 1
 set ::env(SDC_MODE) func
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $rc_script
+set_corner_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 foreach {layer adjustment} $global_route_adjustments {

@@ -3,12 +3,11 @@
 # Extracted parasitics for each corner, as sign-off times them
 # ==============================================================================
 
-# The extraction rules hold one nominal model. Sign-off times the slow corner
-# with its capacitance times 1.12 and the fast corner times 0.88, so each
-# corner reads a scaled copy of the nominal extraction. Extraction drops the
-# router's patches from the database, so a session that writes the database
-# afterwards has the files written by a session of their own (spef.tcl).
-array set corner_cap_scale {slow 1.12 fast 0.88}
+# Each corner reads a copy of the nominal extraction with its capacitance
+# scaled by the settings' corner_cap_scale, as sign-off times it. Extraction
+# drops the router's patches from the database, so a session that writes the
+# database afterwards has the files written by a session of their own
+# (spef.tcl).
 set parasitics_scaler [file normalize [file join [file dirname [info script]] .. scripts scale_spef.py]]
 
 # Extracts the loaded design and writes DIR/CORNER.spef for every corner

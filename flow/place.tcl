@@ -29,7 +29,7 @@ if {[regexp -line {^.*(not found|does nothing).*$} $sdc_log line]} {
   error "place: the constraints name something that is not in the design: $line"
 }
 
-source $rc_script
+set_corner_rc
 set_dont_use $dont_use_cells
 
 # ------------------------------------------------------------------------------

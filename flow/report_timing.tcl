@@ -10,7 +10,7 @@ if {![info exists report_dir]} {
   read_design $::env(IN_DB)
   set ::env(SDC_MODE) func
   read_sdc [file join [file dirname [info script]] .. constraints siegenite_bte.sdc]
-  source $rc_script
+  set_corner_rc
   estimate_parasitics -placement
 }
 file mkdir $report_dir

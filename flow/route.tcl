@@ -28,7 +28,7 @@ set ::clock_tree_built 1
 set ::env(SDC_MODE) func
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $rc_script
+set_corner_rc
 set_dont_use $dont_use_cells
 
 proc slack_summary {label} {

@@ -63,6 +63,35 @@ set lib_files $corner_libs(slow)
 set rc_script        $platform_dir/setRC.tcl
 set extraction_rules $platform_dir/IHP_rcx_patterns.rules
 
+# The extraction rules hold one nominal model. Sign-off times the slow corner
+# with its capacitance times 1.12 and the fast corner times 0.88, resistance
+# kept, and the flow scales its own extraction and estimates alike.
+array set corner_cap_scale {slow 1.12 fast 0.88}
+
+# The kit's wire values for every corner, each with its capacitance scaled as
+# sign-off scales the extraction, so that the estimates of placement, the
+# trees and global routing time each corner as sign-off does
+proc set_corner_rc {} {
+  global rc_script corner_names corner_cap_scale
+  source $rc_script
+  set kit_file [open $rc_script]
+  set lines [split [read $kit_file] "\n"]
+  close $kit_file
+  foreach corner $corner_names {
+    foreach line $lines {
+      if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+        continue
+      }
+      set words [string trim $line]
+      set at [lsearch -exact $words -capacitance]
+      if {$at >= 0} {
+        incr at
+        lset words $at [expr {[lindex $words $at] * $corner_cap_scale($corner)}]
+      }
+      {*}$words -corner $corner
+    }
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Cells

@@ -12,7 +12,7 @@ if {![info exists report_dir]} {
   set ::clock_tree_built 1
   set ::env(SDC_MODE) func
   read_sdc [file join [file dirname [info script]] .. constraints siegenite_bte.sdc]
-  source $rc_script
+  set_corner_rc
   set parasitics placement
   if {[info exists ::env(PARASITICS)]} {
     set parasitics $::env(PARASITICS)
