@@ -138,12 +138,15 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 final: $(BUILD)/final/final.odb
 
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb flow/finish.tcl flow/parasitics.tcl scripts/scale_spef.py \
-                           flow/report_timing.tcl scripts/clock_report.tcl $(SDC) $(SETTINGS) $(TOOLS) FORCE
+                           flow/report_timing.tcl flow/report_acs.tcl scripts/clock_report.tcl $(SDC) $(SETTINGS) \
+                           $(TOOLS) FORCE
 	$(call hash,$(LAYOUT_VERSION))
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
 	IN_DB=$(BUILD)/eco/eco.odb OUT_DB=$@ $(call layout,flow/finish.tcl,$(@D)/finish.log)
 	cat $(@D)/checks.rpt
+	head -8 $(@D)/acs_loop.rpt
+	head -1 $(@D)/scan_shift_setup.rpt
 
 # ------------------------------------------------------------------------------
 # GDS

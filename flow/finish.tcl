@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
 
 set report_dir [file dirname $::env(OUT_DB)]
 file mkdir $report_dir
@@ -133,3 +134,11 @@ read_corner_spefs $report_dir/spef
 set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] report_timing.tcl]
 source [file join [file dirname [info script]] .. scripts clock_report.tcl]
+source [file join [file dirname [info script]] report_acs.tcl]
+
+# The shift mode has constraints of its own, so it is timed in a session of
+# its own on the same database and corner files
+exec env IN_DB=$::env(OUT_DB) SPEF_DIR=$report_dir/spef REPORT_DIR=$report_dir SDC_MODE=scan_shift \
+  [info nameofexecutable] -exit -no_splash -threads $flow_threads $flow_dir/report_acs.tcl \
+  > $report_dir/scan_shift.log 2>@1
+puts [exec head -1 $report_dir/scan_shift_setup.rpt]
