@@ -651,17 +651,22 @@ plan estimated 7,050 flip-flops and 22,950 gates at a mean of about 11 um2,
 about 700,000 um2, and a core near 1,940 x 1,295 um. The scan-inserted
 netlist at four lanes measures 1,022,001 um2 with 8,030 flip-flops. Each SRAM
 is 784.48 x 118.78 um (93,181 um2), and the twelve take 1,118,166 um2. The
-core follows from these figures.
+core was derived from these figures.
 
 ::
 
     1,022,001 / 0.50 + 1,118,166 = 3,162,168 um2
     width = sqrt(1.5 x 3,162,168) = 2,178 um,   height = 1,452 um
 
-The floorplan rounds this to the placement grid: the core is 2185.44 x
-1447.74 um at (10.08, 11.34) um and the die 2205.60 x 1470.42 um, with an
-aspect ratio of 1.500. Utilization is 49.96%. The final revision adds about
-8% of logic, which gives about 54% in the same outline.
+Rounded to the placement grid, the core is 2185.44 x 1447.74 um at
+(10.08, 11.34) um and the die 2205.60 x 1470.42 um, with an aspect ratio of
+1.500. Utilization is 49.96%. This outline was frozen with the RTL
+(section 12). The floorplan no longer derives it from the netlist but takes
+the published die, core and pass-through pin heights from the flow settings,
+and stops if the grid would move them. The floorplan check reads the same
+settings and fails on any other die, core or pass-through pin height. The
+final revision adds about 8% of logic, which gives about 54% in the same
+outline.
 
 8.2 Arrangement
 ---------------
@@ -753,8 +758,8 @@ The pass-through enters on the west edge and leaves on the east edge, and bit
 i leaves at the height at which it enters. Its 136 pins per side lie within
 the corridor on Metal3 and Metal5, where 68 pins per layer at one track pitch
 (0.42 um) take about 29 um of the 60 um corridor. The pass-through pin heights
-are published after the first scan-inserted netlist, and both neighbours then
-adopt them.
+were published at the RTL freeze (section 12), both neighbours adopt them,
+and the floorplan places every pin at its published height.
 
 8.5 Clocking
 ------------
@@ -876,6 +881,12 @@ The ACS loop is held to 4.9 ns so that the final revision's valid flags and
 branch masks, which lie on the compare path, fit the same cycle. Placed timing
 at the slow corner, with scan flip-flops, clock gates, OCV and uncertainty
 included, must be within 5% of the period (0.35 ns) before routing starts.
+
+From placement on, every stage times each corner with the wire capacitance
+that sign-off uses there: the kit's wire values with the capacitance times
+1.12 at the slow corner and times 0.88 at the fast corner, resistance
+unchanged. Repair on the routed database times the extraction with the same
+scaling.
 
 ============
 11 Revisions

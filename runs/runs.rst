@@ -20,6 +20,9 @@ R06    a7264ef   3      global      +0.609   0        +0.197 / +0.051  1,906    
 R07    a7264ef   3, 4   global      +0.263   0        +0.178 / +0.042  84 / 0    \-   905,444 (4)
 R08    57be84c   4      sign-off    -0.169   -3.359   +0.201 / +0.054  0         0    905,444
 R09    0643355   4      sign-off    +0.073   0        +0.201 / +0.054  0         0    905,444
+R10a   3709252   4      global      +0.346   0        +0.173 / +0.032  0         \-   905,444
+R10b   3bfc776   4      global      -0.180   -4.961   +0.213 / +0.025  0         \-   905,444
+R10b   3bfc776   4      GDS         +0.309   0        +0.194 / +0.042  0         0    905,444
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -28,6 +31,12 @@ hold are the flow's figures after the clock tree up to R07, and sign-off's
 at R08 and R09. The commit of R04 to R07 is the one that holds their
 scripts; their runs used settings that those commits changed again, as each
 record says.
+
+R10a is R09's scripts and R10b the corner RC, both at the published outline,
+which R10a derived from the netlist and R10b took from the flow settings.
+Their global-route rows give the flow's global-route estimate before repair,
+each with the RC of its run. The GDS row of R10b gives sign-off's slack
+group alone.
 
 Records:
 
@@ -47,3 +56,5 @@ Records:
 - ``r08_four_lanes_first_signoff.rst``: four lanes to GDS and the first whole
   sign-off, with its three misses.
 - ``r09_signoff.rst``: the repaired layout's whole sign-off.
+- ``r10_corner_rc.rst``: the frozen outline, and corner RC from placement to
+  global route.
