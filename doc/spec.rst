@@ -565,6 +565,36 @@ C1 at 56 and C2 at 32, and a mean of 114.94 cycles an update over whole
 rounds of 16 updates: 114.94 x 4 = 459.8, against the bound of 640 (sign-off
 bench run of R09).
 
+6.3 Memory reads
+----------------
+
+Only the stages of an update read the SRAMs, and every read feeds a result,
+so each bank takes a fixed number of reads per update. Stage L reads the
+prompts of blocks 5 to 7 of the older half and 0 to 7 of the new half from
+window SRAM 1. Stage B reads both words of each of the eight bins that a
+path-metric SRAM holds, once per update, because bin b always lies in bank
+b mod 4. C1 reads the new and the older survivor word of bin b* from its bank
+and then the eight blocks of the older half from all four window SRAMs. A
+first update reads only the eight new prompts, takes no path metrics and has
+no C1. The table gives the reads of each bank per update, at every lane
+count.
+
+==========================  =============  ============
+Bank                        Update         First update
+==========================  =============  ============
+Window SRAM 0, 2 and 3      8              0
+Window SRAM 1               11 + 8 = 19    8
+Path-metric SRAM 0 to 3     16 each        0
+Survivor SRAM b* mod 4      2              0
+The other survivor SRAMs    0              0
+==========================  =============  ============
+
+A read beyond these counts changes no result but costs SRAM power, so the
+testbench counts the reads at every macro and compares each update's counts
+with the table. All twelve runs of the testbench meet it at four lanes, on
+the RTL in Verilator and in the four-state simulator and on the routed
+netlist of R09.
+
 ================================
 7 Clocks, resets, modes and DFT
 ================================
