@@ -5,6 +5,64 @@
 
 `timescale 1ns / 1ps
 
+// =============================================================================
+// SRAM read counts
+// =============================================================================
+
+// The counters sit on the macros, which keep their names in every netlist, so
+// the bench reads them here instead of reaching into the design.
+package bte_tb_sram;
+  int unsigned reads     [12] = '{default: 0};
+  logic [7:0]  address   [12];
+  int unsigned instances [12] = '{default: 0};
+endpackage
+
+module bte_tb_sram_reads (
+  input logic       A_CLK,
+  input logic       A_MEN,
+  input logic       A_WEN,
+  input logic       A_REN,
+  input logic [7:0] A_ADDR
+);
+
+  int bank = -1;
+
+  // Bank from the instance path: u_corr_sram_k is k, u_pm_sram_k 4 + k and
+  // u_sv_sram_k 8 + k, whatever prefix a netlist adds
+  initial begin
+    string path;
+    string groups [3];
+    path   = $sformatf("%m");
+    groups = '{"corr_sram_", "pm_sram_", "sv_sram_"};
+    for (int g = 0; g < 3; g++)
+      for (int i = 0; i + groups[g].len() < path.len(); i++)
+        if (path.substr(i, i + groups[g].len() - 1) == groups[g]
+            && path[i + groups[g].len()] inside {"0", "1", "2", "3"})
+          bank = 4 * g + int'(path[i + groups[g].len()] - "0");
+    if (bank >= 0)
+      bte_tb_sram::instances[bank]++;
+  end
+
+  always @(posedge A_CLK)
+    if (bank >= 0 && A_MEN === 1'b1 && A_REN === 1'b1 && A_WEN === 1'b0) begin
+      bte_tb_sram::reads[bank]++;
+      bte_tb_sram::address[bank] = A_ADDR;
+    end
+
+endmodule
+
+bind RM_IHPSG13_1P_256x64_c2_bm_bist bte_tb_sram_reads u_reads (
+  .A_CLK  (A_CLK),
+  .A_MEN  (A_MEN),
+  .A_WEN  (A_WEN),
+  .A_REN  (A_REN),
+  .A_ADDR (A_ADDR)
+);
+
+// =============================================================================
+// Bench
+// =============================================================================
+
 module bte_tb;
 
   // ===========================================================================
@@ -345,8 +403,10 @@ module bte_tb;
   endtask
 
   always @(negedge clk) begin
-    if (est_taken)
+    if (est_taken) begin
       accept_estimate(est_word);
+      reads_estimate(est_word);
+    end
     if (epoch_pending) begin
       apply_epoch(epoch_target);
       epoch_pending = 1'b0;
@@ -365,6 +425,242 @@ module bte_tb;
     est_word      = est_data;
     est_hold      = (est_valid === 1'b1) && !est_ready && rst_n;
     est_hold_word = est_data;
+  end
+
+  // ===========================================================================
+  // SRAM reads per update
+  // ===========================================================================
+
+  // Each update is a record. Stage L opens it with a run of prompt reads on
+  // window SRAM 1 alone, and the metric reads that follow are its own until
+  // the next run. A survivor read after window reads starts the traceback of
+  // the oldest update with 11 prompt reads that has none, and estimates are
+  // matched to those updates in order. Reads of updates that a core reset cuts
+  // off are not checked.
+  localparam int RECORD_DEPTH     = 16;
+  localparam int PROMPTS_FIRST    = 8;
+  localparam int PROMPTS_NORMAL   = 11;
+  localparam int WINDOW_READS     = 8;
+  localparam int METRIC_READS     = 16;
+  localparam int SURVIVOR_READS   = 2;
+
+  int          record_reads     [RECORD_DEPTH][12];
+  int          record_prompts   [RECORD_DEPTH];
+  logic [3:0]  record_chan      [RECORD_DEPTH];
+  logic [4:0]  record_bin       [RECORD_DEPTH];
+  bit          record_known     [RECORD_DEPTH];
+  bit          record_estimated [RECORD_DEPTH];
+  bit          record_traced    [RECORD_DEPTH];
+  bit          record_done      [RECORD_DEPTH];
+  int          records_opened  = 0;
+  int          records_retired = 0;
+  int          stage_b_record  = -1;
+  int          trace_record    = -1;
+  bit          trace_windowed  = 1'b0;
+  bit          prompt_before   = 1'b0;
+  bit          reads_live      = 1'b0;
+  int unsigned reads_seen      [12];
+  int          updates_checked = 0;
+  int          first_checked   = 0;
+
+  function automatic bit record_normal(input int id);
+    return record_prompts[id % RECORD_DEPTH] == PROMPTS_NORMAL;
+  endfunction
+
+  task automatic record_check(input int id);
+    int    slot;
+    int    expected [12];
+    string kind;
+    string group;
+    slot = id % RECORD_DEPTH;
+    for (int k = 0; k < 12; k++)
+      expected[k] = 0;
+    if (record_normal(id)) begin
+      kind = "update";
+      for (int k = 0; k < 4; k++) begin
+        expected[k]     = WINDOW_READS;
+        expected[4 + k] = METRIC_READS;
+      end
+      expected[1] = PROMPTS_NORMAL + WINDOW_READS;
+      expected[8 + record_bin[slot] % 4] = SURVIVOR_READS;
+      updates_checked = updates_checked + 1;
+    end else begin
+      kind = "first update";
+      expected[1] = PROMPTS_FIRST;
+      first_checked = first_checked + 1;
+    end
+    for (int k = 0; k < 12; k++)
+      if (record_reads[slot][k] != expected[k]) begin
+        group = k < 4 ? "window" : k < 8 ? "metric" : "survivor";
+        fail($sformatf("%s of channel %0d (bin %0d) reads %s SRAM %0d %0d times, expected %0d",
+                       kind, record_chan[slot], record_bin[slot], group, k % 4,
+                       record_reads[slot][k], expected[k]));
+      end
+    record_done[slot] = 1'b1;
+    while (records_retired < records_opened && record_done[records_retired % RECORD_DEPTH])
+      records_retired = records_retired + 1;
+  endtask
+
+  // An update is complete once stage B has moved on (first update) or once
+  // its traceback is over and its estimate has arrived
+  task automatic record_close(input int id);
+    int slot;
+    slot = id % RECORD_DEPTH;
+    if (record_done[slot] || id == stage_b_record || id == trace_record)
+      return;
+    if (!record_normal(id) || record_estimated[slot])
+      record_check(id);
+  endtask
+
+  task automatic record_read(input int id, input int bank, input string what);
+    int slot;
+    if (id < 0)
+      fail($sformatf("%s read of SRAM %0d outside any update", what, bank));
+    slot = id % RECORD_DEPTH;
+    if (bte_tb_sram::address[bank][7:4] != record_chan[slot])
+      fail($sformatf("%s read of SRAM %0d at %02h for an update of channel %0d", what, bank,
+                     bte_tb_sram::address[bank], record_chan[slot]));
+    record_reads[slot][bank] = record_reads[slot][bank] + 1;
+  endtask
+
+  // Oldest update with 11 prompt reads that is not yet traced, or not yet
+  // estimated
+  function automatic int next_normal(input bit estimate);
+    int slot;
+    for (int r = records_retired; r < records_opened; r++) begin
+      slot = r % RECORD_DEPTH;
+      if (!record_known[slot])
+        return -1;
+      if (record_normal(r) && !(estimate ? record_estimated[slot] : record_traced[slot]))
+        return r;
+    end
+    return -1;
+  endfunction
+
+  task automatic reads_estimate(input logic [127:0] word);
+    int id;
+    if (rst_n !== 1'b1 || !reads_live)
+      return;
+    id = next_normal(1'b1);
+    if (id < 0 || !record_traced[id % RECORD_DEPTH])
+      fail($sformatf("estimate of channel %0d without a traced update", word[3:0]));
+    if (record_chan[id % RECORD_DEPTH] != word[3:0])
+      fail($sformatf("estimate of channel %0d for the update of channel %0d", word[3:0],
+                     record_chan[id % RECORD_DEPTH]));
+    record_bin[id % RECORD_DEPTH]       = word[20:16];
+    record_estimated[id % RECORD_DEPTH] = 1'b1;
+    record_close(id);
+  endtask
+
+  // Every update since the last quiet point must be complete
+  task automatic reads_settle();
+    int last_b;
+    int last_trace;
+    last_b         = stage_b_record;
+    last_trace     = trace_record;
+    stage_b_record = -1;
+    trace_record   = -1;
+    if (last_b >= 0) record_close(last_b);
+    if (last_trace >= 0) record_close(last_trace);
+    for (int r = records_retired; r < records_opened; r++)
+      if (!record_done[r % RECORD_DEPTH])
+        fail($sformatf("update of channel %0d with %0d prompt reads %s",
+                       record_chan[r % RECORD_DEPTH], record_prompts[r % RECORD_DEPTH],
+                       record_normal(r) ? "sent no estimate" : "did not complete"));
+  endtask
+
+  task automatic reads_restart();
+    records_opened  = 0;
+    records_retired = 0;
+    stage_b_record  = -1;
+    trace_record    = -1;
+    trace_windowed  = 1'b0;
+    prompt_before   = 1'b0;
+    for (int k = 0; k < 12; k++)
+      reads_seen[k] = bte_tb_sram::reads[k];
+  endtask
+
+  always @(negedge clk) begin
+    bit read [12];
+    bit prompt;
+    int slot;
+    int id;
+    if (rst_n !== 1'b1 || !checks_on) begin
+      reads_restart();
+      reads_live = 1'b0;
+    end else begin
+      if (!reads_live)
+        for (int k = 0; k < 12; k++)
+          if (bte_tb_sram::instances[k] != 1)
+            fail($sformatf("SRAM %0d has %0d read counters", k, bte_tb_sram::instances[k]));
+      reads_live = 1'b1;
+      for (int k = 0; k < 12; k++) begin
+        read[k]       = bte_tb_sram::reads[k] != reads_seen[k];
+        reads_seen[k] = bte_tb_sram::reads[k];
+      end
+
+      // stage L and stage B
+      prompt = read[1] && !read[0];
+      if (prompt && !prompt_before) begin
+        if (records_opened - records_retired >= RECORD_DEPTH)
+          fail("too many updates in flight");
+        id   = records_opened;
+        slot = id % RECORD_DEPTH;
+        for (int k = 0; k < 12; k++)
+          record_reads[slot][k] = 0;
+        record_prompts[slot]   = 0;
+        record_chan[slot]      = bte_tb_sram::address[1][7:4];
+        record_bin[slot]       = '0;
+        record_known[slot]     = 1'b0;
+        record_estimated[slot] = 1'b0;
+        record_traced[slot]    = 1'b0;
+        record_done[slot]      = 1'b0;
+        records_opened = records_opened + 1;
+        slot           = stage_b_record;
+        stage_b_record = id;
+        if (slot >= 0)
+          record_close(slot);
+      end
+      if (prompt) begin
+        record_read(stage_b_record, 1, "prompt");
+        record_prompts[stage_b_record % RECORD_DEPTH]++;
+      end
+      if (!prompt && prompt_before) begin
+        slot = stage_b_record % RECORD_DEPTH;
+        if (record_prompts[slot] != PROMPTS_NORMAL && record_prompts[slot] != PROMPTS_FIRST)
+          fail($sformatf("update of channel %0d reads %0d prompts", record_chan[slot],
+                         record_prompts[slot]));
+        record_known[slot] = 1'b1;
+      end
+      prompt_before = prompt;
+      for (int k = 4; k < 8; k++)
+        if (read[k]) begin
+          if (stage_b_record >= 0 && record_traced[stage_b_record % RECORD_DEPTH])
+            fail($sformatf("metric read of SRAM %0d after the traceback started", k));
+          record_read(stage_b_record, k, "metric");
+        end
+
+      // C1
+      if ((read[8] || read[9] || read[10] || read[11]) && (trace_record < 0 || trace_windowed)) begin
+        id = next_normal(1'b0);
+        if (id < 0)
+          fail("survivor read without an update to trace");
+        record_traced[id % RECORD_DEPTH] = 1'b1;
+        slot           = trace_record;
+        trace_record   = id;
+        trace_windowed = 1'b0;
+        if (slot >= 0)
+          record_close(slot);
+      end
+      for (int k = 8; k < 12; k++)
+        if (read[k])
+          record_read(trace_record, k, "survivor");
+      for (int k = 0; k < 4; k++)
+        if (read[k] && !prompt) begin
+          record_read(trace_record, k, "window");
+          trace_windowed = 1'b1;
+        end
+    end
   end
 
   // ===========================================================================
@@ -1170,7 +1466,10 @@ module bte_tb;
         OP_WRITE: request(REQ_WRITE, entry[43:32], entry[31:0], entry[51:48], 1'b1, result);
         OP_READ: request(REQ_READ, entry[43:32], '0, '0, 1'b1, result);
         OP_READ_EXACT: request(REQ_READ_EXACT, entry[43:32], entry[31:0], '0, 1'b1, result);
-        OP_DRAIN: drain();
+        OP_DRAIN: begin
+          drain();
+          reads_settle();
+        end
         OP_EPOCH: begin
           epoch_target  = entry[3:0];
           epoch_pending = 1'b1;
@@ -1230,6 +1529,7 @@ module bte_tb;
 
     wait (requests_completed == requests_posted);
     drain();
+    reads_settle();
     while (expect_index < expect_count) begin
       if (expect_mem[expect_index][135:132] == 4'h0) begin
         show_word("expected", adjusted(expect_mem[expect_index][127:0]));
@@ -1260,6 +1560,8 @@ module bte_tb;
     end
     $display("%s: %0d beats, %0d estimates checked, %0d allowed losses, %0d AXI transfers, %0d cycles",
              case_name, beats_sent, arrivals, dropped, axi_transfers, cycle);
+    $display("%s: SRAM reads checked for %0d updates and %0d first updates", case_name,
+             updates_checked, first_checked);
   endtask
 
   // ===========================================================================
