@@ -210,12 +210,15 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 final: $(BUILD)/final/final.odb
 
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb flow/finish.tcl flow/parasitics.tcl scripts/scale_spef.py \
-                           flow/report_timing.tcl scripts/clock_report.tcl $(SDC) $(SETTINGS) $(TOOLS) FORCE
+                           flow/report_timing.tcl flow/report_acs.tcl scripts/clock_report.tcl $(SDC) $(SETTINGS) \
+                           $(TOOLS) FORCE
 	$(call hash,$(LAYOUT_VERSION))
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
 	IN_DB=$(BUILD)/eco/eco.odb OUT_DB=$@ $(call layout,flow/finish.tcl,$(@D)/finish.log)
 	cat $(@D)/checks.rpt
+	head -8 $(@D)/acs_loop.rpt
+	head -1 $(@D)/scan_shift_setup.rpt
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -254,7 +257,8 @@ check-floorplan: $(BUILD)/place/place.odb $(BASE_DEF)
 	  || { cat $(BUILD)/place/check_floorplan.log; exit 1; }
 	cat $(BUILD)/place/check_floorplan.log
 
-# The same check must fail on a placement with a turned macro and a moved pin
+# The same check must fail on a placement with a turned macro, moved pins and
+# a changed outline
 check-floorplan-bad: $(BUILD)/place/place.odb $(BASE_DEF)
 	REVISION=$(REVISION) BASE_DEF=$(BASE_DEF) NETLIST_DEF=$(BUILD)/scan/scan.def \
 	  tests/cases/floorplan_bad/run.sh $(BUILD)/place/place.def $(BUILD)/floorplan_bad

@@ -5,8 +5,8 @@
 
 # Inputs: IN_DB, or LAYOUT_DEF read with the kit's LEFs, and NETLIST_DEF, the
 # scan stage's DEF, for the utilization. REVISION=final takes the final
-# revision's targets, and BASE_DEF, the base's layout, holds the macros and
-# the die to the base's. Any FAIL, or an input that can't be read, ends the
+# revision's targets, and BASE_DEF, the base's layout, holds the macros to
+# the base's. Any FAIL, or an input that can't be read, ends the
 # run with 1.
 
 set failures 0
@@ -113,6 +113,26 @@ set die_h  [microns [$die dy]]
 set aspect [expr {$die_h > 0 ? $die_w / $die_h : 0}]
 verdict [expr {abs($aspect / $die_aspect - 1) <= $aspect_slack}] outline_aspect \
   [format "%.2f x %.2f um, %.4f (target %.1f)" $die_w $die_h $aspect $die_aspect]
+
+# The published outline, to the database unit
+proc at_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set die_box  [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set die_want [list 0 0 [at_dbu [lindex $outline_die 0]] [at_dbu [lindex $outline_die 1]]]
+verdict [expr {$die_box eq $die_want}] outline_die \
+  [format "%.2f x %.2f um at (%.2f, %.2f) (published %.2f x %.2f at the origin)" $die_w $die_h \
+    [microns [$die xMin]] [microns [$die yMin]] {*}$outline_die]
+
+lassign $outline_core_origin core_x core_y
+lassign $outline_core_size core_w core_h
+set core_box  [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set core_want [list [at_dbu $core_x] [at_dbu $core_y] [at_dbu [expr {$core_x + $core_w}]] [at_dbu [expr {$core_y + $core_h}]]]
+verdict [expr {$core_box eq $core_want}] outline_core \
+  [format "%.2f x %.2f um at (%.2f, %.2f) (published %.2f x %.2f at (%.2f, %.2f))" \
+    [microns [$core dx]] [microns [$core dy]] [microns [$core xMin]] [microns [$core yMin]] \
+    $core_w $core_h $core_x $core_y]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -250,16 +270,11 @@ if {[info exists ::env(BASE_DEF)]} {
 }
 if {$base_def ne ""} {
   set base_macros [dict create]
-  set base_die    ""
   if {[catch {
     set def_file  [open $base_def]
     set def_units 0
     while {[gets $def_file line] >= 0} {
       if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units]} {
-        continue
-      }
-      if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
-        set base_die [list $x0 $y0 $x1 $y1]
         continue
       }
       if {[regexp {^END COMPONENTS} $line]} {
@@ -274,8 +289,8 @@ if {$base_def ne ""} {
       }
     }
     close $def_file
-    if {$def_units != $dbu || $base_die eq ""} {
-      error "units $def_units against $dbu, or no DIEAREA"
+    if {$def_units != $dbu} {
+      error "DEF units $def_units against $dbu in the design"
     }
   } message]} {
     verdict 0 base_layout "$base_def unreadable: $message"
@@ -298,11 +313,6 @@ if {$base_def ne ""} {
     verdict [expr {[dict size $base_macros] > 0 && [llength $moved] == 0}] macro_placement_base \
       [expr {[llength $moved] ? "[llength $moved] differ: [join [lrange $moved 0 2] {, }]" : \
         "[dict size $base_macros] macros at the base's origins and orientations"}]
-    set die_here [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-    verdict [expr {$die_here eq $base_die}] outline_base \
-      [format "die %.2f x %.2f um, base %.2f x %.2f um" [microns [$die dx]] [microns [$die dy]] \
-        [microns [expr {[lindex $base_die 2] - [lindex $base_die 0]}]] \
-        [microns [expr {[lindex $base_die 3] - [lindex $base_die 1]}]]]
   }
 } elseif {$base_required} {
   verdict 0 base_layout "the final revision needs BASE_DEF, the base's layout"
@@ -628,6 +638,31 @@ foreach bterm [$block getBTerms] {
 verdict [expr {$pairs > 0 && [llength $unequal] == 0}] passthrough_heights \
   [expr {[llength $unequal] ? "[llength $unequal] unequal: [join [lrange $unequal 0 3] {, }]" : \
     [format "%d pairs level, %.2f to %.2f um" $pairs [microns $pt_low] [microns $pt_high]]}]
+
+# Every pass-through pin at its published height, and none missing
+set published  0
+set off_height {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match pt_* $name]} {
+    continue
+  }
+  set want [passthrough_pin_y $name]
+  if {$want eq ""} {
+    lappend off_height "$name unpublished"
+  } elseif {[llength [$bterm getBPins]] == 0} {
+    lappend off_height "$name unplaced"
+  } elseif {[pin_y $bterm] != [at_dbu $want]} {
+    lappend off_height [format "%s %.3f, not %.3f" $name [microns [pin_y $bterm]] $want]
+  } else {
+    incr published
+  }
+}
+set published_want [expr {2 * ($passthrough_data_bits + $passthrough_ctrl_bits)}]
+verdict [expr {[llength $off_height] == 0 && $published == $published_want}] passthrough_published \
+  [expr {[llength $off_height] ? "[llength $off_height] off: [join [lrange $off_height 0 3] {, }]" : \
+    [format "%d of %d pins, data from %.2f um, control from %.2f um, %.2f um apart" $published $published_want \
+      $passthrough_data_y $passthrough_ctrl_y $passthrough_pitch]}]
 
 set corridor ""
 if {[dict exists $regions corridor]} {

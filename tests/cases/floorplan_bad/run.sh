@@ -27,7 +27,7 @@ if [ "$status" -eq 0 ]; then
     echo "run.sh: the check passed a broken placement"
     exit 1
 fi
-items="macro_orientation pin_edges passthrough_heights"
+items="macro_orientation pin_edges passthrough_heights outline_die outline_core passthrough_published"
 if [ -n "${BASE_DEF:-}" ]; then
     items="$items macro_placement_base"
 fi
