@@ -170,15 +170,21 @@ proc sram_lead {pins} {
   return [expr {[mean_clock_arrival core_clk slow] - [sram_clock_latest $pins slow]}]
 }
 
+# A buffer moves the lead by about 0.13 ns, and what it adds also goes into
+# the published latency of both trees, so buffers stop once the next one
+# would overshoot the target by more than the lead falls short of it.
 set lead [sram_lead $sram_pins]
+set lead_step 0.0
 set register_delay_cells 0
 puts [format "Register mean less latest SRAM clock at slow before delay: %.3f ns" $lead]
-while {$lead < $sram_lead_target && $register_delay_cells < $clock_delay_cells_max} {
+while {$lead + $lead_step / 2 < $sram_lead_target && $register_delay_cells < $clock_delay_cells_max} {
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $register_roots -location [near_port clk] \
     -buffer_name core_clock_delay -net_name core_clock_delay
   incr register_delay_cells
   estimate_parasitics -placement
-  set lead [sram_lead $sram_pins]
+  set new_lead  [sram_lead $sram_pins]
+  set lead_step [expr {$new_lead - $lead}]
+  set lead      $new_lead
 }
 puts [format "Register tree delay: %d buffers; register mean less latest SRAM clock at slow %.3f ns" \
   $register_delay_cells $lead]
