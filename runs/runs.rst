@@ -23,6 +23,10 @@ R09    0643355   4      sign-off    +0.073   0        +0.201 / +0.054  0        
 R10a   3709252   4      global      +0.346   0        +0.173 / +0.032  0         \-   905,444
 R10b   3bfc776   4      global      -0.180   -4.961   +0.213 / +0.025  0         \-   905,444
 R10b   3bfc776   4      GDS         +0.309   0        +0.194 / +0.042  0         0    905,444
+R11a   555c1f0   4      GDS         +0.079   0        +0.194 / +0.050  0         0    905,444
+R11b   4ef0dcd   4      global      \-       \-       \-               56        \-   905,444
+R11c   4ef0dcd   4      GDS         +0.031   0        +0.250 / +0.071  0         0    972,785
+R11d   f6209aa   4      GDS         +0.055   0        +0.179 / +0.059  0         0    972,785
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -37,6 +41,12 @@ which R10a derived from the netlist and R10b took from the flow settings.
 Their global-route rows give the flow's global-route estimate before repair,
 each with the RC of its run. The GDS row of R10b gives sign-off's slack
 group alone.
+
+R11 is the final revision, laid out on the base's database: R11a and R11b
+with the base's RTL as stand-in, R11c and R11d with the aiding patch. Their
+WNS and hold are the flow's figures after the repair stage on the routed
+database, and their area is the final netlist's. Sign-off's slack group
+alone gives R11d +0.106 ns setup and +0.051 ns hold.
 
 Records:
 
@@ -58,3 +68,6 @@ Records:
 - ``r09_signoff.rst``: the repaired layout's whole sign-off.
 - ``r10_corner_rc.rst``: the frozen outline, and corner RC from placement to
   global route.
+- ``r11_final_layout.rst``: the final revision's layout as an ECO on the
+  base's database, and the register tree's delay held to the published
+  latency.
