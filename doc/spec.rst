@@ -928,25 +928,16 @@ There are no partitions. The one level has two sign-off configurations,
 patch, inside the base's outline, pins and macro placement. It adds no port,
 because the register map already reserves each channel's aiding register.
 
-The final revision adds known-bit aiding, about 8% more logic and much of it
-on the compare path.
-
-- Each channel's AID register holds eight predicted signs (SIGN), eight mask
-  bits (MASK) and the number of the update that they apply to (UPDATE).
-- A mask applies only to the update whose number matches UPDATE. It is cleared
-  when that update samples it, and it is counted as late if that update has
-  already started. The late count is read in COUNT.
-- Where mask bit j is set, step j of every bin admits only the branch whose
-  new bit matches sign bit j. A state that no admitted branch reaches carries a
-  cleared valid flag, takes part in no compare and cannot become the best
-  state. Traceback and bit wipe use the predicted sign where the mask is set.
-- The metric bound D + 16 bm_max < 2^15 of section 3.2 holds with the same D.
-- ID reads REVISION = 2.
+The final revision adds known-bit aiding. Software writes the predicted signs
+and a mask for the eight blocks of one update of a channel into its AID
+register (section 11.1). At a masked block the trellis admits only the
+predicted bit (section 11.2), and traceback and wipe then use it (section
+11.3). Without an aiding mask the final revision behaves exactly as the base,
+except that ID reads REVISION = 2.
 
 The final revision's utilization is near 54%, its region densities stay below
 70% (section 8.3), and its clock trees meet the latency targets of the base
-(section 8.5). Without an aiding mask it behaves exactly as the base, except
-that ID reads REVISION = 2.
+(section 8.5). Its size and update rate are given in section 11.4.
 
 11.1 Aiding register
 --------------------
@@ -966,16 +957,23 @@ d           Update                      Mask
 ==========  ==========================  =======================================
 
 A mask written after its update has started therefore stays pending until the
-next start of its channel, which counts it as late. The clear acts on MASK
-alone, and SIGN and UPDATE keep their values. It takes effect at the first
-``axi_clk`` edge after the start edge. A write of the MASK byte
-(``s_axi_wstrb[1]``) whose handshake edge is the start edge or a later one was
-not sampled, so its value is kept and judged at the next start. A write of the
-other bytes alone does not stop the clear.
+next start of its channel, which counts it as late. LATE increments at the
+start edge, together with NEXT.
+
+The clear acts on MASK alone, and SIGN and UPDATE keep their values. It takes
+effect at the first ``axi_clk`` edge after the start edge. Each write of the
+MASK byte (``s_axi_wstrb[1]``) toggles a mark bit, which the update samples
+with the register, and the clear acts only while the mark still has the
+sampled value. A MASK byte written at the start edge was not sampled, so the
+update judges the old mask by the table (a late one is counted), and the mark
+stops the clear. A MASK byte written at the clear edge is loaded in place of
+the clear. Either written value is kept and judged at the next start. A write
+of the other bytes alone does not stop the clear.
 
 The outcome of other events is listed below.
 
-- A write to AID replaces a pending mask, and the replaced mask is not counted.
+- A write of the MASK byte whose handshake edge comes before the start edge
+  replaces a pending mask, and the replaced mask is neither used nor counted.
 - A core reset keeps AID, as it keeps every register, and clears LATE with
   NEXT. A pending mask is then judged against the update numbers that follow
   the reset. A mask sampled by an update that the reset stops stays cleared.
