@@ -985,11 +985,20 @@ The outcome of other events is listed below.
 11.2 Aided trellis
 ------------------
 
-The sampled mask and signs apply to blocks 0 to 7 of the new half. The mask
-and signs of a channel's previous update stay in force for its blocks 5 to 7,
-which the next update counts as blocks -3 to -1. A first update takes blocks
--3 to -1 as unmasked. A bit value v is admitted at block i when mask bit i is
-clear or v equals sign bit i.
+The sampled mask and signs apply to blocks 0 to 7 of the new half, with bit j
+for the block stored at position j. The mask that a channel's previous update
+applied (none if it was not aided) and that update's signs stay in force for
+its blocks 5 to 7, which the next update counts as blocks -3 to -1. A first
+update takes blocks -3 to -1 as unmasked. A bit value v is admitted at block i
+when mask bit i is clear or v equals sign bit i.
+
+Aiding follows the stored blocks and not the data bits. A block that the
+intake discards takes no position, and the next stored block takes its place
+(Interface Specification, section 2.3). Every later masked block then meets
+the prediction made for the data bit before it, in this half and in every
+later one. Software must therefore rewrite AID after any gap in the blocks
+that it knows of. Where an unknown gap shifts a prediction onto a bit of the
+other sign, the outcome is that of a wrong predicted sign (section 11.3).
 
 After step j, state y = {b_j, b_(j-1), b_(j-2)} is valid when each of its
 three bits is admitted at its block, and with j = -1 the same rule gives the
@@ -1007,10 +1016,13 @@ bit of block j - 3.
     if mask(j - 3):   PM'[y] = m_s, decision s
     else:             section 2.4
 
-Every state follows this rule. The metric and decision of an invalid state are
-never used, because no valid state takes it as a candidate and the searches
-below pass it over. The mask bits and signs of block j - 3 are registered ahead
-of step j, so the compare path gains one multiplexer on the decision.
+Every state follows this rule, valid or not, so the compare of section 2.4
+still runs on an invalid state's candidates at an unmasked step. The metric
+and decision of an invalid state are never used, because no valid state takes
+it as a candidate and the searches below pass it over. The mask bit and sign
+of block j - 3 are registered ahead of step j, so the ACS loop gains one
+multiplexer on each decision, between the compare and the metric select. The
+valid flags enter only the searches.
 
 The best state of a bin (section 2.6) is the first maximum over its valid
 states. The search starts with the lowest valid state and takes a later valid
