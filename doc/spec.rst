@@ -1047,8 +1047,49 @@ predicted sign at every masked block, in both halves, and the wipe (section
 2.8) uses it. The older half's blocks 5 to 7 are taken through the masks of
 the previous update that the new half's steps 0 to 2 apply.
 
+A wrong predicted sign is not corrected, because a masked block admits only
+the predicted bit and the wipe uses it. The block then enters the sums with the
+wrong sign, and the forced path disagrees with the data there, which on
+noiseless blocks lowers the metric gain of the right bin. Where every update of
+a channel, from its first update on, is aided at all eight blocks with every
+sign inverted, every admitted path is the complement of the one admitted with
+the right signs and has the same branch metrics (section 2). The metrics and
+the best bin are then those of the right signs, while the best state and every
+wiped bit are inverted. The tap sums are negated, so the estimate differs only
+in its state and its phase, which moves by half a turn (exactly 32,768 units
+unless the real part of S_3 is 0).
+
 The estimate word keeps its layout (Interface Specification, section 3.2) and
 carries no aiding field. An aided update is known by its update number.
+
+11.4 Size and rate
+------------------
+
+Aiding adds no cycle to an update. The mask and sign of each step are
+registered ahead of it, and the valid flags enter the searches that stage B
+already runs, so the cycle counts of section 6.2 hold for both revisions. The
+update rate with aiding is measured by the final revision's sustained
+workload.
+
+Synthesis of the final revision at four lanes and the slow corner gives the
+counts below, beside the base synthesized by the same script.
+
+===========  ======  ======  ==========
+Count        Base    Final   Difference
+===========  ======  ======  ==========
+Cells        62,408  67,575  +8.3%
+Logic cells  59,171  63,909  +8.0%
+Flip-flops   8,030   8,707   +677
+===========  ======  ======  ==========
+
+The register file gains 2,133 cells, most of them the 400 AID flip-flops with
+their read and sample multiplexers. The scheduler gains 1,511, among them the
+128 flip-flops of the late counts and the 96 of the table that carries blocks
+5 to 7 into the next update. A lane gains only the registered mask and sign
+bits, one multiplexer on each decision and the valid flags in its best-state
+search, and its count falls by 77 cells. The added logic therefore lies mostly
+in the spine (section 8.2) and not on the compare path. The AID flip-flops
+lengthen scan chain 7 (section 7.3).
 
 =============
 12 RTL freeze
