@@ -29,7 +29,7 @@ The base revision (sign-off name ``bte_base``) is specified here, and the final
 revision (``bte_final``) adds known-bit aiding as section 11 states. Ports,
 registers and the outcome of every conflict at them are given in the
 SIEGENITE-BTE Interface Specification. The reference model follows section 2
-bit for bit.
+bit for bit, and for the final revision also section 11.
 
 ===================
 2 Estimation method
@@ -408,8 +408,9 @@ survivor banks through the scheduler's crossbar, and the crossbar's buses
 overflowed the mouths of the lane channels at global route however the lanes
 were placed (R04 to R07). With four lanes each lane uses its own pair of
 banks, as the plan draws them, and the design routes with no overflow, so the
-block is built with four lanes (R07, R08). The final revision's aiding logic,
-most of it in the lanes, does not add to cross-channel traffic either.
+block is built with four lanes (R07, R08). The final revision's aiding logic
+lies mostly in the register file and the scheduler (section 11.4), and it adds
+no crossbar traffic.
 
 The functions and the main flip-flop groups are listed below.
 
@@ -489,9 +490,10 @@ given in the SIEGENITE-BTE Interface Specification, section 7.
 A channel's update is queued when its eighth new block is stored. The intake
 pushes {channel, half} onto the update queue, which keeps arrival order. The
 scheduler pops the head when stage B is idle and its handoff register to C1 is
-empty. At the pop it samples SYSTEM, DOPPLER and CODE of the channel and its
-update number COUNT, which then increments modulo 256. The update then runs
-through the overlapped stages below.
+empty. At the pop it samples SYSTEM, DOPPLER and CODE of the channel, AID in
+the final revision (section 11.1), and its update number COUNT, which then
+increments modulo 256. The update then runs through the overlapped stages
+below.
 
 - **L** reads the prompts from window SRAM 1 (beat 1, bits [63:32]) at blocks
   5 to 7 of the older half and 0 to 7 of the new half. A first update reads
@@ -630,9 +632,10 @@ synchronizer has two outputs.
   clear, so both its assertion and its release are synchronous. Every
   flip-flop that the other domain reads is reset through its D input from this
   output. These are the channel registers of ``bte_regs``, read by the core,
-  and the update counts and status flip-flops of the core, read by AXI. An
-  asynchronous clear of those would change them between the reading domain's
-  edges.
+  and the update counts and status flip-flops of the core, read by AXI, to
+  which the final revision adds the late counts and the request that clears
+  MASK. An asynchronous clear of those would change them between the reading
+  domain's edges.
 
 In test mode both outputs follow the raw reset. The pass-through flip-flops
 have no reset. SRAM contents survive a reset, and a per-channel flag makes the
@@ -651,10 +654,13 @@ The two modes are ``func`` (test_mode = 0, scan_en = 0) and ``scan_shift``
 (test_mode = 1, scan_en = 1). Every flip-flop becomes a scan flip-flop
 (sg13g2_sdfrbpq_1). The eight chains are stitched in the flow, chains 0 to 6
 in the core domain and chain 7 in the AXI domain, so no chain crosses a clock
-and no lockup latch is needed. With the estimates of section 4 the AXI domain
-holds about 840 flip-flops and each core chain about 890, so the chains are
-nearly balanced and one load takes about 36 us at 25 MHz. In the RTL
-``scan_in`` is unused and ``scan_out`` is tied to 0.
+and no lockup latch is needed. Chain 7 cannot share flip-flops with the core
+chains, so the longest chain sets the load time. In the base chain 7 holds 864
+flip-flops and each core chain 1,023 or 1,024 (R09), and one load takes about
+41 us at 25 MHz. The final revision's AID flip-flops lengthen chain 7 to about
+1,244, against about 1,066 in each core chain (section 11.4), so chain 7 is
+then the longest and one load takes about 50 us. In the RTL ``scan_in`` is
+unused and ``scan_out`` is tied to 0.
 
 In test mode the reset synchronizers are bypassed and the SRAM enables are
 held off, so shifting never writes an SRAM. ``scan_en`` drives the test enable
@@ -662,8 +668,9 @@ of every clock gate. The clock gates are ``sg13g2_slgcp_1`` cells inside
 ``bte_clock_gate``. There is one for each ACS lane (enabled while the lane is
 busy in stage B), one for the estimator (C2 busy or estimate register
 loading), one for the prompt buffer of ``bte_lag`` (prompt load) and one for
-each channel's register group (a write to the group or the synchronous reset).
-That is 22 gates with four lanes.
+each channel's register group (a write to the group, the synchronous reset
+or, in the final revision, the core's clear of the group's MASK). That is 22
+gates with four lanes.
 
 ===========================
 8 Floorplan and clocking
@@ -695,8 +702,8 @@ Rounded to the placement grid, the core is 2185.44 x 1447.74 um at
 the published die, core and pass-through pin heights from the flow settings,
 and stops if the grid would move them. The floorplan check reads the same
 settings and fails on any other die, core or pass-through pin height. The
-final revision adds about 8% of logic, which gives about 54% in the same
-outline.
+final revision adds 8.3% of cells (section 11.4), which gives about 54% in the
+same outline.
 
 8.2 Arrangement
 ---------------
@@ -751,9 +758,9 @@ their stages' fences.
 
 Density is budgeted per region as well as in total. No region may exceed 65%
 with the base's scan-inserted netlist, which leaves room below 70% for the
-final revision's extra logic, most of it in the lanes. The table gives each
-region's free area and its density after placement at four lanes (run R08),
-counting the cells of the scan-inserted netlist only. Lane channel N lies
+final revision's extra logic, most of it in the spine (section 11.4). The
+table gives each region's free area and its density after placement at four
+lanes (run R08), counting the cells of the scan-inserted netlist only. Lane channel N lies
 between u_pm_sram_N and u_sv_sram_N, and every channel also holds the pin and
 capture flip-flops of its two SRAMs.
 
@@ -907,10 +914,10 @@ Pass-through middle stage, west to east       One full cycle over about 1,900 um
 Scan ports in scan_shift                      16 ns outside, 40 ns period
 ============================================  ==================================
 
-The ACS loop is held to 4.9 ns so that the final revision's valid flags and
-branch masks, which lie on the compare path, fit the same cycle. Placed timing
-at the slow corner, with scan flip-flops, clock gates, OCV and uncertainty
-included, must be within 5% of the period (0.35 ns) before routing starts.
+The ACS loop is held to 4.9 ns so that the final revision's multiplexer on
+each decision (section 11.2) fits the same cycle. Placed timing at the slow
+corner, with scan flip-flops, clock gates, OCV and uncertainty included, must
+be within 5% of the period (0.35 ns) before routing starts.
 
 From placement on, every stage times each corner with the wire capacitance
 that sign-off uses there: the kit's wire values with the capacitance times
