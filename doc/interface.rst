@@ -132,7 +132,9 @@ rules below applies.
 A block therefore counts only if ``corr_last`` comes on its fourth beat. A
 discarded block leaves the channel's window position unchanged, and the next
 block overwrites it. The missing block is not replaced, so the trellis takes
-the next stored block as its successor.
+the next stored block as its successor. In the final revision the aiding
+masks also follow the stored blocks (SIEGENITE-BTE Specification, section
+11.2).
 
 The window holds 16 blocks per channel in two halves of eight. Blocks fill
 half 0 and then half 1 and so on. A half is complete when its eighth block is
@@ -323,12 +325,13 @@ CTRL      [0]      ENABLE       Channel enabled
 CTRL      [1]      SYSTEM       0 for GPS L1, 1 for Galileo E1
 DOPPLER   [23:0]   DOPPLER      Assisted Doppler, signed, 2^-6 Hz
 CODE      [23:0]   CODE         Assisted code phase, unsigned, 2^-10 chip
-AID       [7:0]    SIGN         Final revision. Predicted bit of block j in bit
-                                j, 0 for +1
-AID       [15:8]   MASK         Final revision. Bit j set aids block j,
-                                cleared when sampled or late (SIEGENITE-BTE
-                                Specification, section 11.1)
-AID       [23:16]  UPDATE       Final revision. Number of the update aided
+AID       [7:0]    SIGN         Final revision. Predicted bit of stored block j
+                                in bit j, 0 for +1
+AID       [15:8]   MASK         Final revision. Bit j set aids stored block j.
+                                Cleared by the update that it aids or that
+                                finds it late (SIEGENITE-BTE Specification,
+                                section 11.1)
+AID       [23:16]  UPDATE       Final revision. Number of the update to aid
 COUNT     [7:0]    NEXT         Number of the channel's next update, modulo 256
 COUNT     [15:8]   LATE         Late aiding masks, modulo 256, 0 in the
                                 base
@@ -341,10 +344,12 @@ value at the read handshake edge. STATUS can lag the stages by a cycle.
 -----------------------------
 
 The core sees a written value from the first ``clk`` edge after the write
-handshake edge. ENABLE acts in every core cycle. SYSTEM, DOPPLER and CODE are
-sampled when an update starts, and that update and its estimate use the values
-present at its start. A value written while an update runs applies from the
-channel's next update.
+handshake edge. ENABLE acts in every core cycle. SYSTEM, DOPPLER, CODE and, in
+the final revision, AID are sampled when an update starts, and that update and
+its estimate use the values present at its start. A value written while an
+update runs applies from the channel's next update. How an update judges and
+clears the sampled AID is given in the SIEGENITE-BTE Specification, section
+11.1.
 
 ========
 6 Resets
@@ -423,11 +428,18 @@ of every case in which requests meet on one address or resource.
      - The group takes 10 cycles instead of 8. Results do not change.
    * - Intake write to a held half
      - Never made. The head beat waits until the half is released.
-   * - AXI write to SYSTEM, DOPPLER or CODE while an update of the channel
-       starts
+   * - AXI write to SYSTEM, DOPPLER, CODE or AID while an update of the
+       channel starts
      - The update uses the values present at its start edge. A write whose
        handshake edge is that edge is not seen by it, and the next update
-       uses the new value.
+       uses the new value. A MASK byte written at that edge is not cleared
+       (SIEGENITE-BTE Specification, section 11.1).
+   * - AXI write to AID at the edge at which the core clears MASK, the first
+       ``axi_clk`` edge after the start edge
+     - A written MASK byte is loaded and not cleared. A write of the other
+       bytes alone is loaded, and MASK is cleared.
+   * - Read of AID at the edge at which the core clears MASK
+     - The read returns MASK before the clear.
    * - AXI write to ENABLE
      - The core sees it from the first ``clk`` edge after the handshake edge.
    * - AW, W and AR valid in the same cycle
@@ -437,7 +449,8 @@ of every case in which requests meet on one address or resource.
    * - Write and read of one register at one handshake edge
      - The read returns the old value.
    * - Update start and a read of COUNT at one edge
-     - The read returns the value before the increment.
+     - The read returns NEXT, and LATE in the final revision, before the
+       increment.
    * - ``corr_last`` on a beat other than the fourth
      - The block is discarded at that ``corr_last``. The counter returns to 0
        and the window position is unchanged.
