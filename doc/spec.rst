@@ -1059,12 +1059,13 @@ the predicted bit and the wipe uses it. The block then enters the sums with the
 wrong sign, and the forced path disagrees with the data there, which on
 noiseless blocks lowers the metric gain of the right bin. Where every update of
 a channel, from its first update on, is aided at all eight blocks with every
-sign inverted, every admitted path is the complement of the one admitted with
-the right signs and has the same branch metrics (section 2). The metrics and
-the best bin are then those of the right signs, while the best state and every
-wiped bit are inverted. The tap sums are negated, so the estimate differs only
-in its state and its phase, which moves by half a turn (exactly 32,768 units
-unless the real part of S_3 is 0).
+sign inverted, every admitted path is the complement of a path admitted with
+the right signs and has the same branch metrics (section 2). Every valid
+state's metric then equals that of its complement with the right signs, so the
+best bin is the same, while the best state and every wiped bit are inverted.
+The tap sums are negated, so the estimate differs only in its state and its
+phase, which moves by half a turn (exactly 32,768 units unless the real part
+of S_3 is 0).
 
 The estimate word keeps its layout (Interface Specification, section 3.2) and
 carries no aiding field. An aided update is known by its update number.
@@ -1079,7 +1080,7 @@ update rate with aiding is measured by the final revision's sustained
 workload.
 
 Synthesis of the final revision at four lanes and the slow corner gives the
-counts below, beside the base synthesized by the same script.
+counts below, beside the base's counts from the same synthesis.
 
 ===========  ======  ======  ==========
 Count        Base    Final   Difference
