@@ -432,8 +432,9 @@ of every case in which requests meet on one address or resource.
        channel starts
      - The update uses the values present at its start edge. A write whose
        handshake edge is that edge is not seen by it, and the next update
-       uses the new value. A MASK byte written at that edge is not cleared
-       (SIEGENITE-BTE Specification, section 11.1).
+       uses the new value. A MASK byte written at that edge is not cleared,
+       and the next start judges it (SIEGENITE-BTE Specification, section
+       11.1).
    * - AXI write to AID at the edge at which the core clears MASK, the first
        ``axi_clk`` edge after the start edge
      - A written MASK byte is loaded and not cleared. A write of the other
