@@ -152,15 +152,9 @@ if {$sdc_mode eq "func"} {
 
 set reset_inputs [get_ports {rst_n axi_rst_n}]
 
-# Both resets are asynchronous inputs. In functional mode the pins reach only
-# the synchronizers' clears, and assertion is bounded to one core period.
-# In shift mode the bypass takes the pins to every clear, and the tester
-# changes them only between shifts, so the bound is one shift period.
-if {$sdc_mode eq "func"} {
-  set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
-} else {
-  set_max_delay $scan_period -ignore_clock_latency -from $reset_inputs
-}
+# Both resets are asynchronous inputs. Assertion reaches the flip-flops'
+# clears at once, so the path is bounded to one core period from the pin.
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 
 # The outside reset has no clock, so it has no hold relation to our edges
 set_false_path -hold -from $reset_inputs
