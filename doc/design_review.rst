@@ -119,3 +119,73 @@ SIEGENITE-BTE Specification unless the Interface Specification is named.
      - Flip-flops read by the other domain reset through D from a fully
        synchronized reset (section 7.2).
      - ``test=axi_reset``, ``test=core_reset``
+
+Review of the signed-off base
+=============================
+
+The layout and records of the base revision up to run R09 were read against
+the requirements, and the findings below were fixed or answered. Rows L-1
+to L-7 name the run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L-1
+     - A project goal of 45,000 logic cells, which no requirement sets, kept
+       the base at SIGNOFF OPEN.
+     - Serious
+     - Goal and its open item removed. The locked planned sizes are 60,000
+       cells for the base and 67,500 for the final revision.
+     - R13 sign-off size check
+   * - L-2
+     - The floorplan still derived the outline from the netlist, so a larger
+       final netlist would have moved the published outline and pins.
+     - Serious
+     - The published core and pin heights stand in the flow settings, which
+       the floorplan and ``make check-floorplan`` both read. The check fails
+       on a die, core or pin that differs.
+     - R10, ``make check-floorplan-bad``
+   * - L-3
+     - The flow timed nominal wires until the routed repair stage, which
+       started at -0.355 ns and needed three rounds.
+     - Serious
+     - Placement, the clock trees and global routing time each corner with
+       sign-off's capacitance scaling. The routed database starts at
+       +0.219 ns.
+     - R10, R13
+   * - L-4
+     - Two scheduler mutants that add SRAM reads survived, and no test
+       counted reads.
+     - Serious
+     - Reads per bank per update stated (section 6) and counted by the
+       testbench through its own SRAM model. Both mutants fail the
+       bench.
+     - ``test=workload``, R13 mutants
+   * - L-5
+     - The worst setup path of ``scan_shift`` had +0.073 ns against a 40 ns
+       period.
+     - Minor
+     - The path is a reset pin through the test bypass to every clear,
+       bounded by one core period. A shift-period bound was tried and is
+       above the specification's cap on ``set_max_delay`` (6.982 ns), so the
+       bound stays. With corner RC the path has about 0.96 ns of slack.
+     - R10, R12
+   * - L-6
+     - The lag broadcast's wires were never read against the channels that
+       the floorplan planned for them.
+     - Minor
+     - Read from the final DEF by ``make bus-report`` and stated in
+       section 8.6.
+     - R13
+   * - L-7
+     - A lane-count sweep target stayed in the product after the count was
+       decided.
+     - Minor
+     - Target and its variables removed. R01 keeps the figures.
+     - \-

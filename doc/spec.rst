@@ -856,14 +856,32 @@ Reassignment for Timing Optimization Guided by Slack Dependency, introduction,
 problem formulation).
 
 At four lanes the base routes with the router's layer adjustments at 0.1 on
-every layer, no global-route overflow and no router violation (R08). The
-wires between the pass-through's two fenced stages lie between y = 917.28 and
-1011.36 um, inside the corridor (927.28 to 1013.04 um) but for a few within
-10 um below it (read from the final DEF of R09); the stages' port buffers
-stand inside their fences (R07). Both buses
-met setup after routing, so layer reassignment was not used. The worst
-routed paths lie inside the lag products, which repair on the routed
-database brought to a positive slack (R09).
+every layer, no global-route overflow and no router violation (R08 to R12).
+``make bus-report`` reads both buses from the final DEF. It traces each
+receiving register's input back through repeaters to the register that
+drives it, and sums the routed length by layer and region. The figures below
+are those of R12's layout.
+
+The lag registers stand at the north end of the spine, near the west window
+channel. The placer puts each lane's 72 lag input registers in the spine as
+well, lanes 0 and 2 beside the lag registers (y = 1,032 to 1,406 um) and
+lanes 1 and 3 further south (y = 775 to 1,195 um). The broadcast therefore
+never enters a lane channel or crosses a macro. Its wires run in the spine,
+mostly on Metal4 (23,000 to 29,000 um for the nets of one lane, shared trunk
+included) and Metal5 (15,000 to 19,000 um), with 7,000 to 10,000 um on Metal3
+and under 2,000 um on Metal2. The step from the input registers into the
+lanes' branch-metric products also stays in the spine, on Metal2 to Metal4.
+Only the branch metrics enter the lane channels.
+
+The pass-through's wires between its two fenced stages run on Metal5 (187,000
+um) and Metal3 (80,000 um), as planned, with 7,800 um on Metal2 and Metal4.
+Of its 399 nets, 21 leave the corridor (927.28 to 1013.04 um). These are
+scan connections between stage flip-flops and repeaters that repair placed
+in the spine, up to about 150 um north of the corridor. The stages' port
+buffers stand inside their fences (R07). Both buses met setup after
+routing, so layer reassignment was not used. The worst routed paths lie
+inside the lanes and the lag products, with positive slack after routing
+(R10).
 
 =======================
 9 Power grid and layers
