@@ -871,7 +871,6 @@ mostly on Metal4 (23,000 to 29,000 um for the nets of one lane, shared trunk
 included) and Metal5 (15,000 to 19,000 um), with 7,000 to 10,000 um on Metal3
 and under 2,000 um on Metal2. The step from the input registers into the
 lanes' branch-metric products also stays in the spine, on Metal2 to Metal4.
-Only the branch metrics enter the lane channels.
 
 The pass-through's wires between its two fenced stages run on Metal5 (187,000
 um) and Metal3 (80,000 um), as planned, with 7,800 um on Metal2 and Metal4.
