@@ -29,7 +29,7 @@ The base revision (sign-off name ``bte_base``) is specified here, and the final
 revision (``bte_final``) adds known-bit aiding as section 11 states. Ports,
 registers and the outcome of every conflict at them are given in the
 SIEGENITE-BTE Interface Specification. The reference model follows section 2
-bit for bit.
+bit for bit, and for the final revision also section 11.
 
 ===================
 2 Estimation method
@@ -408,8 +408,9 @@ survivor banks through the scheduler's crossbar, and the crossbar's buses
 overflowed the mouths of the lane channels at global route however the lanes
 were placed (R04 to R07). With four lanes each lane uses its own pair of
 banks, as the plan draws them, and the design routes with no overflow, so the
-block is built with four lanes (R07, R08). The final revision's aiding logic,
-most of it in the lanes, does not add to cross-channel traffic either.
+block is built with four lanes (R07, R08). The final revision's aiding logic
+lies mostly in the register file and the scheduler (section 11.4), and it adds
+no crossbar traffic.
 
 The functions and the main flip-flop groups are listed below.
 
@@ -489,9 +490,10 @@ given in the SIEGENITE-BTE Interface Specification, section 7.
 A channel's update is queued when its eighth new block is stored. The intake
 pushes {channel, half} onto the update queue, which keeps arrival order. The
 scheduler pops the head when stage B is idle and its handoff register to C1 is
-empty. At the pop it samples SYSTEM, DOPPLER and CODE of the channel and its
-update number COUNT, which then increments modulo 256. The update then runs
-through the overlapped stages below.
+empty. At the pop it samples SYSTEM, DOPPLER and CODE of the channel, AID in
+the final revision (section 11.1), and its update number COUNT, which then
+increments modulo 256. The update then runs through the overlapped stages
+below.
 
 - **L** reads the prompts from window SRAM 1 (beat 1, bits [63:32]) at blocks
   5 to 7 of the older half and 0 to 7 of the new half. A first update reads
@@ -630,9 +632,10 @@ synchronizer has two outputs.
   clear, so both its assertion and its release are synchronous. Every
   flip-flop that the other domain reads is reset through its D input from this
   output. These are the channel registers of ``bte_regs``, read by the core,
-  and the update counts and status flip-flops of the core, read by AXI. An
-  asynchronous clear of those would change them between the reading domain's
-  edges.
+  and the update counts and status flip-flops of the core, read by AXI, to
+  which the final revision adds the late counts and the request that clears
+  MASK. An asynchronous clear of those would change them between the reading
+  domain's edges.
 
 In test mode both outputs follow the raw reset. The pass-through flip-flops
 have no reset. SRAM contents survive a reset, and a per-channel flag makes the
@@ -651,10 +654,13 @@ The two modes are ``func`` (test_mode = 0, scan_en = 0) and ``scan_shift``
 (test_mode = 1, scan_en = 1). Every flip-flop becomes a scan flip-flop
 (sg13g2_sdfrbpq_1). The eight chains are stitched in the flow, chains 0 to 6
 in the core domain and chain 7 in the AXI domain, so no chain crosses a clock
-and no lockup latch is needed. With the estimates of section 4 the AXI domain
-holds about 840 flip-flops and each core chain about 890, so the chains are
-nearly balanced and one load takes about 36 us at 25 MHz. In the RTL
-``scan_in`` is unused and ``scan_out`` is tied to 0.
+and no lockup latch is needed. Chain 7 cannot share flip-flops with the core
+chains, so the longest chain sets the load time. In the base chain 7 holds 864
+flip-flops and each core chain 1,023 or 1,024 (R09), and one load takes about
+41 us at 25 MHz. The final revision's AID flip-flops lengthen chain 7 to about
+1,244, against about 1,066 in each core chain (section 11.4), so chain 7 is
+then the longest and one load takes about 50 us. In the RTL ``scan_in`` is
+unused and ``scan_out`` is tied to 0.
 
 In test mode the reset synchronizers are bypassed and the SRAM enables are
 held off, so shifting never writes an SRAM. ``scan_en`` drives the test enable
@@ -662,8 +668,9 @@ of every clock gate. The clock gates are ``sg13g2_slgcp_1`` cells inside
 ``bte_clock_gate``. There is one for each ACS lane (enabled while the lane is
 busy in stage B), one for the estimator (C2 busy or estimate register
 loading), one for the prompt buffer of ``bte_lag`` (prompt load) and one for
-each channel's register group (a write to the group or the synchronous reset).
-That is 22 gates with four lanes.
+each channel's register group (a write to the group, the synchronous reset
+or, in the final revision, the core's clear of the group's MASK). That is 22
+gates with four lanes.
 
 ===========================
 8 Floorplan and clocking
@@ -695,8 +702,8 @@ Rounded to the placement grid, the core is 2185.44 x 1447.74 um at
 the published die, core and pass-through pin heights from the flow settings,
 and stops if the grid would move them. The floorplan check reads the same
 settings and fails on any other die, core or pass-through pin height. The
-final revision adds about 8% of logic, which gives about 54% in the same
-outline.
+final revision adds 8.3% of cells (section 11.4), which gives about 54% in the
+same outline.
 
 8.2 Arrangement
 ---------------
@@ -751,9 +758,9 @@ their stages' fences.
 
 Density is budgeted per region as well as in total. No region may exceed 65%
 with the base's scan-inserted netlist, which leaves room below 70% for the
-final revision's extra logic, most of it in the lanes. The table gives each
-region's free area and its density after placement at four lanes (run R08),
-counting the cells of the scan-inserted netlist only. Lane channel N lies
+final revision's extra logic, most of it in the spine (section 11.4). The
+table gives each region's free area and its density after placement at four
+lanes (run R08), counting the cells of the scan-inserted netlist only. Lane channel N lies
 between u_pm_sram_N and u_sv_sram_N, and every channel also holds the pin and
 capture flip-flops of its two SRAMs.
 
@@ -849,14 +856,31 @@ Reassignment for Timing Optimization Guided by Slack Dependency, introduction,
 problem formulation).
 
 At four lanes the base routes with the router's layer adjustments at 0.1 on
-every layer, no global-route overflow and no router violation (R08). The
-wires between the pass-through's two fenced stages lie between y = 917.28 and
-1011.36 um, inside the corridor (927.28 to 1013.04 um) but for a few within
-10 um below it (read from the final DEF of R09); the stages' port buffers
-stand inside their fences (R07). Both buses
-met setup after routing, so layer reassignment was not used. The worst
-routed paths lie inside the lag products, which repair on the routed
-database brought to a positive slack (R09).
+every layer, no global-route overflow and no router violation (R08 to R12).
+``make bus-report`` reads both buses from the final DEF. It traces each
+receiving register's input back through repeaters to the register that
+drives it, and sums the routed length by layer and region. The figures below
+are those of R12's layout.
+
+The lag registers stand at the north end of the spine, near the west window
+channel. The placer puts each lane's 72 lag input registers in the spine as
+well, lanes 0 and 2 beside the lag registers (y = 1,032 to 1,406 um) and
+lanes 1 and 3 further south (y = 775 to 1,195 um). The broadcast therefore
+never enters a lane channel or crosses a macro. Its wires run in the spine,
+mostly on Metal4 (23,000 to 29,000 um for the nets of one lane, shared trunk
+included) and Metal5 (15,000 to 19,000 um), with 7,000 to 10,000 um on Metal3
+and under 2,000 um on Metal2. The step from the input registers into the
+lanes' branch-metric products also stays in the spine, on Metal2 to Metal4.
+
+The pass-through's wires between its two fenced stages run on Metal5 (187,000
+um) and Metal3 (80,000 um), as planned, with 7,800 um on Metal2 and Metal4.
+Of its 399 nets, 21 leave the corridor (927.28 to 1013.04 um). These are
+scan connections between stage flip-flops and repeaters that repair placed
+in the spine, up to about 150 um north of the corridor. The stages' port
+buffers stand inside their fences (R07). Both buses met setup after
+routing, so layer reassignment was not used. The worst routed paths lie
+inside the lanes and the lag products, with positive slack after routing
+(R10).
 
 =======================
 9 Power grid and layers
@@ -907,10 +931,10 @@ Pass-through middle stage, west to east       One full cycle over about 1,900 um
 Scan ports in scan_shift                      16 ns outside, 40 ns period
 ============================================  ==================================
 
-The ACS loop is held to 4.9 ns so that the final revision's valid flags and
-branch masks, which lie on the compare path, fit the same cycle. Placed timing
-at the slow corner, with scan flip-flops, clock gates, OCV and uncertainty
-included, must be within 5% of the period (0.35 ns) before routing starts.
+The ACS loop is held to 4.9 ns so that the final revision's multiplexer on
+each decision (section 11.2) fits the same cycle. Placed timing at the slow
+corner, with scan flip-flops, clock gates, OCV and uncertainty included, must
+be within 5% of the period (0.35 ns) before routing starts.
 
 From placement on, every stage times each corner with the wire capacitance
 that sign-off uses there: the kit's wire values with the capacitance times
@@ -928,25 +952,16 @@ There are no partitions. The one level has two sign-off configurations,
 patch, inside the base's outline, pins and macro placement. It adds no port,
 because the register map already reserves each channel's aiding register.
 
-The final revision adds known-bit aiding, about 8% more logic and much of it
-on the compare path.
-
-- Each channel's AID register holds eight predicted signs (SIGN), eight mask
-  bits (MASK) and the number of the update that they apply to (UPDATE).
-- A mask applies only to the update whose number matches UPDATE. It is cleared
-  when that update samples it, and it is counted as late if that update has
-  already started. The late count is read in COUNT.
-- Where mask bit j is set, step j of every bin admits only the branch whose
-  new bit matches sign bit j. A state that no admitted branch reaches carries a
-  cleared valid flag, takes part in no compare and cannot become the best
-  state. Traceback and bit wipe use the predicted sign where the mask is set.
-- The metric bound D + 16 bm_max < 2^15 of section 3.2 holds with the same D.
-- ID reads REVISION = 2.
+The final revision adds known-bit aiding. Software writes the predicted signs
+and a mask for the eight blocks of one update of a channel into its AID
+register (section 11.1). At a masked block the trellis admits only the
+predicted bit (section 11.2), and traceback and wipe then use it (section
+11.3). Without an aiding mask the final revision behaves exactly as the base,
+except that ID reads REVISION = 2.
 
 The final revision's utilization is near 54%, its region densities stay below
 70% (section 8.3), and its clock trees meet the latency targets of the base
-(section 8.5). Without an aiding mask it behaves exactly as the base, except
-that ID reads REVISION = 2.
+(section 8.5). Its size and update rate are given in section 11.4.
 
 11.1 Aiding register
 --------------------
@@ -966,16 +981,23 @@ d           Update                      Mask
 ==========  ==========================  =======================================
 
 A mask written after its update has started therefore stays pending until the
-next start of its channel, which counts it as late. The clear acts on MASK
-alone, and SIGN and UPDATE keep their values. It takes effect at the first
-``axi_clk`` edge after the start edge. A write of the MASK byte
-(``s_axi_wstrb[1]``) whose handshake edge is the start edge or a later one was
-not sampled, so its value is kept and judged at the next start. A write of the
-other bytes alone does not stop the clear.
+next start of its channel, which counts it as late. LATE increments at the
+start edge, together with NEXT.
+
+The clear acts on MASK alone, and SIGN and UPDATE keep their values. It takes
+effect at the first ``axi_clk`` edge after the start edge. Each write of the
+MASK byte (``s_axi_wstrb[1]``) toggles a mark bit, which the update samples
+with the register, and the clear acts only while the mark still has the
+sampled value. A MASK byte written at the start edge was not sampled, so the
+update judges the old mask by the table (a late one is counted), and the mark
+stops the clear. A MASK byte written at the clear edge is loaded in place of
+the clear. Either written value is kept and judged at the next start. A write
+of the other bytes alone does not stop the clear.
 
 The outcome of other events is listed below.
 
-- A write to AID replaces a pending mask, and the replaced mask is not counted.
+- A write of the MASK byte whose handshake edge comes before the start edge
+  replaces a pending mask, and the replaced mask is neither used nor counted.
 - A core reset keeps AID, as it keeps every register, and clears LATE with
   NEXT. A pending mask is then judged against the update numbers that follow
   the reset. A mask sampled by an update that the reset stops stays cleared.
@@ -987,11 +1009,20 @@ The outcome of other events is listed below.
 11.2 Aided trellis
 ------------------
 
-The sampled mask and signs apply to blocks 0 to 7 of the new half. The mask
-and signs of a channel's previous update stay in force for its blocks 5 to 7,
-which the next update counts as blocks -3 to -1. A first update takes blocks
--3 to -1 as unmasked. A bit value v is admitted at block i when mask bit i is
-clear or v equals sign bit i.
+The sampled mask and signs apply to blocks 0 to 7 of the new half, with bit j
+for the block stored at position j. The mask that a channel's previous update
+applied (none if it was not aided) and that update's signs stay in force for
+its blocks 5 to 7, which the next update counts as blocks -3 to -1. A first
+update takes blocks -3 to -1 as unmasked. A bit value v is admitted at block i
+when mask bit i is clear or v equals sign bit i.
+
+Aiding follows the stored blocks and not the data bits. A block that the
+intake discards takes no position, and the next stored block takes its place
+(Interface Specification, section 2.3). Every later masked block then meets
+the prediction made for the data bit before it, in this half and in every
+later one. Software must therefore rewrite AID after any gap in the blocks
+that it knows of. Where an unknown gap shifts a prediction onto a bit of the
+other sign, the outcome is that of a wrong predicted sign (section 11.3).
 
 After step j, state y = {b_j, b_(j-1), b_(j-2)} is valid when each of its
 three bits is admitted at its block, and with j = -1 the same rule gives the
@@ -1009,10 +1040,13 @@ bit of block j - 3.
     if mask(j - 3):   PM'[y] = m_s, decision s
     else:             section 2.4
 
-Every state follows this rule. The metric and decision of an invalid state are
-never used, because no valid state takes it as a candidate and the searches
-below pass it over. The mask bits and signs of block j - 3 are registered ahead
-of step j, so the compare path gains one multiplexer on the decision.
+Every state follows this rule, valid or not, so the compare of section 2.4
+still runs on an invalid state's candidates at an unmasked step. The metric
+and decision of an invalid state are never used, because no valid state takes
+it as a candidate and the searches below pass it over. The mask bit and sign
+of block j - 3 are registered ahead of step j, so the ACS loop gains one
+multiplexer on each decision, between the compare and the metric select. The
+valid flags enter only the searches.
 
 The best state of a bin (section 2.6) is the first maximum over its valid
 states. The search starts with the lowest valid state and takes a later valid
@@ -1037,8 +1071,50 @@ predicted sign at every masked block, in both halves, and the wipe (section
 2.8) uses it. The older half's blocks 5 to 7 are taken through the masks of
 the previous update that the new half's steps 0 to 2 apply.
 
+A wrong predicted sign is not corrected, because a masked block admits only
+the predicted bit and the wipe uses it. The block then enters the sums with the
+wrong sign, and the forced path disagrees with the data there, which on
+noiseless blocks lowers the metric gain of the right bin. Where every update of
+a channel, from its first update on, is aided at all eight blocks with every
+sign inverted, every admitted path is the complement of a path admitted with
+the right signs and has the same branch metrics (section 2). Every valid
+state's metric then equals that of its complement with the right signs, so the
+best bin is the same, while the best state and every wiped bit are inverted.
+The tap sums are negated, so the estimate differs only in its state and its
+phase, which moves by half a turn (exactly 32,768 units unless the real part
+of S_3 is 0).
+
 The estimate word keeps its layout (Interface Specification, section 3.2) and
 carries no aiding field. An aided update is known by its update number.
+
+11.4 Size and rate
+------------------
+
+Aiding adds no cycle to an update. The mask and sign of each step are
+registered ahead of it, and the valid flags enter the searches that stage B
+already runs, so the cycle counts of section 6.2 hold for both revisions. The
+update rate with aiding is measured by the final revision's sustained
+workload.
+
+Synthesis of the final revision at four lanes and the slow corner gives the
+counts below, beside the base's counts from the same synthesis.
+
+===========  ======  ======  ==========
+Count        Base    Final   Difference
+===========  ======  ======  ==========
+Cells        62,408  67,575  +8.3%
+Logic cells  59,171  63,909  +8.0%
+Flip-flops   8,030   8,707   +677
+===========  ======  ======  ==========
+
+The register file gains 2,133 cells, most of them the 400 AID flip-flops with
+their read and sample multiplexers. The scheduler gains 1,511, among them the
+128 flip-flops of the late counts and the 96 of the table that carries blocks
+5 to 7 into the next update. A lane gains only the registered mask and sign
+bits, one multiplexer on each decision and the valid flags in its best-state
+search, and its count falls by 77 cells. The added logic therefore lies mostly
+in the spine (section 8.2) and not on the compare path. The AID flip-flops
+lengthen scan chain 7 (section 7.3).
 
 =============
 12 RTL freeze
