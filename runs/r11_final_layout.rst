@@ -189,6 +189,12 @@ The worst setup path is an SRAM read capture (``u_corr_sram_3.read_done`` to
 ``u_corr_sram_3.rd_data[28]``, +0.106 ns at slow), and the worst hold is
 ``u_pm_sram_1.pin_din[0]`` into its SRAM at the fast corner (+0.051 ns).
 
+After the merge of main at 0bc7d77, whose constraint change touches the
+scan shift mode alone, both revisions were built again and gave the same
+figures as above. The final layout's abstract, written by ``make
+REVISION=final build/final/views/siegenite_bte.lef``, is byte for byte the
+base's published abstract (``views/siegenite_bte.lef``).
+
 Not checked or not met
 ======================
 
@@ -198,9 +204,9 @@ Not checked or not met
   (x 763 to 792 um, 112% of what detailed routing can fill), while the
   base's tightest area lies at the east edge.
 - Of sign-off, only the frozen, structure, slack and electrical groups ran
-  on the final layout. The scan flush, the four-state reset runs, the
-  views with the abstract comparison ([[rebuilt]]) and equivalence were not
-  run.
+  on the final layout; its [[rebuilt]] comparison of the abstract did not
+  run. The scan flush, the four-state reset runs, the other views and
+  equivalence were not run either.
 - The testbench patch had not landed, so the final's bench was not run and
   an empty patch stood in for it in the build.
 - The AXI tree's margin at slow is 0.060 ns, and the least SRAM clock lead
