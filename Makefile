@@ -250,7 +250,7 @@ $(BUILD)/timing/timing_summary.rpt: $(BUILD)/place/place.odb flow/report_timing.
 	IN_DB=$< REPORT_DIR=$(@D) $(call layout,flow/report_timing.tcl,$(@D)/timing.log)
 
 # Utilization counts the scan-inserted netlist, before placement buffering.
-# The final revision's macros and die are also compared with the base's.
+# The final revision's macros are also compared with the base's.
 check-floorplan: $(BUILD)/place/place.odb $(BASE_DEF)
 	REVISION=$(REVISION) BASE_DEF=$(BASE_DEF) IN_DB=$< NETLIST_DEF=$(BUILD)/scan/scan.def \
 	  $(call layout,scripts/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log) \
