@@ -454,10 +454,10 @@ include flow/views.mk
 # ------------------------------------------------------------------------------
 
 # Everything to GDS, the project's own checks on the final layout, each with
-# its failing case, the clock report, and the sign-off command's whole run.
-# The own checks run first and stop the target if one fails; the sign-off
-# command's verdict is its last line.
-.PHONY: signoff own-checks
+# its failing case, the clock report, the hand-off views and the sign-off
+# command's whole run, for one revision. The own checks run first and stop
+# the target if one fails; the sign-off command's verdict is its last line.
+.PHONY: signoff signoff-revision signoff-function-final own-checks
 
 own-checks: gds
 	$(MAKE) --no-print-directory SCAN_STAGE=final scan-flush scan-flush-bad
@@ -466,8 +466,17 @@ own-checks: gds
 	cat $(BUILD)/final/checks.rpt $(BUILD)/final/timing_summary.rpt
 	sed -n '1,/^$$/p' $(BUILD)/final/clock.rpt
 
-signoff: own-checks views check-views
+signoff-revision: own-checks views check-views
 	signoff run $(SIGNOFF) --record -j $(FLOW_THREADS) --out build/signoff/bte_$(REVISION)
+
+# Both revisions, base then final. The final is signed off even when the
+# base is not, and the target fails if either does.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory REVISION=base signoff-revision || status=1; \
+	$(MAKE) --no-print-directory final-src && \
+	  $(MAKE) --no-print-directory REVISION=final signoff-revision || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -480,12 +489,17 @@ ci-flow: place check-floorplan check-floorplan-bad equiv early
 # Function checks of the sign-off command on the RTL and the bench
 signoff-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff/function -j $(FLOW_THREADS)
+	  --out build/signoff/function_$(REVISION) -j $(FLOW_THREADS)
+
+# The final revision's RTL and bench are the base's with the aiding patches
+signoff-function-final:
+	$(MAKE) --no-print-directory final-src
+	$(MAKE) --no-print-directory REVISION=final signoff-function
 
 model-test:
 	python3 tests/test_model.py
 
-ci: model-test signoff-function ci-flow
+ci: model-test signoff-function signoff-function-final ci-flow
 
 clean:
 	rm -rf $(BUILD)
