@@ -13,7 +13,6 @@ BENCH_JOBS   ?= 2
 BENCH_PERIOD ?= 6.982
 BENCH_RTL    ?= rtl/files.f
 BENCH_TB     ?= tb/files.f
-SRAM_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # One run a word; commas separate the plusargs of a run
 BENCH_RUNS ?= test=workload \
@@ -29,9 +28,9 @@ BENCH_RUNS ?= test=workload \
               test=step \
               test=toggle
 
-BENCH_MODELS := tb/sg13g2_slgcp_1.v \
-                $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-                $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+# The SRAM model is the project's own, which counts each bank's reads for the
+# bench
+BENCH_MODELS := tb/sg13g2_slgcp_1.v tb/bte_sram_model.sv
 
 BENCH_BIN := $(BENCH_DIR)/obj_dir/Vbte_tb
 
@@ -39,7 +38,7 @@ BENCH_BIN := $(BENCH_DIR)/obj_dir/Vbte_tb
 # Build
 # -----------------------------------------------------------------------------
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(shell cat $(BENCH_RTL) $(BENCH_TB)) tb/sg13g2_slgcp_1.v
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(shell cat $(BENCH_RTL) $(BENCH_TB)) $(BENCH_MODELS)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	    -DFUNCTIONAL --top-module bte_tb --Mdir $(BENCH_DIR)/obj_dir \

@@ -9,55 +9,13 @@
 // SRAM read counts
 // =============================================================================
 
-// The counters sit on the macros, which keep their names in every netlist, so
-// the bench reads them here instead of reaching into the design.
+// The SRAM macro's own model fills these counters, because the macros keep
+// their names in every netlist and the bench must not reach into the design.
 package bte_tb_sram;
   int unsigned reads     [12] = '{default: 0};
   logic [7:0]  address   [12];
   int unsigned instances [12] = '{default: 0};
 endpackage
-
-module bte_tb_sram_reads (
-  input logic       A_CLK,
-  input logic       A_MEN,
-  input logic       A_WEN,
-  input logic       A_REN,
-  input logic [7:0] A_ADDR
-);
-
-  int bank = -1;
-
-  // Bank from the instance path: u_corr_sram_k is k, u_pm_sram_k 4 + k and
-  // u_sv_sram_k 8 + k, whatever prefix a netlist adds
-  initial begin
-    string path;
-    string groups [3];
-    path   = $sformatf("%m");
-    groups = '{"corr_sram_", "pm_sram_", "sv_sram_"};
-    for (int g = 0; g < 3; g++)
-      for (int i = 0; i + groups[g].len() < path.len(); i++)
-        if (path.substr(i, i + groups[g].len() - 1) == groups[g]
-            && path[i + groups[g].len()] inside {"0", "1", "2", "3"})
-          bank = 4 * g + int'(path[i + groups[g].len()] - "0");
-    if (bank >= 0)
-      bte_tb_sram::instances[bank]++;
-  end
-
-  always @(posedge A_CLK)
-    if (bank >= 0 && A_MEN === 1'b1 && A_REN === 1'b1 && A_WEN === 1'b0) begin
-      bte_tb_sram::reads[bank]++;
-      bte_tb_sram::address[bank] = A_ADDR;
-    end
-
-endmodule
-
-bind RM_IHPSG13_1P_256x64_c2_bm_bist bte_tb_sram_reads u_reads (
-  .A_CLK  (A_CLK),
-  .A_MEN  (A_MEN),
-  .A_WEN  (A_WEN),
-  .A_REN  (A_REN),
-  .A_ADDR (A_ADDR)
-);
 
 // =============================================================================
 // Bench
