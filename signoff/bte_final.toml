@@ -87,8 +87,11 @@ output_ns = [0.0, 16.0]
 # Memories
 # ------------------------------------------------------------------------------
 
+# The project's own model replaces the kit's, so that the testbench can count
+# each bank's reads without reaching into the design
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/bte_sram_model.sv"
 
 [[timing.macro_pin]]
 name   = ["u_*_sram_*.u_macro/A_DOUT*"]
