@@ -593,9 +593,11 @@ The other survivor SRAMs    0              0
 
 A read beyond these counts changes no result but costs SRAM power, so the
 testbench counts the reads at every macro and compares each update's counts
-with the table. All twelve runs of the testbench meet it at four lanes, on
-the RTL in Verilator and in the four-state simulator and on the routed
-netlist of R09.
+with the table. The counts come from the testbench's own model of the SRAM
+macro, which behaves as the kit's model does and counts the reads of each
+instance, so the testbench never reaches into the design. All twelve runs of
+the testbench meet the table at four lanes, on the RTL in Verilator and in
+the four-state simulator and on both netlists at sign-off (R12).
 
 ================================
 7 Clocks, resets, modes and DFT
