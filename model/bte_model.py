@@ -53,9 +53,11 @@ def divide_toward_zero(numerator, denominator):
     return quotient if (numerator >= 0) == (denominator >= 0) else -quotient
 
 
-def best_index(values):
-    best = 0
-    for index in range(1, len(values)):
+def best_index(values, valid=None):
+    """First maximum, over the entries that valid marks (all when None)."""
+    indices = [i for i in range(len(values)) if valid is None or valid[i]]
+    best = indices[0]
+    for index in indices[1:]:
         if signed16(values[index] - values[best]) > 0:
             best = index
     return best
@@ -124,7 +126,8 @@ def branch_metric(state, new_bit, rotated):
     return -total if new_bit else total
 
 
-def acs_step(metrics, rotated):
+def acs_step(metrics, rotated, forced=None):
+    """One step; forced is the sign bit of block j - 3 where that block is masked."""
     result = [0] * STATES
     decisions = 0
     for y in range(STATES):
@@ -133,12 +136,52 @@ def acs_step(metrics, rotated):
         x1 = x0 | 1
         m0 = (metrics[x0] + branch_metric(x0, new_bit, rotated)) & 0xFFFF
         m1 = (metrics[x1] + branch_metric(x1, new_bit, rotated)) & 0xFFFF
-        if signed16(m0 - m1) >= 0:
-            result[y] = m0
+        if forced is not None:
+            take_second = forced == 1
         else:
+            take_second = signed16(m0 - m1) < 0
+        if take_second:
             result[y] = m1
             decisions |= 1 << y
+        else:
+            result[y] = m0
     return result, decisions
+
+
+# =============================================================================
+# Aiding
+# =============================================================================
+
+class Aiding:
+    """Masks and signs of blocks -3 to 7 of an update; blocks -3 to -1 are the
+    previous update's blocks 5 to 7."""
+
+    def __init__(self, mask=0, sign=0, early_mask=0, early_sign=0):
+        self.mask = mask & 0xFF
+        self.sign = sign & 0xFF
+        self.early_mask = early_mask & 0xFF
+        self.early_sign = early_sign & 0xFF
+
+    def masked(self, block):
+        if block < 0:
+            return (self.early_mask >> (HALF_BLOCKS + block)) & 1
+        return (self.mask >> block) & 1
+
+    def sign_bit(self, block):
+        if block < 0:
+            return (self.early_sign >> (HALF_BLOCKS + block)) & 1
+        return (self.sign >> block) & 1
+
+    def admitted(self, block, bit):
+        return not self.masked(block) or bit == self.sign_bit(block)
+
+    def valid(self, step):
+        """Valid flags of the states after step (-1 gives those at the start)."""
+        return [all(self.admitted(step - k, (y >> (2 - k)) & 1) for k in range(3))
+                for y in range(STATES)]
+
+    def forced(self, step):
+        return self.sign_bit(step - 3) if self.masked(step - 3) else None
 
 
 def traceback(state, words):
@@ -246,9 +289,12 @@ class Channel:
         self.chan = chan
         self.count = 0
         self.reference = 0
+        self.late = 0
         self.metrics = [[0] * STATES for _ in range(BINS)]
         self.survivors = [0] * BINS
         self.older_blocks = None
+        self.previous_mask = 0
+        self.previous_sign = 0
         self.restart()
 
     def restart(self):
@@ -258,7 +304,7 @@ class Channel:
         self.partial = [None] * TAPS
         self.blocks = []
 
-    def update(self, new_blocks, first, assist):
+    def update(self, new_blocks, first, assist, mask=0, sign=0):
         system, doppler, code = assist
         count = self.count
         self.count = (self.count + 1) & 0xFF
@@ -268,36 +314,53 @@ class Channel:
         lags = lag_products(new_prompts, old_prompts)
         reference = 0 if first else self.reference
 
+        # A first update takes blocks -3 to -1 as unmasked
+        if first:
+            aiding = Aiding(mask, sign)
+        else:
+            aiding = Aiding(mask, sign, self.previous_mask, self.previous_sign)
+        start_valid = aiding.valid(-1)
+        final_valid = aiding.valid(HALF_BLOCKS - 1)
+
         # Trellis over every bin
         bin_best = []
         bin_state = []
+        bin_loaded = []
+        floored = []
         new_survivors = []
         for b in range(BINS):
             offset = b - 16
             if first:
                 metrics = [0] * STATES
+                floored.append(False)
             else:
                 metrics = list(self.metrics[b])
-                diff = signed16(reference - metrics[best_index(metrics)])
+                diff = signed16(reference - metrics[best_index(metrics, start_valid)])
+                floored.append(diff > FLOOR)
                 if diff > FLOOR:
                     metrics = [(v + diff - FLOOR) & 0xFFFF for v in metrics]
+            bin_loaded.append(metrics[best_index(metrics, start_valid)])
             word = 0
             for j in range(HALF_BLOCKS):
                 rotated = [rotated_lag(lags[j][k][0], lags[j][k][1], k + 1, offset)
                            for k in range(3)]
-                metrics, decisions = acs_step(metrics, rotated)
+                metrics, decisions = acs_step(metrics, rotated, aiding.forced(j))
                 word |= decisions << (8 * j)
             self.metrics[b] = metrics
             new_survivors.append(word)
-            state = best_index(metrics)
+            state = best_index(metrics, final_valid)
             bin_state.append(state)
             bin_best.append(metrics[state])
 
         best_bin = best_index(bin_best)
         best_state = bin_state[best_bin]
         self.reference = bin_best[best_bin]
+        self.previous_mask = mask & 0xFF
+        self.previous_sign = sign & 0xFF
         record = {'chan': self.chan, 'count': count, 'first': first, 'bin': best_bin,
-                  'state': best_state, 'word': None}
+                  'state': best_state, 'word': None, 'mask': mask & 0xFF, 'sign': sign & 0xFF,
+                  'reference': reference, 'bin_loaded': bin_loaded, 'floored': floored,
+                  'bin_best': bin_best}
 
         if not first:
             bits_new, bits_old = traceback(best_state, [new_survivors[best_bin],
@@ -339,7 +402,30 @@ class Estimator:
         self.channels = [Channel(c) for c in range(CHANNELS)]
         self.enable = [False] * CHANNELS
         self.assist = [(0, 0, 0)] * CHANNELS
+        self.aid = [0] * CHANNELS
         self.updates = []
+
+    def write_aid(self, chan, value, strb=0xF):
+        for byte in range(3):
+            if (strb >> byte) & 1:
+                field = 0xFF << (8 * byte)
+                self.aid[chan] = (self.aid[chan] & ~field) | (value & field)
+
+    def sample_aid(self, chan):
+        """Mask and signs that the channel's starting update takes from AID."""
+        channel = self.channels[chan]
+        value = self.aid[chan]
+        mask = (value >> 8) & 0xFF
+        if mask == 0:
+            return 0, 0
+        distance = ((value >> 16) - channel.count) & 0xFF
+        if distance == 0:
+            self.aid[chan] = value & ~0xFF00
+            return mask, value & 0xFF
+        if distance >= 128:
+            self.aid[chan] = value & ~0xFF00
+            channel.late = (channel.late + 1) & 0xFF
+        return 0, 0
 
     def configure(self, chan, enable, system=0, doppler=0, code=0):
         self.assist[chan] = (system & 1, doppler & 0xFFFFFF, code & 0xFFFFFF)
@@ -354,10 +440,12 @@ class Estimator:
         for channel in self.channels:
             channel.restart()
             channel.count = 0
+            channel.late = 0
 
     def register_reset(self):
         for chan in range(CHANNELS):
             self.assist[chan] = (0, 0, 0)
+            self.aid[chan] = 0
             self.set_enable(chan, False)
 
     def beat(self, chan, data, last):
@@ -378,7 +466,10 @@ class Estimator:
                     channel.blocks = []
                     first = channel.first_next
                     channel.first_next = False
-                    record = channel.update(blocks, first, self.assist[chan])
+                    aid_before = (self.aid[chan], channel.late)
+                    mask, sign = self.sample_aid(chan)
+                    record = channel.update(blocks, first, self.assist[chan], mask, sign)
+                    record['aid_before'] = aid_before
                     self.updates.append(record)
                     return record
         elif k == 3:
@@ -394,11 +485,13 @@ class Estimator:
 # =============================================================================
 
 class SignalSource:
-    """Blocks of eight taps: a triangle over taps 0..6 at 1/3 chip, tap 7 noise only."""
+    """Blocks of eight taps: a triangle over taps 0..6 at 1/3 chip, tap 7 noise only.
+    Data bits are random signs unless bits gives them (+1 or -1 per block)."""
 
     def __init__(self, seed, amplitude, frequency, code_offset=0.0, phase=0.0, noise=0.0,
-                 noise_tap=None):
+                 noise_tap=None, bits=None):
         self.rng = random.Random(seed)
+        self.given_bits = None if bits is None else iter(bits)
         self.amplitude = amplitude
         self.frequency = frequency
         self.code_offset = code_offset
@@ -412,7 +505,10 @@ class SignalSource:
         return max(-32767, min(32767, int(round(value))))
 
     def next_block(self):
-        bit = self.rng.choice((1, -1))
+        if self.given_bits is None:
+            bit = self.rng.choice((1, -1))
+        else:
+            bit = next(self.given_bits)
         self.bits.append(bit)
         self.phases.append(self.phase)
         rotation = complex(math.cos(self.phase), math.sin(self.phase))

@@ -33,6 +33,31 @@ def run_channel(source, halves, chan=0, assist=(0, 0, 0), step_at=None, step_to=
     return records
 
 
+def run_aided(source, halves, aid_writes, chan=0):
+    """aid_writes maps a half to the AID value written before its first block."""
+    model = bm.Estimator()
+    model.configure(chan, True)
+    records = []
+    for half in range(halves):
+        if half in aid_writes:
+            model.write_aid(chan, aid_writes[half])
+        for _ in range(bm.HALF_BLOCKS):
+            for k, data in enumerate(bm.block_beats(source.next_block())):
+                record = model.beat(chan, data, k == 3)
+                if record is not None:
+                    records.append(record)
+    return model, records
+
+
+def aid_value(update, mask, sign):
+    return ((update & 0xFF) << 16) | ((mask & 0xFF) << 8) | (sign & 0xFF)
+
+
+def sign_bits(bits):
+    """AID SIGN of eight data bits given as +1 or -1."""
+    return sum(1 << j for j, b in enumerate(bits) if b < 0)
+
+
 def fitted_delay(offset):
     gains = [max(0.0, 1.0 - abs((t - 3) / 3.0 - offset)) for t in range(7)]
     left = sum(gains[0:3])
@@ -178,6 +203,140 @@ def test_disable_restarts_channel():
                     records.append(record)
     assert [r['first'] for r in records] == [True, False, True, False]
     assert [r['count'] for r in records] == [0, 1, 2, 3]
+
+
+def test_aid_register_rules():
+    model = bm.Estimator()
+    channel = model.channels[3]
+    channel.count = 10
+
+    # no mask, a later update, the named update, a passed update
+    model.write_aid(3, aid_value(10, 0x00, 0x55))
+    assert model.sample_aid(3) == (0, 0) and model.aid[3] == aid_value(10, 0, 0x55)
+    model.write_aid(3, aid_value(10 + 127, 0xF0, 0x55))
+    assert model.sample_aid(3) == (0, 0) and model.aid[3] == aid_value(137, 0xF0, 0x55)
+    model.write_aid(3, aid_value(10, 0x0F, 0x05))
+    assert model.sample_aid(3) == (0x0F, 0x05) and model.aid[3] == aid_value(10, 0, 0x05)
+    assert channel.late == 0
+    model.write_aid(3, aid_value(10 + 128, 0x01, 0x01))
+    assert model.sample_aid(3) == (0, 0) and model.aid[3] == aid_value(138, 0, 0x01)
+    assert channel.late == 1
+
+    # byte strobes, then each reset
+    model.write_aid(3, 0xFFFFFFFF, 0b0010)
+    assert model.aid[3] == aid_value(138, 0xFF, 0x01)
+    model.core_reset()
+    assert channel.late == 0 and channel.count == 0 and model.aid[3] == aid_value(138, 0xFF, 1)
+    channel.late = 4
+    model.register_reset()
+    assert model.aid[3] == 0 and channel.late == 4
+
+
+def test_valid_flags():
+    aiding = bm.Aiding(mask=0b00000101, sign=0b00000100, early_mask=0b10000000, early_sign=0)
+    assert aiding.valid(-1) == [y >> 2 == 0 for y in range(8)]
+    assert aiding.valid(0) == [y >> 1 == 0 for y in range(8)]
+    assert aiding.valid(2) == [(y >> 2) == 1 and (y & 1) == 0 for y in range(8)]
+    assert aiding.valid(7) == [True] * 8
+    assert aiding.forced(2) == 0 and aiding.forced(3) == 0 and aiding.forced(5) == 1
+    assert aiding.forced(4) is None and aiding.forced(0) is None
+    assert sum(bm.Aiding(0xFF, 0x5A, 0xE0, 0x40).valid(7)) == 1
+
+
+def test_unnamed_update_is_not_aided():
+    reference = run_channel(bm.SignalSource(21, 6000, -4.0, noise=1500, noise_tap=100), 4)
+    source = bm.SignalSource(21, 6000, -4.0, noise=1500, noise_tap=100)
+    model, records = run_aided(source, 4, {1: aid_value(9, 0xFF, 0x00)})
+    assert [r['word'] for r in records] == [r['word'] for r in reference]
+    assert model.aid[0] == aid_value(9, 0xFF, 0x00) and model.channels[0].late == 0
+
+
+def run_signed(source, halves, mask, change):
+    """Aids every update with the source's own signs, changed by the bits of change."""
+    model = bm.Estimator()
+    model.configure(0, True)
+    records = []
+    signs = []
+    for half in range(halves):
+        blocks = [source.next_block() for _ in range(bm.HALF_BLOCKS)]
+        signs.append(sign_bits(source.bits[-8:]) ^ change)
+        model.write_aid(0, aid_value(half, mask, signs[-1]))
+        for block in blocks:
+            for k, data in enumerate(bm.block_beats(block)):
+                record = model.beat(0, data, k == 3)
+                if record is not None:
+                    records.append(record)
+    return records, signs
+
+
+def test_aided_bits_follow_signs():
+    for mask in (0xFF, 0x3C, 0x81):
+        source = bm.SignalSource(33, 2500, 3.0, noise=2000, noise_tap=100)
+        records, signs = run_signed(source, 5, mask, 0x24)
+        for record in records[1:]:
+            half = record['count']
+            assert record['mask'] == mask
+            for j in range(8):
+                if (mask >> j) & 1:
+                    assert record['bits_new'][j] == (signs[half] >> j) & 1, (mask, half, j)
+                    assert record['bits_old'][j] == (signs[half - 1] >> j) & 1, (mask, half, j)
+
+
+def test_every_sign_inverted_turns_phase():
+    """Inverting every predicted sign gives the inverse hypothesis: half a turn of phase."""
+    words = {}
+    for invert in (0, 0xFF):
+        source = bm.SignalSource(41, 9000, -6.0, phase=0.4, noise=900, noise_tap=100)
+        records, _ = run_signed(source, 4, 0xFF, invert)
+        words[invert] = [r['fields'] for r in records[1:]]
+    for right, wrong in zip(words[0], words[0xFF]):
+        assert wrong['phase'] == (right['phase'] + 32768) & 0xFFFF
+        assert wrong['state'] == 7 - right['state']
+        for key in ('bin', 'frequency', 'code', 'prompt_mag', 'noise_mag', 'delay_valid'):
+            assert wrong[key] == right[key], key
+
+
+def test_known_signs_against_alias_bin():
+    """A full-scale signal at 15 pi/32 per block with every sign known to be +1: bin 0,
+    its alias under alternating bits, is loaded at the floor and falls during each
+    update, the spread passes the base's D + 8 bm_max, and bin 31 still wins."""
+    source = bm.SignalSource(52, 32767, 15.0, phase=0.2, noise=100, noise_tap=100,
+                             bits=iter(lambda: 1, 0))
+    writes = {half: aid_value(half, 0xFF, 0x00) for half in range(6)}
+    _, records = run_aided(source, 6, writes)
+    assert all(r['mask'] == 0xFF and r['bin'] == 31 for r in records)
+    widest = 0
+    for record in records[1:]:
+        assert record['floored'][0]
+        assert record['bin_loaded'][0] == (record['reference'] - bm.FLOOR) & 0xFFFF
+        fall = bm.signed16(record['bin_loaded'][0] - record['bin_best'][0])
+        assert fall > 0
+        spread = bm.signed16(record['bin_best'][31] - record['bin_best'][0])
+        widest = max(widest, spread)
+    assert bm.FLOOR + 8 * bm.BM_MAX < widest < 32768
+
+    # without aiding bin 0 is not at the floor, because alternating bits fit it
+    plain = bm.SignalSource(52, 32767, 15.0, phase=0.2, noise=100, noise_tap=100,
+                            bits=iter(lambda: 1, 0))
+    assert not any(r['floored'][0] for r in run_channel(plain, 3)[1:])
+
+
+def test_previous_mask_holds_blocks_five_to_seven():
+    source = bm.SignalSource(61, 3000, 1.0, noise=2500, noise_tap=100)
+    model = bm.Estimator()
+    model.configure(0, True)
+    records = []
+    for half in range(3):
+        blocks = [source.next_block() for _ in range(bm.HALF_BLOCKS)]
+        if half == 1:
+            model.write_aid(0, aid_value(1, 0xE0, 0xA0))
+        for block in blocks:
+            for k, data in enumerate(bm.block_beats(block)):
+                record = model.beat(0, data, k == 3)
+                if record is not None:
+                    records.append(record)
+    assert [r['mask'] for r in records] == [0, 0xE0, 0]
+    assert records[2]['bits_old'][5:8] == [1, 0, 1]
 
 
 # =============================================================================
