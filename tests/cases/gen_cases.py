@@ -35,7 +35,12 @@ OP_REGMAP      = 0x0D
 OP_WAIT_STATUS = 0x0E
 OP_READ_EXACT  = 0x0F
 OP_TEST_MODE   = 0x10
+OP_RESET_WRITE = 0x11
 OP_END         = 0xFF
+
+# Final revision fields: a posted OP_WRITE does not hold the stream, OP_SYNC
+# carries the expected LATE in data [15:8] and OP_TOTAL in data [23:16]
+POSTED = 1 << 56
 
 # Expected entries: [135:132] flags, [131:128] epoch, [127:0] estimate word
 DROP_TAIL = 0x1
@@ -58,8 +63,16 @@ def reg_code(chan):
     return 0x108 + 0x20 * chan
 
 
+def reg_aid(chan):
+    return 0x10C + 0x20 * chan
+
+
 def reg_count(chan):
     return 0x110 + 0x20 * chan
+
+
+def aid_value(update, mask, sign):
+    return ((update & 0xFF) << 16) | ((mask & 0xFF) << 8) | (sign & 0xFF)
 
 
 # =============================================================================
@@ -75,14 +88,23 @@ class Case:
         self.epoch = 0
         self.flags = 0
         self.sources = {}
+        self.ahead = {}
 
     # Operations
     def emit(self, op, chan=0, last=0, data=0):
         self.ops.append((op << 72) | ((last & 1) << 68) | ((chan & 0xF) << 64)
                         | (data & ((1 << 64) - 1)))
 
-    def write(self, addr, value, strb=0xF):
-        self.emit(OP_WRITE, data=(strb << 48) | (addr << 32) | (value & 0xFFFFFFFF))
+    def write(self, addr, value, strb=0xF, posted=False):
+        self.emit(OP_WRITE, data=(POSTED if posted else 0) | (strb << 48) | (addr << 32)
+                  | (value & 0xFFFFFFFF))
+
+    def write_aid(self, chan, value, strb=0xF, posted=False):
+        self.model.write_aid(chan, value, strb)
+        self.write(reg_aid(chan), value, strb, posted)
+
+    def reset_write(self, addr, value):
+        self.emit(OP_RESET_WRITE, data=(addr << 32) | (value & 0xFFFFFFFF))
 
     def read_exact(self, addr, value):
         self.emit(OP_READ_EXACT, data=(addr << 32) | (value & 0xFFFFFFFF))
@@ -102,7 +124,8 @@ class Case:
         self.emit(OP_DRAIN)
 
     def sync(self, chan):
-        self.emit(OP_SYNC, chan=chan, data=self.model.channels[chan].count)
+        channel = self.model.channels[chan]
+        self.emit(OP_SYNC, chan=chan, data=(channel.late << 8) | channel.count)
 
     def wait_status(self, mask, value):
         self.emit(OP_WAIT_STATUS, data=(mask << 8) | value)
@@ -118,6 +141,7 @@ class Case:
             self.model.updates.remove(record)
             self.expected = [e for e in self.expected if e[3] is not record]
         self.model.channels[chan].count = (self.model.channels[chan].count - updates) & 0xFF
+        self.model.aid[chan], self.model.channels[chan].late = records[0]['aid_before']
 
     # Correlation beats
     def beat(self, chan, data, last):
@@ -128,7 +152,20 @@ class Case:
         return record
 
     def next_beats(self, chan):
+        if self.ahead.get(chan):
+            return bm.block_beats(self.ahead[chan].pop(0)[0])
         return bm.block_beats(self.sources[chan].next_block())
+
+    # Signs of the eight blocks that follow the next skip blocks of a channel,
+    # drawn ahead from its source
+    def signs_ahead(self, chan, skip=0):
+        queue = self.ahead.setdefault(chan, [])
+        source = self.sources[chan]
+        while len(queue) < skip + bm.HALF_BLOCKS:
+            block = source.next_block()
+            queue.append((block, source.bits[-1]))
+        return sum(1 << j for j, (_, bit) in enumerate(queue[skip:skip + bm.HALF_BLOCKS])
+                   if bit < 0)
 
     def block(self, chan):
         for k, data in enumerate(self.next_beats(chan)):
@@ -144,7 +181,8 @@ class Case:
         totals = []
         for chan in range(bm.CHANNELS):
             count = self.model.channels[chan].count
-            totals.append((OP_TOTAL << 72) | (chan << 64) | count)
+            late = self.model.channels[chan].late
+            totals.append((OP_TOTAL << 72) | (chan << 64) | (late << 16) | count)
         self.ops = totals + self.ops
         self.emit(OP_END)
 
@@ -524,6 +562,337 @@ def case_step():
 
 
 # =============================================================================
+# Final revision runs (known-bit aiding)
+# =============================================================================
+
+def updates_of(case, chan):
+    return [r for r in case.model.updates if r['chan'] == chan]
+
+
+def half_alone(case, chan):
+    for _ in range(bm.HALF_BLOCKS):
+        case.block(chan)
+    case.drain()
+
+
+# The sustained workload with six channels aided from their second update on
+# and the others in their last update. Each mask is posted after the second
+# block of its half, once the previous update has released its older half and
+# before the half completes, so that the stream keeps its pace and every mask
+# meets its update.
+def case_aid_workload():
+    case = Case('aid_workload')
+    chans = list(range(16))
+    masks = {0: 0xFF, 1: 0x0F, 2: 0xF0, 3: 0x5A, 4: 0xA5, 5: 0xC3}
+    last = 6
+    setup(case, chans, 1)
+    for half in range(last + 1):
+        aided = [c for c in chans if c in masks or half == last] if half >= 1 else []
+        signs = {chan: case.signs_ahead(chan) for chan in aided}
+        for block in range(bm.HALF_BLOCKS):
+            for chan in chans:
+                if block == 2 and chan in aided:
+                    mask = masks.get(chan, 0x3C)
+                    case.write_aid(chan, aid_value(half, mask, signs[chan]), posted=True)
+                case.block(chan)
+    for chan in chans:
+        expected = [0] + [masks[chan]] * last if chan in masks else [0] * last + [0x3C]
+        assert [r['mask'] for r in updates_of(case, chan)] == expected
+
+    # every mask cleared by its own channel's update
+    case.drain()
+    for chan in chans:
+        case.read_exact(reg_aid(chan), case.model.aid[chan])
+        assert (case.model.aid[chan] >> 8) & 0xFF == 0
+    return case
+
+
+# The isolated updates of the base's first run, then one section a channel,
+# each update on its own so that every mask meets exactly the update it names
+def case_aid_first():
+    case = case_first()
+    case.name = 'aid_first'
+    case.drain()
+
+    # design-review case R2-4: full scale at 15 pi/32 per block, every sign +1
+    case.sources[5] = bm.SignalSource(505, 32767, 15.0, phase=0.6, noise=150, noise_tap=150,
+                                      bits=iter(lambda: 1, 0))
+    case.configure(5, True, *standard_assist(5))
+    for update in range(5):
+        case.write_aid(5, aid_value(update, 0xFF, 0x00))
+        half_alone(case, 5)
+    records = updates_of(case, 5)
+    assert all(r['mask'] == 0xFF and r['bin'] == 31 for r in records)
+    assert all(r['floored'][0] for r in records[1:])
+    assert max(bm.signed16(r['bin_best'][31] - r['bin_best'][0])
+               for r in records[1:]) > bm.FLOOR + 8 * bm.BM_MAX
+
+    # wrong predicted signs: two wrong, four wrong of four masked, all wrong,
+    # then an unaided update that still sees the last mask's blocks 5 to 7
+    case.sources[6] = standard_source(6, 16, amplitude=5000, frequency=3.3)
+    case.configure(6, True, *standard_assist(6))
+    half_alone(case, 6)
+    for update, mask, wrong in ((1, 0xFF, 0x24), (2, 0x3C, 0x3C), (3, 0xFF, 0xFF)):
+        case.write_aid(6, aid_value(update, mask, case.signs_ahead(6) ^ wrong))
+        half_alone(case, 6)
+    half_alone(case, 6)
+    for record in updates_of(case, 6)[1:4]:
+        sign = record['sign']
+        assert all(record['bits_new'][j] == (sign >> j) & 1
+                   for j in range(8) if (record['mask'] >> j) & 1)
+    assert updates_of(case, 6)[4]['bits_old'][5:] == \
+        [(updates_of(case, 6)[3]['sign'] >> j) & 1 for j in (5, 6, 7)]
+
+    # a mask for a later update, kept until its update and cleared there
+    case.sources[7] = standard_source(7, 16, amplitude=4000)
+    case.configure(7, True, *standard_assist(7))
+    half_alone(case, 7)
+    later = aid_value(3, 0xFF, case.signs_ahead(7, 2 * bm.HALF_BLOCKS))
+    case.write_aid(7, later)
+    half_alone(case, 7)
+    case.read_exact(reg_aid(7), later)
+    case.read_exact(reg_count(7), 2)
+    half_alone(case, 7)
+    half_alone(case, 7)
+    case.read_exact(reg_aid(7), later & ~0xFF00)
+    case.read_exact(reg_count(7), 4)
+
+    # a mask for an update that has started: kept, then counted as late
+    started = aid_value(4, 0x0F, case.signs_ahead(7))
+    for _ in range(bm.HALF_BLOCKS):
+        case.block(7)
+    case.wait_status(0x2, 0x2)
+    case.write_aid(7, started)
+    case.drain()
+    case.read_exact(reg_aid(7), started)
+    case.read_exact(reg_count(7), 5)
+    half_alone(case, 7)
+    case.read_exact(reg_aid(7), started & ~0xFF00)
+    case.read_exact(reg_count(7), (1 << 8) | 6)
+
+    # a replaced mask is not counted, and a stale one is late at the next start
+    case.write_aid(7, aid_value(7, 0xFF, 0x00))
+    replacement = aid_value(6, 0x81, case.signs_ahead(7))
+    case.write_aid(7, replacement)
+    half_alone(case, 7)
+    half_alone(case, 7)
+    case.write_aid(7, aid_value(5, 0xFF, 0x00))
+    half_alone(case, 7)
+    case.read_exact(reg_count(7), (2 << 8) | 9)
+
+    # SIGN and UPDATE, then MASK alone, by byte strobes
+    signs = case.signs_ahead(7)
+    case.write_aid(7, aid_value(9, 0xEE, signs), strb=0b0101)
+    case.write_aid(7, aid_value(0, 0x33, 0xFF), strb=0b0010)
+    case.read_exact(reg_aid(7), aid_value(9, 0x33, signs))
+    half_alone(case, 7)
+    case.read_exact(reg_aid(7), aid_value(9, 0x00, signs))
+
+    # 127 updates ahead is kept, 128 is late
+    case.write_aid(7, aid_value(10 + 127, 0x0F, 0x05))
+    half_alone(case, 7)
+    case.read_exact(reg_aid(7), aid_value(137, 0x0F, 0x05))
+    case.write_aid(7, aid_value(11 + 128, 0x0F, 0x05))
+    half_alone(case, 7)
+    case.read_exact(reg_aid(7), aid_value(139, 0x00, 0x05))
+    case.read_exact(reg_count(7), (3 << 8) | 12)
+
+    # a disable keeps AID
+    pending = aid_value(12, 0x70, 0x50)
+    case.write_aid(7, pending)
+    case.set_enable(7, False)
+    case.set_enable(7, True)
+    case.read_exact(reg_aid(7), pending)
+    case.write_aid(7, 0)
+    masks = [r['mask'] for r in updates_of(case, 7)]
+    assert masks == [0, 0, 0, 0xFF, 0, 0, 0x81, 0, 0, 0x33, 0, 0], masks
+
+    # a first update is aided like any other, and its blocks 5 to 7 bind the next
+    case.sources[8] = standard_source(8, 16, amplitude=3000)
+    case.configure(8, True, *standard_assist(8))
+    case.write_aid(8, aid_value(0, 0xE7, case.signs_ahead(8) ^ 0x80))
+    half_alone(case, 8)
+    half_alone(case, 8)
+    first, second = updates_of(case, 8)
+    assert first['first'] and first['mask'] == 0xE7 and second['mask'] == 0
+    assert second['bits_old'][7] == (first['sign'] >> 7) & 1
+
+    # a queued update that a disable cancels samples nothing, so the mask
+    # meets the channel's next update, here a first update
+    case.sources[9] = standard_source(9, 16, amplitude=3500)
+    case.configure(9, True, *standard_assist(9))
+    half_alone(case, 9)
+    pending = aid_value(1, 0xE0, case.signs_ahead(9, bm.HALF_BLOCKS))
+    case.write_aid(9, pending)
+    case.emit(OP_EST_READY, data=0)
+    case.rounds([0, 1, 2, 5, 6], bm.HALF_BLOCKS)
+    for _ in range(bm.HALF_BLOCKS):
+        case.block(9)
+    case.wait_status(0x9, 0x9)
+    case.set_enable(9, False)
+    case.set_enable(9, True)
+    case.cancel(9, 1)
+    case.emit(OP_EST_READY, data=1)
+    case.drain()
+    case.read_exact(reg_aid(9), pending)
+    case.read_exact(reg_count(9), 1)
+    half_alone(case, 9)
+    half_alone(case, 9)
+    case.read_exact(reg_aid(9), pending & ~0xFF00)
+    assert [(r['first'], r['mask']) for r in updates_of(case, 9)] == \
+        [(True, 0), (True, 0xE0), (False, 0)]
+    return case
+
+
+# The base's core reset run with a mask pending through the reset (channel 7),
+# a late count that the reset clears (channel 0) and a mask written in the
+# first AXI cycle after the reset ends (channel 8)
+def case_aid_core_reset():
+    case = Case('aid_core_reset')
+    chans = list(range(6))
+    setup(case, chans, 2)
+    for chan in (7, 8):
+        case.sources[chan] = standard_source(chan, 2)
+        case.configure(chan, True, *standard_assist(chan))
+    case.write_aid(0, aid_value(200, 0x01, 0x00))
+    case.rounds(chans + [7], 2 * bm.HALF_BLOCKS)
+    case.drain()
+    case.read_exact(reg_count(0), (1 << 8) | 2)
+    case.read_exact(reg_count(7), 2)
+
+    # after the reset channel 7 counts again from 0, and its third normal
+    # update is the one named
+    case.signs_ahead(7, 3 * bm.HALF_BLOCKS + 3)
+    pending = aid_value(3, 0xFF, case.signs_ahead(7, 3 * bm.HALF_BLOCKS + 3))
+    case.write_aid(7, pending)
+
+    case.flags = DROP_TAIL
+    case.rounds(chans, 2 * bm.HALF_BLOCKS)
+    for _ in range(3):
+        case.block(7)
+    beats = case.next_beats(2)
+    for chan in (0, 1):
+        case.block(chan)
+    case.beat(2, beats[0], False)
+    case.beat(2, beats[1], False)
+
+    case.epoch = 1
+    case.flags = 0
+    written = aid_value(1, 0xFF, case.signs_ahead(8, bm.HALF_BLOCKS))
+    case.reset_write(reg_aid(8), written)
+    case.emit(OP_CORE_RESET, data=(1 << 16) | 5)
+    case.model.core_reset()
+    case.model.write_aid(8, written)
+
+    case.beat(2, beats[2], False)
+    case.beat(2, beats[3], True)
+    for chan in (3, 4, 5):
+        case.block(chan)
+    case.rounds(chans + [7, 8], 2 * bm.HALF_BLOCKS)
+    case.rounds(chans + [7], bm.HALF_BLOCKS)
+    for _ in range(bm.HALF_BLOCKS):
+        case.block(7)
+    case.drain()
+    case.read_exact(reg_aid(7), pending & ~0xFF00)
+    case.read_exact(reg_aid(8), written & ~0xFF00)
+    assert [r['mask'] for r in updates_of(case, 7)][-4:] == [0, 0, 0, 0xFF]
+    assert [r['mask'] for r in updates_of(case, 8)] == [0, 0xFF]
+    return case
+
+
+# The base's AXI reset run with a late count that the reset keeps and a mask
+# pending through the reset (channel 7), which the reset drops, and a mask
+# written in the first AXI cycle after the reset ends
+def case_aid_axi_reset():
+    case = Case('aid_axi_reset')
+    chans = list(range(6))
+    setup(case, chans, 3)
+    case.sources[7] = standard_source(7, 3)
+    case.configure(7, True, *standard_assist(7))
+    case.rounds(chans + [7], bm.HALF_BLOCKS)
+    case.drain()
+    case.write_aid(7, aid_value(200, 0x01, 0x00))
+    case.rounds(chans + [7], bm.HALF_BLOCKS)
+    case.drain()
+    case.read_exact(reg_count(7), (1 << 8) | 2)
+    case.write_aid(7, aid_value(4, 0xFF, 0x00))
+
+    case.flags = DROP_TAIL
+    case.rounds(chans, bm.HALF_BLOCKS)
+    for _ in range(3):
+        case.block(7)
+    beats = case.next_beats(0)
+    case.beat(0, beats[0], False)
+    case.beat(0, beats[1], False)
+    written = aid_value(3, 0xFF, case.signs_ahead(7, bm.HALF_BLOCKS))
+    case.reset_write(reg_aid(7), written)
+    case.emit(OP_AXI_RESET, data=4)
+    case.model.register_reset()
+    case.model.write_aid(7, written)
+    case.beat(0, beats[2], False)
+    case.beat(0, beats[3], True)
+    for chan in chans[1:]:
+        case.block(chan)
+    case.rounds(chans, 2)
+    case.drain()
+
+    case.epoch = 1
+    case.flags = 0
+    case.emit(OP_EPOCH, data=1)
+    for chan in chans + [7]:
+        case.configure(chan, True, *standard_assist(chan))
+        case.sync(chan)
+    case.rounds(chans + [7], 3 * bm.HALF_BLOCKS)
+    case.drain()
+    case.read_exact(reg_aid(7), written & ~0xFF00)
+    case.read_exact(reg_count(7), (1 << 8) | 5)
+    assert [r['mask'] for r in updates_of(case, 7)] == [0, 0, 0, 0xFF, 0]
+    return case
+
+
+# The base's frequency step run, and a third channel that steps while it is
+# aided. Its SIGN bits at unmasked blocks differ from the data bits, which
+# the trellis must ignore.
+def case_aid_step():
+    case = case_step()
+    case.name = 'aid_step'
+    case.sources[7] = bm.SignalSource(1, 32000, 2.0, noise=320, noise_tap=200)
+    case.configure(7, True, *standard_assist(7))
+    plan = [3, 12, 7]
+    for half in range(10):
+        if half == 4:
+            case.sources[7].frequency = 8.0
+        signs = case.signs_ahead(7)
+        for block in range(bm.HALF_BLOCKS):
+            for chan in plan:
+                if block == 2 and chan == 7 and half >= 1:
+                    case.write_aid(7, aid_value(half, 0xDF, signs ^ 0x20), posted=True)
+                case.block(chan)
+    bins = [r['bin'] for r in updates_of(case, 7)]
+    assert bins[:4] == [18] * 4 and bins[-3:] == [24] * 3, bins
+    return case
+
+
+# The base's register-map run, then an aided update on channel 1
+def case_aid_axi():
+    case = Case('aid_axi')
+    case.emit(OP_REGMAP)
+    case.sources[0] = standard_source(0, 7)
+    case.sources[1] = standard_source(1, 7)
+    case.configure(0, True, 0, 0x7FFFF0, 0x000123)
+    case.configure(1, True, 1, 0x800010, 0xFFFF00)
+    case.rounds([0, 1], bm.HALF_BLOCKS)
+    case.drain()
+    case.write_aid(1, aid_value(1, 0x3C, case.signs_ahead(1)))
+    case.rounds([0, 1], 2 * bm.HALF_BLOCKS)
+    case.drain()
+    case.read_exact(reg_count(0), 3)
+    case.read_exact(reg_count(1), 3)
+    assert [r['mask'] for r in updates_of(case, 1)] == [0, 0x3C, 0]
+    return case
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
@@ -531,7 +900,9 @@ def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else HERE
     cases = [case_workload(), case_random(1), case_random(2), case_core_reset(),
              case_axi_reset(), case_first(), case_malformed(), case_disable(), case_axi(),
-             case_long(), case_step(), case_toggle()]
+             case_long(), case_step(), case_toggle(),
+             case_aid_workload(), case_aid_first(), case_aid_core_reset(),
+             case_aid_axi_reset(), case_aid_axi(), case_aid_step()]
     total = 0
     for case in cases:
         case.finish()
