@@ -4,6 +4,7 @@
 # Stimulus and expected estimates for the testbench runs
 # =============================================================================
 
+import itertools
 import os
 import random
 import sys
@@ -575,29 +576,58 @@ def half_alone(case, chan):
     case.drain()
 
 
-# The sustained workload with six channels aided from their second update on
-# and the others in their last update. Each mask is posted after the second
+# The sustained workload with six channels aided by their data bits from
+# their second update on. Every channel is also aided in updates 1 to 6, so
+# that each of blocks 5 to 7, carried into the next update, is masked with
+# either sign (updates 1 to 4), once with the one wrong sign of its update
+# (updates 2 to 4, in an order chosen so that both signs occur), and once
+# unmasked with a wrong sign (update 5). Each mask is posted after the second
 # block of its half, once the previous update has released its older half and
 # before the half completes, so that the stream keeps its pace and every mask
 # meets its update.
+WORKLOAD_MASKS = {0: 0xFF, 1: 0x0F, 2: 0xF0, 3: 0x5A, 4: 0xA5, 5: 0xC3}
+
+
+def workload_aid(chan, half, signs, order):
+    mask = WORKLOAD_MASKS.get(chan, 0)
+    if half == 1:
+        return mask | 0xE0, signs
+    if 2 <= half <= 4:
+        return mask | 0xE0, signs ^ (0x20 << order[half - 2])
+    if half == 5:
+        return (mask & 0x1F) or 0x1C, signs ^ 0xE0
+    if half == 6:
+        return mask or 0x3C, signs
+    return 0, 0
+
+
+def wrong_order(signs):
+    for order in itertools.permutations(range(3)):
+        seen = {(k, (workload_aid(0, half, signs[half], order)[1] >> (5 + k)) & 1)
+                for half in range(1, 5) for k in range(3)}
+        if len(seen) == 6:
+            return order
+    raise AssertionError('no order gives both signs at every block')
+
+
 def case_aid_workload():
     case = Case('aid_workload')
     chans = list(range(16))
-    masks = {0: 0xFF, 1: 0x0F, 2: 0xF0, 3: 0x5A, 4: 0xA5, 5: 0xC3}
     last = 6
     setup(case, chans, 1)
+    signs = {chan: [case.signs_ahead(chan, bm.HALF_BLOCKS * half) for half in range(last + 1)]
+             for chan in chans}
+    order = {chan: wrong_order(signs[chan]) for chan in chans}
     for half in range(last + 1):
-        aided = [c for c in chans if c in masks or half == last] if half >= 1 else []
-        signs = {chan: case.signs_ahead(chan) for chan in aided}
         for block in range(bm.HALF_BLOCKS):
             for chan in chans:
-                if block == 2 and chan in aided:
-                    mask = masks.get(chan, 0x3C)
-                    case.write_aid(chan, aid_value(half, mask, signs[chan]), posted=True)
+                mask, sign = workload_aid(chan, half, signs[chan][half], order[chan])
+                if block == 2 and mask:
+                    case.write_aid(chan, aid_value(half, mask, sign), posted=True)
                 case.block(chan)
     for chan in chans:
-        expected = [0] + [masks[chan]] * last if chan in masks else [0] * last + [0x3C]
-        assert [r['mask'] for r in updates_of(case, chan)] == expected
+        assert [r['mask'] for r in updates_of(case, chan)] == \
+            [workload_aid(chan, half, 0, order[chan])[0] for half in range(last + 1)]
 
     # every mask cleared by its own channel's update
     case.drain()
@@ -870,6 +900,36 @@ def case_aid_step():
                 case.block(chan)
     bins = [r['bin'] for r in updates_of(case, 7)]
     assert bins[:4] == [18] * 4 and bins[-3:] == [24] * 3, bins
+
+    # Valid flags of every state: for each state y of blocks 7 to 5 and each
+    # of those blocks, the data bits follow y, one update has all three blocks
+    # masked with that block's sign wrong, and the next has that block alone
+    # unmasked with its sign wrong. The frequency steps every six updates, so
+    # that bins loaded at the floor come to win.
+    rng = random.Random(9)
+    plan = [(None, 0, 0), (None, 0, 0)]
+    for y in range(8):
+        for k in range(3):
+            plan.append((y, 0xE0, y ^ (1 << k)))
+            plan.append((y, 0xE0 & ~(1 << (5 + k)), y ^ (1 << k)))
+    bits = []
+    for y, _, _ in plan:
+        half = [rng.choice((0, 1)) for _ in range(bm.HALF_BLOCKS)]
+        if y is not None:
+            half[5:] = [(y >> i) & 1 for i in range(3)]
+        bits.append(half)
+    case.sources[9] = bm.SignalSource(909, 32000, 3.0, noise=640, noise_tap=200,
+                                      bits=[1 - 2 * b for half in bits for b in half])
+    case.configure(9, True, *standard_assist(9))
+    for update, (y, mask, high) in enumerate(plan):
+        if update % 6 == 0 and update:
+            case.sources[9].frequency = 9.0 if update % 12 == 6 else 3.0
+        sign = sum(b << j for j, b in enumerate(bits[update][:5])) | (high << 5)
+        for block in range(bm.HALF_BLOCKS):
+            if block == 1 and mask:
+                case.write_aid(9, aid_value(update, mask, sign), posted=True)
+            case.block(9)
+    assert [r['mask'] for r in updates_of(case, 9)] == [m for _, m, _ in plan]
     return case
 
 
