@@ -50,17 +50,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=aid_workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=core_reset",
-      "+test=axi_reset",
-      "+test=first",
+      "+test=aid_core_reset",
+      "+test=aid_axi_reset",
+      "+test=aid_first",
       "+test=malformed",
       "+test=disable",
-      "+test=axi",
+      "+test=aid_axi",
       "+test=long",
-      "+test=step",
+      "+test=aid_step",
       "+test=toggle"
     ]
   },
