@@ -189,3 +189,83 @@ to L-7 name the run that covers each.
      - Minor
      - Target and its variables removed. R01 keeps the figures.
      - \-
+
+Review of the aiding rules
+==========================
+
+Section 11 of the specification, which states the final revision's aiding,
+was reviewed by a reviewer who had only the requirements and the two
+specifications. No finding needed a change of the architecture or of the
+RTL, which already built each rule as fixed below. Rows A-1 to A-9 give the
+findings. The final revision's runs are named as in its design file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A-1
+     - The clock gate of a channel's register group opened only on a write
+       or reset, so the core's clear of MASK after an aided update would
+       be lost and LATE would rise at every later update.
+     - Serious
+     - The gate also opens for the clear (section 7.3).
+     - ``test=aid_first``, ``test=aid_axi``
+   * - A-2
+     - Blocks -3 to -1 took "the previous update's mask", which could mean
+       a mask kept for a later update.
+     - Minor
+     - The mask that the previous update applied, none if it was not aided
+       (section 11.2).
+     - ``test=aid_workload``
+   * - A-3
+     - A write at an update's start edge against a late mask could count
+       the late mask or not.
+     - Minor
+     - The mask sampled at the start edge is judged and counted, and the
+       written value is kept for the next start (section 11.1).
+     - Not tested: a test would need either of two outcomes
+   * - A-4
+     - The edge at which LATE increments was not given.
+     - Minor
+     - LATE increments at the start edge with NEXT (section 11.1,
+       Interface Specification section 7).
+     - ``test=aid_first``
+   * - A-5
+     - The interface cleared a mask "when sampled", which contradicts a mask
+       kept for a later update.
+     - Minor
+     - Cleared by the update that it aids or that finds it late.
+     - ``test=aid_first``
+   * - A-6
+     - The interface gave no outcome for AID writes against the update's
+       sample or the core's clear.
+     - Minor
+     - AID joins the sampled registers, and the conflict table has its
+       rows (Interface Specification, sections 5.4 and 7).
+     - ``test=aid_first``, ``test=aid_axi``
+   * - A-7
+     - A discarded block shifts every later prediction by one block, and
+       nothing shows it.
+     - Minor
+     - Aiding follows stored blocks, and software rewrites AID after a gap
+       that it knows of (section 11.2). No count was added.
+     - \-
+   * - A-8
+     - Rules restated inconsistently, such as invalid states taking part in
+       no compare against every state following the forced decision.
+     - Minor
+     - Each rule stated once, in section 11.
+     - ``test=aid_step``
+   * - A-9
+     - The update rate with aiding was neither stated nor measured, and the
+       added logic was placed on the compare path where the patch puts it in
+       the register file and the scheduler.
+     - Minor
+     - Aiding adds no cycle (section 11.4). The aided workload measures
+       114.94 x 4 = 459.8 against 640.
+     - ``test=aid_workload``, R13

@@ -1095,11 +1095,12 @@ carries no aiding field. An aided update is known by its update number.
 Aiding adds no cycle to an update. The mask and sign of each step are
 registered ahead of it, and the valid flags enter the searches that stage B
 already runs, so the cycle counts of section 6.2 hold for both revisions. The
-update rate with aiding is measured by the final revision's sustained
-workload.
+final revision's sustained workload, with aiding on every channel at some
+updates, measures 114.94 cycles an update, or 459.8 with four lanes against
+the bound of 640, as the base's does.
 
 Synthesis of the final revision at four lanes and the slow corner gives the
-counts below, beside the base's counts from the same synthesis.
+counts below, beside the base's counts from the same synthesis (R13).
 
 ===========  ======  ======  ==========
 Count        Base    Final   Difference
