@@ -268,4 +268,4 @@ findings. The final revision's runs are named as in its design file.
      - Minor
      - Aiding adds no cycle (section 11.4). The aided workload measures
        114.94 x 4 = 459.8 against 640.
-     - ``test=aid_workload``, R13
+     - ``test=aid_workload``, R14

@@ -1100,7 +1100,7 @@ updates, measures 114.94 cycles an update, or 459.8 with four lanes against
 the bound of 640, as the base's does.
 
 Synthesis of the final revision at four lanes and the slow corner gives the
-counts below, beside the base's counts from the same synthesis (R13).
+counts below, beside the base's counts from the same synthesis (R13, R14).
 
 ===========  ======  ======  ==========
 Count        Base    Final   Difference
