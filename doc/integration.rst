@@ -76,15 +76,15 @@ one published mean insertion delay a corner, from the pin to the registers,
 SRAM clock pins excluded, and both revisions keep each tree within 0.1 ns of
 it:
 
-=======  ==================  ===========================
-Corner   Mean latency (ns)   Measured, R09 (core / AXI)
-=======  ==================  ===========================
-slow     1.90                1.893 / 1.894
-fast     0.80                0.780 / 0.799
-=======  ==================  ===========================
+=======  ==================  ===========================  ===========================
+Corner   Mean latency (ns)   Base, R13 (core / AXI)       Final, R14 (core / AXI)
+=======  ==================  ===========================  ===========================
+slow     1.90                1.883 / 1.949                1.868 / 1.940
+fast     0.80                0.777 / 0.819                0.772 / 0.814
+=======  ==================  ===========================  ===========================
 
-Sign-off's own arrivals on the same layout are 1.948 / 1.910 ns slow and
-0.849 / 0.819 ns fast, also within the tolerance. The chip's tree therefore
+The means are those of the flow's clock report on the final database with
+the extraction of each corner. The chip's tree therefore
 delivers ``clk`` and ``axi_clk`` to the pins with their edges aligned as the
 block assumes.
 
@@ -197,43 +197,46 @@ uncertainty for setup, and the latency less the hold time and 50 ps for hold.
 The margin of an output is the period and latency less the budget, the
 clock-to-output time and 0.21 ns for setup, and the least clock-to-output time
 less the latency and 50 ps for hold. Every minimum external delay is 0 ns.
-The table gives the worst port of each class, from the views of the final
-database of R09 (``make check-views``).
+The table gives the worst port of each class, from the base's views of
+R13 (``make check-views``).
 
 =========  ==============  ======  ===========  ===========  ===========  ===================
 Ports      Arc             Corner  Model (ns)   Budget (ns)  Margin (ns)  Worst port
 =========  ==============  ======  ===========  ===========  ===========  ===================
-corr_*     setup           slow    0.621        2.8          1.451        ``corr_valid``
-corr_*     hold            slow    1.418        0.0          0.432        ``corr_data[49]``
-corr_*     hold            fast    0.592        0.0          0.158        ``corr_data[36]``
-corr_*     clock-to-out    slow    2.531        2.8          3.341        ``corr_ready``
-corr_*     min clk-to-out  slow    2.503        0.0          0.553        ``corr_ready``
-corr_*     min clk-to-out  fast    1.036        0.0          0.186        ``corr_ready``
-est_*      setup           slow    0.783        3.5          0.589        ``est_ready``
-est_*      hold            slow    1.103        0.0          0.747        ``est_ready``
-est_*      hold            fast    0.492        0.0          0.258        ``est_ready``
-est_*      clock-to-out    slow    3.681        3.5          1.491        ``est_data[17]``
-est_*      min clk-to-out  slow    2.402        0.0          0.452        ``est_data[96]``
-est_*      min clk-to-out  fast    1.010        0.0          0.160        ``est_data[96]``
-s_axi_*    setup           slow    2.834        6.3          2.720        ``s_axi_araddr[3]``
-s_axi_*    hold            slow    1.551        0.0          0.299        ``s_axi_bready``
-s_axi_*    hold            fast    0.670        0.0          0.080        ``s_axi_bready``
-s_axi_*    clock-to-out    slow    2.880        6.3          6.474        ``s_axi_rdata[2]``
-s_axi_*    min clk-to-out  slow    2.451        0.0          0.501        ``s_axi_wready``
-s_axi_*    min clk-to-out  fast    1.045        0.0          0.195        ``s_axi_wready``
-pt_*       setup           slow    -0.494       3.1          2.266        ``pt_in_data[67]``
-pt_*       hold            slow    1.318        0.0          0.532        ``pt_in_data[31]``
-pt_*       hold            fast    0.562        0.0          0.188        ``pt_in_data[31]``
-pt_*       clock-to-out    slow    3.450        3.1          2.122        ``pt_out_data[30]``
-pt_*       min clk-to-out  slow    2.345        0.0          0.395        ``pt_out_data[121]``
-pt_*       min clk-to-out  fast    0.990        0.0          0.140        ``pt_out_data[121]``
+corr_*     setup           slow    0.879        2.8          1.193        ``corr_valid``
+corr_*     hold            slow    1.380        0.0          0.470        ``corr_data[50]``
+corr_*     hold            fast    0.580        0.0          0.170        ``corr_data[50]``
+corr_*     clock-to-out    slow    2.502        2.8          3.370        ``corr_ready``
+corr_*     min clk-to-out  slow    2.476        0.0          0.526        ``corr_ready``
+corr_*     min clk-to-out  fast    1.025        0.0          0.175        ``corr_ready``
+est_*      setup           slow    0.687        3.5          0.685        ``est_ready``
+est_*      hold            slow    1.168        0.0          0.682        ``est_ready``
+est_*      hold            fast    0.515        0.0          0.235        ``est_ready``
+est_*      clock-to-out    slow    3.436        3.5          1.736        ``est_data[17]``
+est_*      min clk-to-out  slow    2.354        0.0          0.404        ``est_data[100]``
+est_*      min clk-to-out  fast    0.995        0.0          0.145        ``est_data[100]``
+s_axi_*    setup           slow    2.409        6.3          3.145        ``s_axi_araddr[6]``
+s_axi_*    hold            slow    1.607        0.0          0.243        ``s_axi_bready``
+s_axi_*    hold            fast    0.689        0.0          0.061        ``s_axi_bready``
+s_axi_*    clock-to-out    slow    2.971        6.3          6.383        ``s_axi_rdata[3]``
+s_axi_*    min clk-to-out  slow    2.503        0.0          0.553        ``s_axi_rresp[0]``
+s_axi_*    min clk-to-out  fast    1.067        0.0          0.217        ``s_axi_rresp[0]``
+pt_*       setup           slow    -0.864       3.1          2.636        ``pt_in_data[105]``
+pt_*       hold            slow    1.411        0.0          0.439        ``pt_in_data[38]``
+pt_*       hold            fast    0.600        0.0          0.150        ``pt_in_data[38]``
+pt_*       clock-to-out    slow    3.139        3.1          2.433        ``pt_out_data[123]``
+pt_*       min clk-to-out  slow    2.348        0.0          0.398        ``pt_out_data[100]``
+pt_*       min clk-to-out  fast    1.006        0.0          0.156        ``pt_out_data[100]``
 =========  ==============  ======  ===========  ===========  ===========  ===================
 
 Every class meets its budget in the models. The least margin is AXI4-Lite
-input hold at the fast corner (80 ps). The figures carry no OCV derate, and
+input hold at the fast corner (61 ps). The final revision's views of R14 move the
+margins by up to 0.41 ns (``pt_*`` input setup, 2.222 ns), and every class
+still meets its budget. Its least margin is again AXI4-Lite input hold at
+the fast corner (99 ps). The figures carry no OCV derate, and
 sign-off's port slacks, which do, are the binding ones. The fast model's
-clock-to-output times are those of the fast corner (1.036 ns for
-``corr_ready``, against 2.531 ns slow). The check fails when the slow model
+clock-to-output times are those of the fast corner (1.025 ns for
+``corr_ready``, against 2.502 ns slow). The check fails when the slow model
 stands in for the fast one, and also on a fast model written with the slow
 corner loaded in the same session, which takes the slow minimum period of
 both clocks (6.949 and 5.158 ns in place of 2.885 and 2.088 ns).
@@ -252,12 +255,13 @@ same set of files.
 - The abstract must equal the committed base abstract. It blocks every
   occupied layer over the whole die and leaves out the routing-dependent
   antenna figures, so it does not depend on the routing. Abstracts written
-  from the placed, the routed and the repaired database of R09 are identical.
+  from the placed, the routed and the repaired database of R09 are identical,
+  and the final revision's abstract of R14 equals the base's byte for byte.
   Sign-off compares each revision's abstract with the committed one.
 - The GDS, the netlist and the parasitics are replaced. The netlist adds the
   aiding logic and its registers.
-- The timing models differ, because the aiding lies on the compare path and
-  the ECO adds buffers. The chip is timed again with the final models.
+- The timing models differ, because the final netlist is placed and routed
+  anew inside the frozen floorplan. The chip is timed again with the final models.
 - The standalone SDCs change only if the project's constraints do. The
   published latency and the port budgets stay the same, and both trees are
   held to them by the same check.

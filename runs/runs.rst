@@ -27,6 +27,9 @@ R11a   555c1f0   4      GDS         +0.079   0        +0.194 / +0.050  0        
 R11b   4ef0dcd   4      global      \-       \-       \-               56        \-   905,444
 R11c   4ef0dcd   4      GDS         +0.031   0        +0.250 / +0.071  0         0    972,785
 R11d   f6209aa   4      GDS         +0.055   0        +0.179 / +0.059  0         0    972,785
+R12    64e32ca   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
+R13    ab20fbb   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
+R14    fb13def   4      sign-off    @R14@
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -71,3 +74,9 @@ Records:
 - ``r11_final_layout.rst``: the final revision's layout as an ECO on the
   base's database, and the register tree's delay held to the published
   latency.
+- ``r12_corner_rc_signoff.rst``: the corner-RC layout's whole sign-off, which
+  failed on the bound SRAM counter and the shift-mode reset bound.
+- ``r13_base_signoff.rst``: the base revision's clean sign-off, which
+  passed.
+- ``r14_final_signoff.rst``: the final revision's sign-off from its own clean
+  clone, run with the release bars.
