@@ -75,3 +75,16 @@ final revision's starting point, and it is 0.88 ns over the plan's budget of
 
 Not run here: the final revision, which R14 signs off from its own clone on
 this build of the base.
+
+Release run
+===========
+
+The same clone then ran ``signoff run signoff/bte_base.toml --release``,
+which runs every check with the release bars and compares the main figures
+with the record that R13 wrote:
+
+::
+
+    SIGNOFF PASS bte_base: 30 passed; not applicable: lock, frozen, levels, faults
+
+The thirtieth check is the record, whose figures all lay within 2% of R13's.
