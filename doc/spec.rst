@@ -659,9 +659,9 @@ in the core domain and chain 7 in the AXI domain, so no chain crosses a clock
 and no lockup latch is needed. Chain 7 cannot share flip-flops with the core
 chains, so the longest chain sets the load time. In the base chain 7 holds 864
 flip-flops and each core chain 1,023 or 1,024 (R09), and one load takes about
-41 us at 25 MHz. The final revision's AID flip-flops lengthen chain 7 to about
-1,244, against about 1,066 in each core chain (section 11.4), so chain 7 is
-then the longest and one load takes about 50 us. In the RTL ``scan_in`` is
+41 us at 25 MHz. The final revision's AID flip-flops lengthen chain 7 to
+1,264, against 1,063 or 1,064 in each core chain (R14, section 11.4), so
+chain 7 is then the longest and one load takes about 51 us. In the RTL ``scan_in`` is
 unused and ``scan_out`` is tied to 0.
 
 In test mode the reset synchronizers are bypassed and the SRAM enables are

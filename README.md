@@ -27,7 +27,26 @@ The table gives the specification's targets against what was measured, with
 the run that measured each figure (see `runs/runs.rst`). Runs R13 and R14
 are whole sign-off runs of the two revisions.
 
-@TABLE@
+| Target | Specification | `bte_base` | `bte_final` | Run |
+|---|---|---|---|---|
+| Update rate, update_cycles x LANES | at most 640 | 114.94 x 4 = 459.8 | 114.94 x 4 = 459.8, aided | R13, R14 bench |
+| Standard cells | about 30,000 and 32,500 (estimates); planned 60,000 and 67,500 (locked) | 62,396 (59,159 logic) | 67,563 (63,909 logic) | R13, R14 size |
+| Setup, both modes, slow and fast | no violation | +0.309 ns | +0.106 ns | R13, R14 slack |
+| Hold, both modes, slow and fast | no violation | +0.042 ns fast, +0.194 ns slow | +0.051 ns fast | R13, R14 slack |
+| ACS loop, register to register, slow | closes at 6.982 ns (plan 4.9 ns) | 5.780 ns, +0.590 ns | 5.709 ns, +0.701 ns | R13, R14 final stage |
+| SRAM clock lead, slow | at least 0.75 ns | 0.913 ns | 0.858 ns | R13, R14 clock report |
+| Mean clock latency, core / AXI | within 0.1 ns of 1.90 ns slow, 0.80 ns fast | 1.883 / 1.949 slow, 0.777 / 0.819 fast | 1.868 / 1.940 slow, 0.772 / 0.814 fast | R13, R14 `make check-latency` |
+| Outline | 3:2, die area 3,243,000 to 3,243,300 um2 | 2205.60 x 1470.42 um, 3,243,160 um2 | the same, frozen | R13, R14 goals |
+| Utilization, scan-inserted netlist | 50% base, near 54% final | 49.96% | 53.73% | R13, R14 floorplan check |
+| Density of every region | at most 65% base, 70% final | 56.0% to 59.2% | 60.3% to 63.2% | R13, R14 floorplan check |
+| Pins and macros | identical in both revisions | published | equal to the base | R14 frozen, floorplan check |
+| Abstract | final equals base | published `views/siegenite_bte.lef` | equal | R13, R14 rebuilt |
+| Global route overflow, router and antenna violations, DRC, LVS | none | none | none | R13, R14 |
+| Static IR drop | within 3% per rail | 0.09% (1.1 mV) | @FINAL_IR@ | R13, R14 ir |
+| Power, sustained workload | | 89.4 mW | 92.7 mW | R13, R14 power |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | @FINAL_MUT@ | R13, R14 mutants |
+| Line and branch coverage | 90% | 98.5% and 97.8% | @FINAL_COV@ | R13, R14 coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | @FINAL_VERDICT@ | R13, R14 |
 
 Known weaknesses, not fixed:
 
