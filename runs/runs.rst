@@ -29,7 +29,7 @@ R11c   4ef0dcd   4      GDS         +0.031   0        +0.250 / +0.071  0        
 R11d   f6209aa   4      GDS         +0.055   0        +0.179 / +0.059  0         0    972,785
 R12    64e32ca   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
 R13    ab20fbb   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
-R14    fb13def   4      sign-off    @R14@
+R14    fb13def   4      sign-off    +0.106   0        +0.173 / +0.051  0         0    972,785
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -50,6 +50,10 @@ with the base's RTL as stand-in, R11c and R11d with the aiding patch. Their
 WNS and hold are the flow's figures after the repair stage on the routed
 database, and their area is the final netlist's. Sign-off's slack group
 alone gives R11d +0.106 ns setup and +0.051 ns hold.
+
+R12 to R14 give sign-off's slack group of whole runs. R13 and R14 are the
+clean runs of the base and the final revision; both also passed with the
+release bars.
 
 Records:
 

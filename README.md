@@ -21,7 +21,23 @@ corridor crosses west to east between its two fenced stages.
 
 ## Status
 
-@STATUS@
+Both revisions are **signed off**. The base revision `bte_base` gave
+SIGNOFF PASS in run R13, from a clean clone of commit ab20fbb with an empty
+build folder (`make REVISION=base signoff-revision`, the base's half of
+`make signoff`), and again with the release bars. The final revision
+`bte_final` gave SIGNOFF PASS with the release bars in run R14, from a clean
+clone of commit fb13def whose build folder held only a link to R13's base
+build. Both revisions' own checks passed, each with its failing case, and
+both wrote the hand-off views of `make views`; the final's LEF abstract
+equals the published base abstract. The two halves of `make signoff` ran as
+two commands, not as one, because the whole run takes about three hours;
+no file of either build changed between the two commits except documents
+and records. Excerpts of the reports are in `runs/r13_base_signoff.rst` and
+`runs/r14_final_signoff.rst`.
+
+The RTL of the base is frozen at commit 57be84c (four lanes). The final
+revision is the base with the aiding patches of `eco/`, laid out again
+inside the base's frozen outline, pins, macros and power grid.
 
 The table gives the specification's targets against what was measured, with
 the run that measured each figure (see `runs/runs.rst`). Runs R13 and R14
@@ -30,23 +46,23 @@ are whole sign-off runs of the two revisions.
 | Target | Specification | `bte_base` | `bte_final` | Run |
 |---|---|---|---|---|
 | Update rate, update_cycles x LANES | at most 640 | 114.94 x 4 = 459.8 | 114.94 x 4 = 459.8, aided | R13, R14 bench |
-| Standard cells | about 30,000 and 32,500 (estimates); planned 60,000 and 67,500 (locked) | 62,396 (59,159 logic) | 67,563 (63,909 logic) | R13, R14 size |
+| Standard cells | about 30,000 and 32,500 (estimates); planned 60,000 and 67,500 (locked) | 62,396 (59,159 logic) | 67,563 (63,897 logic) | R13, R14 size |
 | Setup, both modes, slow and fast | no violation | +0.309 ns | +0.106 ns | R13, R14 slack |
-| Hold, both modes, slow and fast | no violation | +0.042 ns fast, +0.194 ns slow | +0.051 ns fast | R13, R14 slack |
+| Hold, both modes, slow and fast | no violation | +0.042 ns fast, +0.194 ns slow | +0.051 ns fast, +0.173 ns slow | R13, R14 slack |
 | ACS loop, register to register, slow | closes at 6.982 ns (plan 4.9 ns) | 5.780 ns, +0.590 ns | 5.709 ns, +0.701 ns | R13, R14 final stage |
 | SRAM clock lead, slow | at least 0.75 ns | 0.913 ns | 0.858 ns | R13, R14 clock report |
 | Mean clock latency, core / AXI | within 0.1 ns of 1.90 ns slow, 0.80 ns fast | 1.883 / 1.949 slow, 0.777 / 0.819 fast | 1.868 / 1.940 slow, 0.772 / 0.814 fast | R13, R14 `make check-latency` |
 | Outline | 3:2, die area 3,243,000 to 3,243,300 um2 | 2205.60 x 1470.42 um, 3,243,160 um2 | the same, frozen | R13, R14 goals |
 | Utilization, scan-inserted netlist | 50% base, near 54% final | 49.96% | 53.73% | R13, R14 floorplan check |
-| Density of every region | at most 65% base, 70% final | 56.0% to 59.2% | 60.3% to 63.2% | R13, R14 floorplan check |
+| Density of every region | at most 65% base, 70% final | 56.0% to 59.2% (corridor 16%) | 60.3% to 63.2% (corridor 16%) | R13, R14 floorplan check |
 | Pins and macros | identical in both revisions | published | equal to the base | R14 frozen, floorplan check |
 | Abstract | final equals base | published `views/siegenite_bte.lef` | equal | R13, R14 rebuilt |
 | Global route overflow, router and antenna violations, DRC, LVS | none | none | none | R13, R14 |
-| Static IR drop | within 3% per rail | 0.09% (1.1 mV) | @FINAL_IR@ | R13, R14 ir |
+| Static IR drop | within 3% per rail | 0.09% (1.1 mV) | 0.08% (0.97 mV) | R13, R14 ir |
 | Power, sustained workload | | 89.4 mW | 92.7 mW | R13, R14 power |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | @FINAL_MUT@ | R13, R14 mutants |
-| Line and branch coverage | 90% | 98.5% and 97.8% | @FINAL_COV@ | R13, R14 coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | @FINAL_VERDICT@ | R13, R14 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | R13, R14 mutants |
+| Line and branch coverage | 90% | 98.5% and 97.8% | 99.6% and 99.1% | R13, R14 coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R13, R14 |
 
 Known weaknesses, not fixed:
 
@@ -61,6 +77,13 @@ Known weaknesses, not fixed:
   expect. Mutants of single valid flags in the floor search are only partly
   reachable by a test.
 - The code-delay fit is biased near zero (0.83 d), as the specification says.
+- The final revision's clear of an aiding mask crosses to the AXI domain
+  as a request held for two core cycles, which relies on `axi_clk` being
+  `clk` divided by two with aligned edges, as the requirements state. An
+  assertion checks that no update starts while a request is outstanding.
+- One CI run of the sign-off command's mutants check stopped with "Text file
+  busy" from its own bench runner at 8 jobs, before any mutant ran; the
+  same run again passed. The command was not changed.
 - Eight chains of up to 1,244 flip-flops are flushed by the project's own
   bench; no ATPG was run.
 
@@ -114,3 +137,14 @@ their versions and the step that each runs.
 | `views/` | the published LEF abstract, which both revisions must rebuild unchanged |
 | `doc/` | specification, interface specification, integration notes, review table |
 | `runs/` | table of runs and a record of each run that decided something |
+
+## Release 1.0
+
+Release 1.0 is the annotated tag `v1.0`. It holds both revisions: the base's
+RTL in `rtl/`, the final's patches in `eco/`, the scripts that build both
+to GDS and to the hand-off views, the published abstract in `views/`, both
+sign-off configurations, and the records of R13 and R14, whose release runs
+gave SIGNOFF PASS for `bte_base` and `bte_final`. Chip integration takes
+the views that `make views` and `make REVISION=final views` write under
+`build/base/views/` and `build/final/views/`, as the integration notes
+describe.
