@@ -140,11 +140,13 @@ their versions and the step that each runs.
 
 ## Release 1.0
 
-Release 1.0 is the annotated tag `v1.0`. It holds both revisions: the base's
-RTL in `rtl/`, the final's patches in `eco/`, the scripts that build both
-to GDS and to the hand-off views, the published abstract in `views/`, both
-sign-off configurations, and the records of R13 and R14, whose release runs
-gave SIGNOFF PASS for `bte_base` and `bte_final`. Chip integration takes
-the views that `make views` and `make REVISION=final views` write under
-`build/base/views/` and `build/final/views/`, as the integration notes
-describe.
+Release 1.0 is prepared but not tagged. Both revisions passed the release
+bars of the sign-off command (R13 and R14), each from its own clean clone,
+and the commits since hold only documents and records. The tag `v1.0`
+follows one `make signoff` of both revisions in a single command from a
+clean checkout, which has not been run yet. It will hold the base's RTL in
+`rtl/`, the final's patches in `eco/`, the scripts that build both to GDS
+and to the hand-off views, the published abstract in `views/`, and both
+sign-off configurations. Chip integration takes the views that `make views`
+and `make REVISION=final views` write under `build/base/views/` and
+`build/final/views/`, as the integration notes describe.
