@@ -21,7 +21,9 @@ corridor crosses west to east between its two fenced stages.
 
 ## Status
 
-Both revisions are **signed off**. The base revision `bte_base` gave
+Both revisions give **SIGNOFF PASS**, each from a clean clone, but not yet
+from one `make signoff` of both, which is what signs the design off. The
+base revision `bte_base` gave
 SIGNOFF PASS in run R13, from a clean clone of commit ab20fbb with an empty
 build folder (`make REVISION=base signoff-revision`, the base's half of
 `make signoff`), and again with the release bars. The final revision
@@ -30,9 +32,9 @@ clone of commit fb13def whose build folder held only a link to R13's base
 build. Both revisions' own checks passed, each with its failing case, and
 both wrote the hand-off views of `make views`; the final's LEF abstract
 equals the published base abstract. The two halves of `make signoff` ran as
-two commands, not as one, because the whole run takes about three hours;
-no file of either build changed between the two commits except documents
-and records. Excerpts of the reports are in `runs/r13_base_signoff.rst` and
+two commands, not as one, and the single run of both is still to be made.
+No file that either build reads changed between the two commits, only
+documents and records. Excerpts of the reports are in `runs/r13_base_signoff.rst` and
 `runs/r14_final_signoff.rst`.
 
 The RTL of the base is frozen at commit 57be84c (four lanes). The final
