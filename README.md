@@ -23,8 +23,7 @@ corridor crosses west to east between its two fenced stages.
 
 Both revisions give **SIGNOFF PASS**, each from a clean clone, but not yet
 from one `make signoff` of both, which is what signs the design off. The
-base revision `bte_base` gave
-SIGNOFF PASS in run R13, from a clean clone of commit ab20fbb with an empty
+base revision `bte_base` gave SIGNOFF PASS in run R13, from a clean clone of commit ab20fbb with an empty
 build folder (`make REVISION=base signoff-revision`, the base's half of
 `make signoff`), and again with the release bars. The final revision
 `bte_final` gave SIGNOFF PASS with the release bars in run R14, from a clean
@@ -33,9 +32,10 @@ build. Both revisions' own checks passed, each with its failing case, and
 both wrote the hand-off views of `make views`; the final's LEF abstract
 equals the published base abstract. The two halves of `make signoff` ran as
 two commands, not as one, and the single run of both is still to be made.
-No file that either build reads changed between the two commits, only
-documents and records. Excerpts of the reports are in `runs/r13_base_signoff.rst` and
-`runs/r14_final_signoff.rst`.
+Between the two commits only the final's testbench patch, the reference
+model, new test cases of the final and documents changed, and since the
+second only documents and records. Excerpts of the reports are in
+`runs/r13_base_signoff.rst` and `runs/r14_final_signoff.rst`.
 
 The RTL of the base is frozen at commit 57be84c (four lanes). The final
 revision is the base with the aiding patches of `eco/`, laid out again
