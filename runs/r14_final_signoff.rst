@@ -88,6 +88,11 @@ The worst setup path is an SRAM read into its capture flip-flop, as
 planned. The aiding adds one multiplexer to the ACS loop, which closes
 0.11 ns better than the base's, with the lanes placed again.
 
+A second build of the final from a clean clone of commit fc0907d with
+``FLOW_THREADS=8`` took 4.6 minutes from synthesis to GDS and gave a final
+DEF byte for byte equal to this run's, so the layout does not depend on the
+thread count that ``make signoff`` passes to both revisions.
+
 Not checked here: one ``make signoff`` of both revisions in a single command.
 The base's half ran as R13 and the final's half here, on the same base
 build.
