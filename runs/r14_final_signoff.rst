@@ -96,3 +96,4 @@ thread count that ``make signoff`` passes to both revisions.
 Not checked here: one ``make signoff`` of both revisions in a single command.
 The base's half ran as R13 and the final's half here, on the same base
 build.
+R15 later ran it from one clean clone and gave the same layouts and figures.

@@ -30,6 +30,8 @@ R11d   f6209aa   4      GDS         +0.055   0        +0.179 / +0.059  0        
 R12    64e32ca   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
 R13    ab20fbb   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
 R14    fb13def   4      sign-off    +0.106   0        +0.173 / +0.051  0         0    972,785
+R15    1f87162   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
+R15    1f87162   4      sign-off    +0.106   0        +0.173 / +0.051  0         0    972,785
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -84,3 +86,5 @@ Records:
   passed.
 - ``r14_final_signoff.rst``: the final revision's sign-off from its own clean
   clone, run with the release bars.
+- ``r15_make_signoff.rst``: one ``make signoff`` of both revisions from a
+  clean clone (base row first, then final), and the release runs.

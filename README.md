@@ -21,50 +21,50 @@ corridor crosses west to east between its two fenced stages.
 
 ## Status
 
-Both revisions give **SIGNOFF PASS**, each from a clean clone, but not yet
-from one `make signoff` of both, which is what signs the design off. The
-base revision `bte_base` gave SIGNOFF PASS in run R13, from a clean clone of commit ab20fbb with an empty
-build folder (`make REVISION=base signoff-revision`, the base's half of
-`make signoff`), and again with the release bars. The final revision
-`bte_final` gave SIGNOFF PASS with the release bars in run R14, from a clean
-clone of commit fb13def whose build folder held only a link to R13's base
-build. Both revisions' own checks passed, each with its failing case, and
-both wrote the hand-off views of `make views`; the final's LEF abstract
-equals the published base abstract. The two halves of `make signoff` ran as
-two commands, not as one, and the single run of both is still to be made.
-Between the two commits only the final's testbench patch, the reference
-model, new test cases of the final and documents changed, and since the
-second only documents and records. Excerpts of the reports are in
-`runs/r13_base_signoff.rst` and `runs/r14_final_signoff.rst`.
+Both revisions are signed off: one `make signoff FLOW_THREADS=8` from a
+clean clone of commit 1f87162 with an empty build folder built the base and
+then the final revision to GDS, ran every own check with its failing case,
+wrote and checked both revisions' hand-off views, and gave **SIGNOFF PASS**
+for `bte_base` (29 checks) and for `bte_final` (30 checks, the frozen
+outline, pins and macros included) in 136 minutes (run R15). Both
+revisions' abstracts equal the published `views/siegenite_bte.lef` by the
+sign-off command's own comparison. Both final DEFs are byte for byte those
+of the earlier clean runs R13 and R14, and every recorded figure equals
+`runs/signoff.csv`. The release runs are in the section Release 1.0.
+Excerpts of the reports are in `runs/r15_make_signoff.rst`.
+
+Open: the items under "Known weaknesses" below. None of them fails a sign-off
+check, and `signoff/` holds no pending list.
 
 The RTL of the base is frozen at commit 57be84c (four lanes). The final
 revision is the base with the aiding patches of `eco/`, laid out again
 inside the base's frozen outline, pins, macros and power grid.
 
 The table gives the specification's targets against what was measured, with
-the run that measured each figure (see `runs/runs.rst`). Runs R13 and R14
-are whole sign-off runs of the two revisions.
+the run that measured each figure (see `runs/runs.rst`). R15 is the single
+`make signoff` of both revisions at commit 1f87162; R13 (commit ab20fbb) and
+R14 (commit fb13def) first gave the same figures from separate clones.
 
 | Target | Specification | `bte_base` | `bte_final` | Run |
 |---|---|---|---|---|
-| Update rate, update_cycles x LANES | at most 640 | 114.94 x 4 = 459.8 | 114.94 x 4 = 459.8, aided | R13, R14 bench |
-| Standard cells | about 30,000 and 32,500 (estimates); planned 60,000 and 67,500 (locked) | 62,396 (59,159 logic) | 67,563 (63,897 logic) | R13, R14 size |
-| Setup, both modes, slow and fast | no violation | +0.309 ns | +0.106 ns | R13, R14 slack |
-| Hold, both modes, slow and fast | no violation | +0.042 ns fast, +0.194 ns slow | +0.051 ns fast, +0.173 ns slow | R13, R14 slack |
-| ACS loop, register to register, slow | closes at 6.982 ns (plan 4.9 ns) | 5.780 ns, +0.590 ns | 5.709 ns, +0.701 ns | R13, R14 final stage |
-| SRAM clock lead, slow | at least 0.75 ns | 0.913 ns | 0.858 ns | R13, R14 clock report |
-| Mean clock latency, core / AXI | within 0.1 ns of 1.90 ns slow, 0.80 ns fast | 1.883 / 1.949 slow, 0.777 / 0.819 fast | 1.868 / 1.940 slow, 0.772 / 0.814 fast | R13, R14 `make check-latency` |
-| Outline | 3:2, die area 3,243,000 to 3,243,300 um2 | 2205.60 x 1470.42 um, 3,243,160 um2 | the same, frozen | R13, R14 goals |
-| Utilization, scan-inserted netlist | 50% base, near 54% final | 49.96% | 53.73% | R13, R14 floorplan check |
-| Density of every region | at most 65% base, 70% final | 56.0% to 59.2% (corridor 16%) | 60.3% to 63.2% (corridor 16%) | R13, R14 floorplan check |
-| Pins and macros | identical in both revisions | published | equal to the base | R14 frozen, floorplan check |
-| Abstract | final equals base | published `views/siegenite_bte.lef` | equal | R13, R14 rebuilt |
-| Global route overflow, router and antenna violations, DRC, LVS | none | none | none | R13, R14 |
-| Static IR drop | within 3% per rail | 0.09% (1.1 mV) | 0.08% (0.97 mV) | R13, R14 ir |
-| Power, sustained workload | | 89.4 mW | 92.7 mW | R13, R14 power |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | R13, R14 mutants |
-| Line and branch coverage | 90% | 98.5% and 97.8% | 99.6% and 99.1% | R13, R14 coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R13, R14 |
+| Update rate, update_cycles x LANES | at most 640 | 114.94 x 4 = 459.8 | 114.94 x 4 = 459.8, aided | R15 bench |
+| Standard cells | about 30,000 and 32,500 (estimates); planned 60,000 and 67,500 (locked) | 62,396 (59,159 logic) | 67,563 (63,897 logic) | R15 size |
+| Setup, both modes, slow and fast | no violation | +0.309 ns | +0.106 ns | R15 slack |
+| Hold, both modes, slow and fast | no violation | +0.042 ns fast, +0.194 ns slow | +0.051 ns fast, +0.173 ns slow | R15 slack |
+| ACS loop, register to register, slow | closes at 6.982 ns (plan 4.9 ns) | 5.780 ns, +0.590 ns | 5.709 ns, +0.701 ns | R15 final stage |
+| SRAM clock lead, slow | at least 0.75 ns | 0.913 ns | 0.858 ns | R15 clock report |
+| Mean clock latency, core / AXI | within 0.1 ns of 1.90 ns slow, 0.80 ns fast | 1.883 / 1.949 slow, 0.777 / 0.819 fast | 1.868 / 1.940 slow, 0.772 / 0.814 fast | R15 `make check-latency` |
+| Outline | 3:2, die area 3,243,000 to 3,243,300 um2 | 2205.60 x 1470.42 um, 3,243,160 um2 | the same, frozen | R15 goals |
+| Utilization, scan-inserted netlist | 50% base, near 54% final | 49.96% | 53.73% | R15 floorplan check |
+| Density of every region | at most 65% base, 70% final | 56.0% to 59.2% (corridor 16%) | 60.3% to 63.2% (corridor 16%) | R15 floorplan check |
+| Pins and macros | identical in both revisions | published | equal to the base | R15 frozen, floorplan check |
+| Abstract | final equals base | published `views/siegenite_bte.lef` | equal | R15 rebuilt |
+| Global route overflow, router and antenna violations, DRC, LVS | none | none | none | R15 |
+| Static IR drop | within 3% per rail | 0.09% (1.1 mV) | 0.08% (0.97 mV) | R15 ir |
+| Power, sustained workload | | 89.4 mW | 92.7 mW | R15 power |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | R15 mutants |
+| Line and branch coverage | 90% | 98.5% and 97.8% | 99.6% and 99.1% | R15 coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R15 |
 
 Known weaknesses, not fixed:
 
