@@ -96,4 +96,19 @@ Release runs
 The same clone then ran ``signoff run signoff/bte_base.toml --release`` and
 ``signoff run signoff/bte_final.toml --release``, one after the other, each
 with its own output folder. They apply the release bars and compare the
-main figures with ``runs/signoff.csv``. Their verdicts follow below.
+main figures with ``runs/signoff.csv``. Both passed:
+
+::
+
+    bte_base   PASS  record       21 of 21 items passed, 0 s
+    bte_base   SIGNOFF PASS bte_base: 30 passed; not applicable: lock, frozen, levels, faults
+    bte_final  PASS  frozen       5 of 5 items passed, 569 s
+    bte_final  PASS  record       21 of 21 items passed, 0 s
+    bte_final  SIGNOFF PASS bte_final: 31 passed; not applicable: lock, levels, faults
+
+The base's release run took 18 minutes and the final's 23; their DRC checks
+took 1,072 s and 1,337 s, against 3,311 s and 3,991 s in the ``make
+signoff`` run on the same GDS files. Why the same check ran three times
+faster was not looked into. The release runs used the clone at commit
+1f87162; the commits after it change only this record, the runs table and
+the README.

@@ -142,13 +142,21 @@ their versions and the step that each runs.
 
 ## Release 1.0
 
-Release 1.0 is prepared but not tagged. Both revisions passed the release
-bars of the sign-off command (R13 and R14), each from its own clean clone,
-and the commits since hold only documents and records. The tag `v1.0`
-follows one `make signoff` of both revisions in a single command from a
-clean checkout, which has not been run yet. It will hold the base's RTL in
-`rtl/`, the final's patches in `eco/`, the scripts that build both to GDS
-and to the hand-off views, the published abstract in `views/`, and both
-sign-off configurations. Chip integration takes the views that `make views`
-and `make REVISION=final views` write under `build/base/views/` and
-`build/final/views/`, as the integration notes describe.
+Release 1.0 is the annotated tag `v1.0`, on the commit that adds this
+section. Its sources are those of commit 1f87162, from which one clean
+`make signoff` gave SIGNOFF PASS for both revisions (R15); the commits after
+it change only the run record, the runs table and this README. The same
+clone then passed the release bars of the sign-off command for both
+revisions, `signoff run signoff/bte_base.toml --release` (30 checks) and
+`signoff run signoff/bte_final.toml --release` (31 checks), each comparing
+its figures with `runs/signoff.csv` within the bars.
+
+The release holds the base's RTL in `rtl/`, the final revision's RTL and
+testbench patches in `eco/`, the testbench and reference model, the
+constraints of both modes, the scripts that build both revisions to GDS and
+to the hand-off views, the published abstract in `views/`, and both
+sign-off configurations with the locked limits. It holds no layout data:
+chip integration builds the views with `make views` and `make
+REVISION=final views`, which write them under `build/base/views/` and
+`build/final/views/`, as the integration notes describe. The items under
+"Known weaknesses" stay open in this release.
