@@ -95,8 +95,9 @@ numbers instead. Because the reference is a register's clock pin, its
 arrival takes the 5% derate like any clock path, so the SDC adds 1.05 times
 the latency to the maximum input delay and 0.95 times it to the minimum, and
 subtracts 0.95 and 1.05 times it from the maximum and minimum output delay.
-The corner is chosen by ``SDC_CORNER`` (``slow`` or ``fast``, ``slow`` when
-unset). There is no published latency at the typical corner.
+Each standalone SDC holds one corner's figures, so there is one file for
+each mode and corner. There is no published latency at the typical corner,
+and so no typical SDC.
 
 Both neighbors of the pass-through bus are modelled by an ``sg13g2_buf_2``
 driver and a 20 fF load, with 3.1 ns of the cycle outside the block on each
@@ -135,22 +136,28 @@ inside the block through its own synchronizer. The rules below bind the chip.
 ``views/`` under the revision's build folder (``build/base/views`` for the
 base). Every file is named after the top module, and the table lists them.
 
-==================================  ============================================
-File                                Content
-==================================  ============================================
-``siegenite_bte.gds``               Layout, the flow's final GDS
-``siegenite_bte.lef``               Abstract, written by ``flow/views_lef.tcl``
-``siegenite_bte.v``                 Netlist of the final database, with the scan
-                                    chains, fill and antenna cells
-``siegenite_bte_slow.lib``          Timing model of each corner, in ``func``
-``siegenite_bte_typical.lib``
-``siegenite_bte_fast.lib``
-``siegenite_bte_slow.spef``         Extracted parasitics of each corner
+======================================  ========================================
+File                                    Content
+======================================  ========================================
+``siegenite_bte.gds``                   Layout, the flow's final GDS
+``siegenite_bte.lef``                   Abstract, written by
+                                        ``flow/views_lef.tcl``
+``siegenite_bte.v``                     Netlist of the final database, with the
+                                        scan chains, fill and antenna cells
+``siegenite_bte_slow.spef``             Extracted parasitics of each corner
 ``siegenite_bte_typical.spef``
 ``siegenite_bte_fast.spef``
-``siegenite_bte_func.sdc``          Standalone constraints of each mode
-``siegenite_bte_scan_shift.sdc``
-==================================  ============================================
+``siegenite_bte_func_slow.lib``         Timing model of ``func`` at each corner
+``siegenite_bte_func_typical.lib``
+``siegenite_bte_func_fast.lib``
+``siegenite_bte_scan_shift_slow.lib``   Timing model of ``scan_shift`` at the
+``siegenite_bte_scan_shift_fast.lib``   slow and fast corners
+``siegenite_bte_func_slow.sdc``         Standalone constraints of ``func`` at
+``siegenite_bte_func_fast.sdc``         the slow and fast corners
+``siegenite_bte_scan_shift_slow.sdc``   Standalone constraints of
+``siegenite_bte_scan_shift_fast.sdc``   ``scan_shift`` at the slow and fast
+                                        corners
+======================================  ========================================
 
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole die, so the
 chip routes over the block on TopMetal2 alone. It carries no antenna figures,
@@ -160,10 +167,13 @@ across the boundary is made on the merged GDS. The committed copy is
 each revision writes.
 
 Each timing model is written in a session of its own with only its corner
-loaded, with the functional mode's constraints less the driving cell, and
-with that corner's parasitics. The parasitics are the nominal extraction with
-its capacitance scaled as sign-off scales it. The models carry no OCV derate,
-so the chip applies its own. The corners are given below.
+loaded, with its mode's constraints less the driving cell, and with that
+corner's parasitics. Its library is named after the mode and corner
+(``siegenite_bte_func_slow``) and its cell after the top module. The
+parasitics are the nominal extraction with its capacitance scaled as
+sign-off scales it. The models carry no OCV derate, so the chip applies its
+own. The shift models are written at the two corners that have a published
+latency. The corners are given below.
 
 =========  ===========  ================  ============================
 Corner     Supply (V)   Temperature (C)   Parasitic capacitance scale
@@ -173,17 +183,75 @@ typical    1.20         25                1.00
 fast       1.32         -40               0.88
 =========  ===========  ================  ============================
 
-The fast model of the SRAMs is characterized at -55 C. The standalone SDCs
-are generated from the project's SDC by ``scripts/standalone_sdc.tcl`` and
-need nothing from the sign-off installation. ``make check-views`` reads each
-of them on the netlist with the slow parasitics and compares every port's
-setup and hold slack with that under the project's SDC, without the
-pessimism credit that the project's on-chip reference earns. Both modes read
-without a message and every port lies within 9 ps, the published latency's
-distance from the measured one. The check fails with the slow latency 0.1 ns
-off (1,144 port slacks out of 15 ps). With the credit, the project's SDC
-gives the outputs up to 0.195 ns more slack (``s_axi_rvalid``), so the
-standalone SDC is the more pessimistic of the two there.
+The fast model of the SRAMs is characterized at -55 C.
+
+The standalone SDCs are generated from the project's SDC by
+``scripts/standalone_sdc.tcl``, one for each mode and each corner with a
+published latency, and need nothing from the sign-off installation. They
+hold plain SDC with literal values. There is no variable, control flow,
+procedure, ``expr``, ``source`` or environment lookup in them, and the port
+delays already contain the published latency with its derate, as section 4
+gives. Object queries in brackets (``get_ports``, ``all_inputs`` and the
+like) are kept.
+
+``make check-views`` checks every standalone SDC in three ways.
+``scripts/check_plain_sdc.py`` accepts only blank lines, comments and
+commands from a fixed list of SDC commands whose brackets hold object queries
+alone, and any other line fails it. Each file is then read alone on the
+netlist with its own corner's Liberty and parasitics, and must read without
+a warning or an error. Last, every port's setup and hold slack under it is
+compared with that under the project's SDC in the same mode at the same
+corner, without the pessimism credit that the project's on-chip reference
+earns. The slacks may differ by at most 0.12 ns, which is the trees' 0.1 ns
+with the late derate and 15 ps of reading. The table gives the results from
+the base's views of R16 (``make check-views``).
+
+==========  ======  ========  =====  ===================  =========================
+Mode        Corner  Commands  Ports  Largest difference   Ports at the largest
+                                     (ns)                 difference
+==========  ======  ========  =====  ===================  =========================
+func        slow    40        605    0.052                AXI4-Lite and chain 7
+func        fast    40        605    0.025                core clock ports
+scan_shift  slow    32        605    0.052                AXI4-Lite and chain 7
+scan_shift  fast    32        605    0.025                core clock ports
+==========  ======  ========  =====  ===================  =========================
+
+Every file passed the plain SDC check and read without a message. The
+largest differences follow, within 2 ps, from the distance of each tree's
+mean arrival from the published latency, with the derate. The AXI tree's
+mean is 1.949 ns at the slow corner and the core tree's 0.777 ns at the fast
+corner, as in section 4. The check fails on a functional SDC written with
+either corner's latency 0.3 ns late (1,144 port slacks out of tolerance at
+each corner), and the plain SDC check fails on a copy of
+``siegenite_bte_func_slow.sdc`` with an ``if`` block added.
+
+``scripts/liberty_ports.py`` reads the port arcs of all five models as
+section 7 describes, and holds the functional ports to the functional budgets
+and the scan ports (``scan_in*``, ``scan_out*``) to the shift budget. In
+``scan_shift`` both ``scan_clk`` on ``clk`` and ``scan_aclk`` on
+``axi_clk`` have a period of 40 ns, and the scan ports have 16.0 ns outside
+the block each way and a minimum of 0 ns. The functional figures of R16
+equal those of section 7, and the table gives the shift figures of the same
+views.
+
+=========  ==============  ======  ===========  ===========  ===========  ===================
+Ports      Arc             Corner  Model (ns)   Budget (ns)  Margin (ns)  Worst port
+=========  ==============  ======  ===========  ===========  ===========  ===================
+scan_*     setup           slow    0.073        16.0         21.817       ``scan_in[5]``
+scan_*     hold            slow    1.483        0.0          0.367        ``scan_in[7]``
+scan_*     hold            fast    0.670        0.0          0.080        ``scan_in[7]``
+scan_*     clock-to-out    slow    3.916        16.0         21.774       ``scan_out[5]``
+scan_*     min clk-to-out  slow    2.707        0.0          0.757        ``scan_out[1]``
+scan_*     min clk-to-out  fast    1.099        0.0          0.249        ``scan_out[1]``
+=========  ==============  ======  ===========  ===========  ===========  ===================
+
+Every class of both modes meets its budget. The least shift margin is hold
+of ``scan_in[7]`` at the fast corner (80 ps). The check also requires the
+fast figures of every output and clock to lie below 0.75 times the slow
+ones in each mode, and it fails when the slow model of either mode stands
+in for the fast one (616 faults in ``func`` and 613 in ``scan_shift``). The
+scan ports' arcs are the same in both modes' models, so a functional model
+given as a shift model would pass this check.
 
 ================
 7 Port timing

@@ -1,6 +1,6 @@
 # ==============================================================================
 # views_liberty.tcl
-# Liberty timing model of one corner
+# Liberty timing model of one mode and corner
 # ==============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -13,12 +13,13 @@ set corner       $::env(VIEW_CORNER)
 set corner_names [list $corner]
 read_design $::env(IN_DB)
 
-# Functional mode. The constraints carry no driving cell, which the model
-# would otherwise count into every arc from an input.
+# The constraints carry no driving cell, which the model would otherwise
+# count into every arc from an input
+set mode $::env(VIEW_MODE)
 set ::clock_tree_built 1
-set ::env(SDC_MODE) func
+set ::env(SDC_MODE) $mode
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(IN_SPEF)
 
-write_timing_model -corner $corner -library_name ${top_module}_$corner -cell_name $top_module $::env(OUT_LIB)
+write_timing_model -corner $corner -library_name ${top_module}_${mode}_$corner -cell_name $top_module $::env(OUT_LIB)

@@ -8,12 +8,13 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $flow_threads
 
 # ------------------------------------------------------------------------------
-# Netlist, slow corner
+# Netlist at one corner
 # ------------------------------------------------------------------------------
 
-define_corners slow
-foreach lib $corner_libs(slow) {
-  read_liberty -corner slow $lib
+set corner $::env(VIEW_CORNER)
+define_corners $corner
+foreach lib $corner_libs($corner) {
+  read_liberty -corner $corner $lib
 }
 foreach lef $lef_files {
   read_lef $lef
@@ -29,7 +30,6 @@ read_spef $::env(IN_SPEF)
 # The markers bound the constraint messages for the check
 set ::clock_tree_built 1
 set ::env(SDC_MODE) $::env(VIEW_MODE)
-set ::env(SDC_CORNER) slow
 puts "views_sdc_check: reading $::env(VIEW_SDC)"
 read_sdc $::env(VIEW_SDC)
 puts "views_sdc_check: constraints read"
