@@ -46,6 +46,7 @@ include tools/tools.mk
 all: place
 
 include tools/sim.mk
+include tests/sram/sram.mk
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -499,7 +500,7 @@ signoff-function-final:
 model-test:
 	python3 tests/test_model.py
 
-ci: model-test signoff-function signoff-function-final ci-flow
+ci: model-test sram-lockstep sram-lockstep-bad signoff-function signoff-function-final ci-flow
 
 clean:
 	rm -rf $(BUILD)

@@ -594,10 +594,24 @@ The other survivor SRAMs    0              0
 A read beyond these counts changes no result but costs SRAM power, so the
 testbench counts the reads at every macro and compares each update's counts
 with the table. The counts come from the testbench's own model of the SRAM
-macro, which behaves as the kit's model does and counts the reads of each
-instance, so the testbench never reaches into the design. All twelve runs of
-the testbench meet the table at four lanes, on the RTL in Verilator and in
-the four-state simulator and on both netlists at sign-off (R12).
+macro, which counts the reads of each instance, so the testbench never
+reaches into the design. All twelve runs of the testbench meet the table at
+four lanes, on the RTL in Verilator and in the four-state simulator and on
+both netlists at sign-off (R12).
+
+Every simulation, sign-off's included, runs this model in place of the
+kit's. A lockstep test (``make sram-lockstep``, in CI) shows that the two
+agree at the output. Both models take the same random stimulus on the
+functional and BIST ports, with A_BIST_EN changed only while both clocks are
+low, and their A_DOUT is compared in four states after every edge of either
+clock. The stimulus writes and reads every address with all-zero, all-one,
+random and single-bit masks, and covers write-through, a disabled macro with
+A_WEN or A_REN high, and unknown values on A_MEN, A_WEN, A_REN, A_ADDR, A_DIN,
+A_BM and A_BIST_EN. With seed 1, 40,000 functional and 4,615 BIST cycles gave
+133,333 compares and no mismatch (R16). A copy of the model that ignores the
+bit mask fails the same test (``make sram-lockstep-bad``). Note that both
+models treat an unknown write enable or address as no write, which the
+silicon need not do. The lockstep test shows only that the two models agree.
 
 ================================
 7 Clocks, resets, modes and DFT
