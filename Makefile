@@ -278,6 +278,8 @@ doc-picture: $(BUILD)/final/final.odb scripts/layout_picture.tcl
 	  > $(BUILD)/final/doc_picture.log 2>&1
 	convert $(BUILD)/final/final_600.png -colors 24 PNG8:doc/images/bte_base_routed.png
 
+include scripts/pictures.mk
+
 # Where the lag broadcast and the pass-through run in the final layout
 bus-report: $(BUILD)/final/bus_route.rpt
 

@@ -108,7 +108,7 @@ design. Other targets:
 | `make sim-4state` | every testbench run in the four-state simulator |
 | `make place` | placed database under `build/base/place/` |
 | `make gds` | clock trees, routing, repair on the routed database, fill and `build/base/final/final.gds` |
-| `make views` | hand-off views of a revision under `build/REVISION/views/` (GDS, LEF, Liberty and SPEF at three corners, netlist, one SDC a mode) |
+| `make views` | hand-off views of a revision under `build/REVISION/views/` (GDS, LEF, SPEF and functional Liberty at three corners, shift Liberty at slow and fast, netlist, one plain SDC a mode and corner) |
 | `make check-views` | the standalone SDCs and the Liberty views against the project's constraints and budgets, each with its failing case |
 | `make signoff` | both revisions, base then final: everything to GDS, the own checks with their failing cases (scan flush of the final netlist, four-state reset runs, floorplan, clock latency and SRAM lead), the views and their checks, and `signoff run` on the revision's configuration |
 | `make final-src` | the final revision's sources, `rtl/` and `tb/` with the patches of `eco/`, under `build/final/src/` |
@@ -119,6 +119,7 @@ design. Other targets:
 | `make equiv` | equivalence of the synthesized netlist and the RTL |
 | `make early` | sign-off of constraints on the placed design |
 | `make doc-picture` | the README's picture, with ImageMagick's `convert` |
+| `make doc-pictures` | the pictures of both revisions under `doc/images/`, routed and placed by unit, from `build/base/final/final.def` and `build/final/final/final.def` |
 
 The project needs the installed sign-off command `signoff`, which alone signs
 the design off, the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, Verilator,
@@ -139,6 +140,31 @@ their versions and the step that each runs.
 | `views/` | the published LEF abstract, which both revisions must rebuild unchanged |
 | `doc/` | specification, interface specification, integration notes, review table |
 | `runs/` | table of runs and a record of each run that decided something |
+
+## Pictures
+
+`make doc-pictures` draws these pictures and the one at the top from the
+final DEF of each revision. Those committed here are from the layouts of run
+R16.
+
+![Routed final revision](doc/images/bte_final_routed.png)
+
+The routed final revision is drawn like the base at the top, 600 pixels wide
+with the supply nets left out.
+
+![Placement of the base revision by unit](doc/images/bte_base_units.png)
+
+The base's placement shows the standard cells coloured by unit and the twelve
+SRAMs outlined, with the routing, filler and decap cells left out. The lag
+products, the traceback and the four ACS lanes each fill one macro channel,
+and the spine holds the intake, estimator and registers with part of each
+lane.
+
+![Placement of the final revision by unit](doc/images/bte_final_units.png)
+
+The final revision's placement is drawn the same way from its own final DEF.
+Each unit keeps the macro channel that it has in the base, and the register
+group in the spine, which holds the aiding masks, has grown.
 
 ## Release 1.0
 
