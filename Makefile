@@ -447,6 +447,35 @@ check-latency-bad: $(BUILD)/final/final.odb scripts/check_clock_latency.py
 	fi
 
 # ------------------------------------------------------------------------------
+# Static IR drop at the chip's feed points
+# ------------------------------------------------------------------------------
+
+# The chip drops TopVia2 from its own TopMetal2 straps only where they cross
+# the block's TopMetal1 pins. Each pitch gets a committed configuration that
+# includes the revision's own and feeds the grid at those crossings alone.
+IR_PITCHES := 200 600 1500
+IR_CONFIGS := $(foreach pitch,$(IR_PITCHES),signoff/ir/$(basename $(notdir $(SIGNOFF)))_tm2_$(pitch).toml)
+
+.PHONY: ir-configs ir-feed
+
+ir-configs: $(BUILD)/final/final.odb scripts/ir_feed_points.py
+	@mkdir -p signoff/ir
+	for pitch in $(IR_PITCHES); do \
+	  python3 scripts/ir_feed_points.py --def $(BUILD)/final/final.def --config $(SIGNOFF) --pitch $$pitch \
+	    --out signoff/ir/$(basename $(notdir $(SIGNOFF)))_tm2_$$pitch.toml || exit 1; \
+	done
+
+# One partial run a pitch, each in its own folder, since a run empties it
+ir-feed: $(BUILD)/final/final.gds
+	@mkdir -p build/signoff; status=0; \
+	for config in $(IR_CONFIGS); do \
+	  out=build/signoff/ir_$(REVISION)_$$(basename $$config .toml | sed 's/.*_tm2_//'); \
+	  signoff run $$config --only power,ir -j $(FLOW_THREADS) --out $$out > $$out.log 2>&1 || status=1; \
+	  echo "$$config: $$(grep -E 'ir |SIGNOFF' $$out.log | tr -s ' ' | tr '\n' ' ')"; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
