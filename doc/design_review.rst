@@ -269,3 +269,75 @@ findings. The final revision's runs are named as in its design file.
      - Aiding adds no cycle (section 11.4). The aided workload measures
        114.94 x 4 = 459.8 against 640.
      - ``test=aid_workload``, R14
+
+Review of the release 1.0 hand-off
+==================================
+
+Release 1.0 was read as chip integration receives it, and the findings
+below were answered in release 1.0.1. None changes the RTL, the testbench or
+the layouts, which release 1.0.1 rebuilds byte for byte. Rows H-1 to H-7
+name the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H-1
+     - The standalone SDCs chose the corner through ``SDC_CORNER`` and used
+       Tcl variables, ``if`` and arrays, which a timing tool that reads SDC
+       cannot run.
+     - Serious
+     - One plain SDC a mode and corner with a published latency, with the
+       latency in its numbers. Each is read alone at its corner and compared
+       with the project's SDC, and any line that is not SDC fails it
+       (integration notes, section 6).
+     - ``make check-views``, also ``check-views-sdc-plain-bad``, R16, R17
+   * - H-2
+     - The Liberty views held only the functional mode, so the chip could
+       not time scan shift across the block.
+     - Serious
+     - ``scan_shift`` models at the slow and fast corners, whose scan ports
+       are held to the 16 ns shift budget.
+     - ``make check-views``, also ``check-views-liberty-bad``, R16, R17
+   * - H-3
+     - The specification said that the testbench's SRAM model behaves as the
+       kit's, and no run showed it.
+     - Minor
+     - Lockstep test of both models on random stimulus of both ports,
+       comparing A_DOUT in four states every cycle (section 6.3).
+     - ``make sram-lockstep``, also ``-bad``, in CI, R16
+   * - H-4
+     - Static IR drop was measured with every TopMetal1 strap fed over its
+       whole length, while the chip feeds it only where its TopMetal2 straps
+       cross.
+     - Minor
+     - Sign-off's ``ir`` check run with feed points only at those crossings,
+       for three TopMetal2 pitches. The largest TopVia2 spacing is stated in
+       the integration notes, section 3.
+     - ``make ir-feed``, R16
+   * - H-5
+     - Sign-off's ``rtl`` check rests 586 compare points in the lane branch
+       registers on 20,000 random cycles instead of a proof.
+     - Minor
+     - The project's equivalence check proves both revisions' synthesized
+       netlists equal to their RTL at every output and SRAM pin. A proof
+       register by register was not reached, and the README lists it.
+     - ``make equiv``, ``make REVISION=final equiv``, R16
+   * - H-6
+     - The README named release 1.0 by a tag, which a repository that
+       carries only its main branch does not hold.
+     - Minor
+     - A release table names each release by commit and sign-off run.
+     - README, R15, R17
+   * - H-7
+     - The README showed only the routed base, whose Metal5 wiring hides the
+       floorplan.
+     - Minor
+     - Pictures of the routed final revision and of both placements coloured
+       by unit, made by ``make doc-pictures``.
+     - README, R16

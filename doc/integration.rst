@@ -60,8 +60,28 @@ VSS    58      2.20         37.8              33.85 to 2188.45
 
 The x figures are the left edges of the straps. The block's share of the
 static IR drop is 3% on each rail, counted from these pins, so the chip's
-grid down to TopMetal1 must keep its own drop within the chip's share. The
-base measured 0.16% (1.9 mV) fed at the TopMetal1 pins (R09 sign-off).
+grid down to TopMetal1 must keep its own drop within the chip's share.
+Sign-off feeds every strap along its whole length, where the base drops
+0.09% and the final revision 0.08% (R15).
+
+The chip's TopVia2 land only where its TopMetal2 straps cross these pins, so
+the drop was also measured with feed points at those crossings alone, for
+horizontal TopMetal2 straps of each net at three pitches (R16). The table
+gives the worst drop of either rail at the typical corner with the
+sustained workload's power.
+
+===========================  ================  ================
+TopVia2 spacing on a strap   Base              Final
+===========================  ================  ================
+200 um (7 a strap)           0.095% (VDD)           0.091% (VDD)
+600 um (2 a strap)           0.205% (VSS)           0.215% (VSS)
+One via a strap              0.565% (VDD)          0.585% (VDD)
+===========================  ================  ================
+
+The block stays within its 3% at any TopVia2 spacing up to the strap's
+length, so one via on each strap is enough. The chip must still land a via
+on every strap, because the straps are joined only through Metal5 and
+Metal1 inside the block, and a strap without a via was not analysed.
 
 ===================
 4 Clocks and timing
@@ -158,6 +178,11 @@ File                                    Content
 ``siegenite_bte_scan_shift_fast.sdc``   ``scan_shift`` at the slow and fast
                                         corners
 ======================================  ========================================
+
+Release 1.0.1 replaced release 1.0's two standalone SDCs, which chose the
+corner through an environment variable, with the four plain files, renamed
+the functional models after their mode and added the two shift models. The
+layouts, the abstract and the functional models' arcs are unchanged.
 
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole die, so the
 chip routes over the block on TopMetal2 alone. It carries no antenna figures,

@@ -112,3 +112,11 @@ signoff`` run on the same GDS files. Why the same check ran three times
 faster was not looked into. The release runs used the clone at commit
 1f87162; the commits after it change only this record, the runs table and
 the README.
+
+Run times
+=========
+
+The 136 minutes and the DRC times above are those of this run on this
+machine, not a property of the design. R16 rebuilt the same base layout
+from release 1.0 and its DRC took 3,970 s while other runs shared the
+machine, and the release run above took 1,072 s on the same GDS.

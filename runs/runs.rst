@@ -32,6 +32,7 @@ R13    ab20fbb   4      sign-off    +0.309   0        +0.194 / +0.042  0        
 R14    fb13def   4      sign-off    +0.106   0        +0.173 / +0.051  0         0    972,785
 R15    1f87162   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
 R15    1f87162   4      sign-off    +0.106   0        +0.173 / +0.051  0         0    972,785
+R16    85126c4   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -53,9 +54,10 @@ WNS and hold are the flow's figures after the repair stage on the routed
 database, and their area is the final netlist's. Sign-off's slack group
 alone gives R11d +0.106 ns setup and +0.051 ns hold.
 
-R12 to R14 give sign-off's slack group of whole runs. R13 and R14 are the
+R12 to R17 give sign-off's slack group of whole runs. R13 and R14 are the
 clean runs of the base and the final revision; both also passed with the
-release bars.
+release bars. R15 signed off release 1.0. R16 rebuilt release 1.0 and was
+stopped after the base's verdict, and R17 signed off release 1.0.1.
 
 Records:
 
@@ -88,3 +90,6 @@ Records:
   clone, run with the release bars.
 - ``r15_make_signoff.rst``: one ``make signoff`` of both revisions from a
   clean clone (base row first, then final), and the release runs.
+- ``r16_release_1_0_analyses.rst``: release 1.0 rebuilt (the base's
+  sign-off), and the checks of release 1.0.1 on its layouts: views,
+  SRAM model, equivalence, IR drop at the chip's feed points.
