@@ -1,6 +1,6 @@
-###############################################
+################################################
 R16 Release 1.0 rebuilt, and the hand-off checks
-###############################################
+################################################
 
 Release 1.0 (commit 85126c4) was built again with ``make signoff
 FLOW_THREADS=8`` from a clean clone with an empty build folder. The clone
