@@ -321,8 +321,9 @@ name the run or test that covers each.
        the integration notes, section 3.
      - ``make ir-feed``, R16
    * - H-5
-     - Sign-off's ``rtl`` check rests 586 compare points in the lane branch
-       registers on 20,000 random cycles instead of a proof.
+     - Sign-off's ``rtl`` check rests 586 compare points in the base's lane
+       branch registers, and 337 in the final revision's estimator and
+       intake, on 20,000 random cycles instead of a proof.
      - Minor
      - The project's equivalence check proves both revisions' synthesized
        netlists equal to their RTL at every output and SRAM pin. A proof

@@ -74,6 +74,9 @@ Sign-off's ``rtl`` check passed with this note:
           (u_sched.g_lane[0].u_lane.branch[20], u_sched.g_lane[0].u_lane.branch[21],
           u_sched.g_lane[0].u_lane.branch[32] and 583 more)
 
+The final revision's note names 337 of 29,812 points instead, in the
+estimator and the intake (``u_estimator.frequency_step[7]``,
+``u_estimator.slope_sum[19]``, ``u_intake.queue_chan[0]`` and 334 more, R17).
 The project's own check, ``make equiv`` and ``make REVISION=final equiv``,
 proves each revision's synthesized netlist equal to its RTL with the
 registers free, that is, not paired one to one:

@@ -33,6 +33,8 @@ R14    fb13def   4      sign-off    +0.106   0        +0.173 / +0.051  0        
 R15    1f87162   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
 R15    1f87162   4      sign-off    +0.106   0        +0.173 / +0.051  0         0    972,785
 R16    85126c4   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
+R17    082e5e7   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
+R17    082e5e7   4      sign-off    +0.106   0        +0.173 / +0.051  0         0    972,785
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -93,3 +95,6 @@ Records:
 - ``r16_release_1_0_analyses.rst``: release 1.0 rebuilt (the base's
   sign-off), and the checks of release 1.0.1 on its layouts: views,
   SRAM model, equivalence, IR drop at the chip's feed points.
+- ``r17_release_1_0_1.rst``: one ``make signoff`` of both revisions of
+  release 1.0.1 from a clean clone beside the locked files (base row first,
+  then final), and the release runs.

@@ -21,17 +21,22 @@ corridor crosses west to east between its two fenced stages.
 
 ## Status
 
-Both revisions are signed off: one `make signoff FLOW_THREADS=8` from a
-clean clone of commit 1f87162 with an empty build folder built the base and
-then the final revision to GDS, ran every own check with its failing case,
-wrote and checked both revisions' hand-off views, and gave **SIGNOFF PASS**
-for `bte_base` (29 checks) and for `bte_final` (30 checks, the frozen
-outline, pins and macros included) in 136 minutes (run R15). Both
-revisions' abstracts equal the published `views/siegenite_bte.lef` by the
-sign-off command's own comparison. Both final DEFs are byte for byte those
-of the earlier clean runs R13 and R14, and every recorded figure equals
-`runs/signoff.csv`. The release runs are in the section Release 1.0.
-Excerpts of the reports are in `runs/r15_make_signoff.rst`.
+Release 1.0.1 of both revisions is signed off: one `make signoff
+FLOW_THREADS=8` from a clean clone of commit 082e5e7 beside the locked
+files, with an empty build folder, built the base and then the final
+revision to GDS, ran every own check with its failing case, wrote and
+checked both revisions' hand-off views, the plain SDCs and shift-mode models
+included, and gave **SIGNOFF PASS** for `bte_base` (30 checks) and for
+`bte_final` (31 checks, the frozen outline, pins and macros included) in 150
+minutes (run R17). The `lock` check found the testbench, its models and
+cases and the limits equal to the locked copies. Both final DEFs are byte
+for byte those of release 1.0 rebuilt (R16), every recorded figure equals
+`runs/signoff.csv`, and both revisions' abstracts equal the published
+`views/siegenite_bte.lef`. The release runs are in the section Releases, and
+excerpts of the reports in `runs/r17_release_1_0_1.rst`. The time of a
+sign-off follows the machine's load: R15 took 136 minutes, and the same base
+GDS took 3,311 s, 3,970 s and 3,478 s in DRC within `make signoff` (R15,
+R16, R17) and 1,072 s in a release run (R15).
 
 Open: the items under "Known weaknesses" below. None of them fails a sign-off
 check, and `signoff/` holds no pending list.
@@ -41,30 +46,31 @@ revision is the base with the aiding patches of `eco/`, laid out again
 inside the base's frozen outline, pins, macros and power grid.
 
 The table gives the specification's targets against what was measured, with
-the run that measured each figure (see `runs/runs.rst`). R15 is the single
-`make signoff` of both revisions at commit 1f87162; R13 (commit ab20fbb) and
-R14 (commit fb13def) first gave the same figures from separate clones.
+the run that measured each figure (see `runs/runs.rst`). R17 is the single
+`make signoff` of both revisions of release 1.0.1. R15 (release 1.0) and,
+before it, R13 and R14 gave the same figures on the same layouts.
 
 | Target | Specification | `bte_base` | `bte_final` | Run |
 |---|---|---|---|---|
-| Update rate, update_cycles x LANES | at most 640 | 114.94 x 4 = 459.8 | 114.94 x 4 = 459.8, aided | R15 bench |
-| Standard cells | about 30,000 and 32,500 (estimates); planned 60,000 and 67,500 (locked) | 62,396 (59,159 logic) | 67,563 (63,897 logic) | R15 size |
-| Setup, both modes, slow and fast | no violation | +0.309 ns | +0.106 ns | R15 slack |
-| Hold, both modes, slow and fast | no violation | +0.042 ns fast, +0.194 ns slow | +0.051 ns fast, +0.173 ns slow | R15 slack |
-| ACS loop, register to register, slow | closes at 6.982 ns (plan 4.9 ns) | 5.780 ns, +0.590 ns | 5.709 ns, +0.701 ns | R15 final stage |
-| SRAM clock lead, slow | at least 0.75 ns | 0.913 ns | 0.858 ns | R15 clock report |
-| Mean clock latency, core / AXI | within 0.1 ns of 1.90 ns slow, 0.80 ns fast | 1.883 / 1.949 slow, 0.777 / 0.819 fast | 1.868 / 1.940 slow, 0.772 / 0.814 fast | R15 `make check-latency` |
-| Outline | 3:2, die area 3,243,000 to 3,243,300 um2 | 2205.60 x 1470.42 um, 3,243,160 um2 | the same, frozen | R15 goals |
-| Utilization, scan-inserted netlist | 50% base, near 54% final | 49.96% | 53.73% | R15 floorplan check |
-| Density of every region | at most 65% base, 70% final | 56.0% to 59.2% (corridor 16%) | 60.3% to 63.2% (corridor 16%) | R15 floorplan check |
-| Pins and macros | identical in both revisions | published | equal to the base | R15 frozen, floorplan check |
-| Abstract | final equals base | published `views/siegenite_bte.lef` | equal | R15 rebuilt |
-| Global route overflow, router and antenna violations, DRC, LVS | none | none | none | R15 |
-| Static IR drop | within 3% per rail | 0.09% (1.1 mV) | 0.08% (0.97 mV) | R15 ir |
-| Power, sustained workload | | 89.4 mW | 92.7 mW | R15 power |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | R15 mutants |
-| Line and branch coverage | 90% | 98.5% and 97.8% | 99.6% and 99.1% | R15 coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R15 |
+| Update rate, update_cycles x LANES | at most 640 | 114.94 x 4 = 459.8 | 114.94 x 4 = 459.8, aided | R17 bench |
+| Standard cells | about 30,000 and 32,500 (estimates); planned 60,000 and 67,500 (locked) | 62,396 (59,159 logic) | 67,563 (63,897 logic) | R17 size |
+| Setup, both modes, slow and fast | no violation | +0.309 ns | +0.106 ns | R17 slack |
+| Hold, both modes, slow and fast | no violation | +0.042 ns fast, +0.194 ns slow | +0.051 ns fast, +0.173 ns slow | R17 slack |
+| ACS loop, register to register, slow | closes at 6.982 ns (plan 4.9 ns) | 5.780 ns, +0.590 ns | 5.709 ns, +0.701 ns | R17 final stage |
+| SRAM clock lead, slow | at least 0.75 ns | 0.913 ns | 0.858 ns | R17 clock report |
+| Mean clock latency, core / AXI | within 0.1 ns of 1.90 ns slow, 0.80 ns fast | 1.883 / 1.949 slow, 0.777 / 0.819 fast | 1.868 / 1.940 slow, 0.772 / 0.814 fast | R17 `make check-latency` |
+| Outline | 3:2, die area 3,243,000 to 3,243,300 um2 | 2205.60 x 1470.42 um, 3,243,160 um2 | the same, frozen | R17 goals |
+| Utilization, scan-inserted netlist | 50% base, near 54% final | 49.96% | 53.73% | R17 floorplan check |
+| Density of every region | at most 65% base, 70% final | 56.0% to 59.2% (corridor 16%) | 60.3% to 63.2% (corridor 16%) | R17 floorplan check |
+| Pins and macros | identical in both revisions | published | equal to the base | R17 frozen, floorplan check |
+| Abstract | final equals base | published `views/siegenite_bte.lef` | equal | R17 rebuilt |
+| Global route overflow, router and antenna violations, DRC, LVS | none | none | none | R17 |
+| Static IR drop | within 3% per rail | 0.09% (1.1 mV) | 0.08% (0.97 mV) | R17 ir |
+| Static IR drop, one TopVia2 a strap | within 3% per rail | 0.57% (6.8 mV) | 0.59% (7.0 mV) | R16 `make ir-feed` |
+| Power, sustained workload | | 89.4 mW | 92.7 mW | R17 power |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | R17 mutants |
+| Line and branch coverage | 90% | 98.5% and 97.8% | 99.6% and 99.1% | R17 coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R17 |
 
 Known weaknesses, not fixed:
 
@@ -86,8 +92,25 @@ Known weaknesses, not fixed:
 - One CI run of the sign-off command's mutants check stopped with "Text file
   busy" from its own bench runner at 8 jobs, before any mutant ran; the
   same run again passed. The command was not changed.
-- Eight chains of up to 1,244 flip-flops are flushed by the project's own
+- Eight chains of up to 1,264 flip-flops are flushed by the project's own
   bench; no ATPG was run.
+- Sign-off's `rtl` check rests 586 compare points of the base, in the lane
+  branch registers (`u_sched.g_lane[*].u_lane.branch[*]`), and 337 of the
+  final revision, in the estimator and the intake, on 20,000 random cycles.
+  The project's equivalence check proves both revisions' synthesized
+  netlists equal to their RTL at every output and SRAM pin, so no difference
+  in those registers can reach a port or a memory, but it pairs no
+  registers. A run that pairs them gave no answer, because the reference
+  leaves some registers unnamed (R16). A paired proof against a reference
+  that keeps every register's name would decide them one by one.
+- Static IR drop with the chip's TopVia2 only at the crossings of its
+  TopMetal2 straps was run at three pitches: even one via a strap keeps both
+  rails of both revisions under 0.6% (R16). A strap without a via, and the
+  chip's own drop above TopMetal1, were not analysed.
+- The scan ports' arcs are the same in the functional and the shift models,
+  so the Liberty port check would pass a functional model given as a shift
+  model. Shift hold of `scan_in[7]` at the fast corner has 80 ps of margin
+  in the base and 98 ps in the final revision.
 
 ## Building and testing
 
@@ -166,18 +189,28 @@ The final revision's placement is drawn the same way from its own final DEF.
 Each unit keeps the macro channel that it has in the base, and the register
 group in the spine, which holds the aiding masks, has grown.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the annotated tag `v1.0`, on the commit that adds this
-section. Its sources are those of commit 1f87162, from which one clean
-`make signoff` gave SIGNOFF PASS for both revisions (R15); the commits after
-it change only the run record, the runs table and this README. The same
-clone then passed the release bars of the sign-off command for both
-revisions, `signoff run signoff/bte_base.toml --release` (30 checks) and
-`signoff run signoff/bte_final.toml --release` (31 checks), each comparing
-its figures with `runs/signoff.csv` within the bars.
+The repository carries only its main branch, so each release is named by
+its commit and by the run that signed it off. Where a clone has the tags
+`v1.0` and `v1.0.1`, they point at the release commits below.
 
-The release holds the base's RTL in `rtl/`, the final revision's RTL and
+| Release | Release commit | Signed-off sources | Sign-off run | Change |
+|---|---|---|---|---|
+| 1.0 | 85126c4 | 1f87162 | R15 | both revisions signed off |
+| 1.0.1 | the commit that adds this row | 082e5e7 | R17 | plain SDCs a mode and corner, shift-mode Liberty, SRAM model lockstep test, IR drop at the chip's feed points, equivalence record, pictures; layouts, abstract and published latency unchanged |
+
+For each release one clean `make signoff` from the signed-off sources gave
+SIGNOFF PASS for both revisions, and the same clone then passed the release
+bars of the sign-off command, `signoff run signoff/bte_base.toml --release`
+and `signoff run signoff/bte_final.toml --release`, each comparing its
+figures with `runs/signoff.csv`. For 1.0.1 these passed with 31 and 32
+checks (R17). The commits between the signed-off sources
+and the release commit change only documents: the run records and runs
+table, this README and, for 1.0.1, the integration notes and the review
+table, none of which a build or the sign-off reads.
+
+A release holds the base's RTL in `rtl/`, the final revision's RTL and
 testbench patches in `eco/`, the testbench and reference model, the
 constraints of both modes, the scripts that build both revisions to GDS and
 to the hand-off views, the published abstract in `views/`, and both
@@ -185,4 +218,4 @@ sign-off configurations with the locked limits. It holds no layout data:
 chip integration builds the views with `make views` and `make
 REVISION=final views`, which write them under `build/base/views/` and
 `build/final/views/`, as the integration notes describe. The items under
-"Known weaknesses" stay open in this release.
+"Known weaknesses" stay open.
