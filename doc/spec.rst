@@ -680,13 +680,66 @@ unused and ``scan_out`` is tied to 0.
 
 In test mode the reset synchronizers are bypassed and the SRAM enables are
 held off, so shifting never writes an SRAM. ``scan_en`` drives the test enable
-of every clock gate. The clock gates are ``sg13g2_slgcp_1`` cells inside
-``bte_clock_gate``. There is one for each ACS lane (enabled while the lane is
-busy in stage B), one for the estimator (C2 busy or estimate register
-loading), one for the prompt buffer of ``bte_lag`` (prompt load) and one for
-each channel's register group (a write to the group, the synchronous reset
-or, in the final revision, the core's clear of the group's MASK). That is 22
-gates with four lanes.
+of every clock gate.
+
+7.4 Clock gates
+---------------
+
+Every register group that holds its value for more than a few cycles at a
+time has its own clock gate, a ``sg13g2_slgcp_1`` cell inside
+``bte_clock_gate``, so that its flip-flops and the clock tree below the gate
+stop while the group holds. A gate is enabled in every cycle in which a
+flip-flop of its group can load a new value, so it changes power only. The
+gates of groups with an asynchronous clear also open while the clear is
+asserted, so that a simulation sees the clear at a clock edge. The gates,
+their enables and the pulses that each must pass are given in the table
+below, for an idle window (clocks running, reset done, no block and no update
+pending, AXI quiet) and for the window of one normal update that starts from
+idle. In the pulse columns "0" means no pulse at all, "1 or more" at least
+one, and "any" is not judged. The base revision has 91 gates with four lanes,
+and the final revision has the same gates.
+
+======================================  ========================================  ====  =========
+Clock gate                              Enabled by                                Idle  Update
+======================================  ========================================  ====  =========
+u_sched.g_lane[*].u_lane.u_clock_gate   Lane busy in stage L or B                 0     1 or more
+u_sched.g_lane[*].u_lane.u_factor_gate  Rotation factor load                      0     1 or more
+u_sched.g_lane[*].u_lane.u_shadow_gate  Shadow swap or metric load                0     1 or more
+u_sched.g_lane[*].u_lane.u_offset_gate  Floor offset load                         0     1 or more
+u_sched.g_lane[*].u_lane.u_result_gate  Bin result load                           0     1 or more
+u_sched.u_lag.u_clock_gate              Prompt load                               0     1 or more
+u_sched.u_lag.u_select_gate             New window, or a prompt load before       0     1 or more
+u_sched.u_lag.u_product_gate            Operand change in the cycle before        0     1 or more
+u_sched.u_sample_gate                   Update start (queue pop)                  0     1 or more
+u_sched.u_count_gate                    Update start, synchronous reset           0     1 or more
+u_sched.u_table_gate                    End of stage B (REF write)                0     1 or more
+u_sched.u_handoff_gate                  Handoff to C1, reset                      0     1 or more
+u_traceback.u_context_gate              Update accepted by C1                     0     1 or more
+u_traceback.u_word_gate                 Window word capture and its products      0     1 or more
+u_traceback.u_product_gate              Products of the cycle before              0     1 or more
+u_traceback.u_sum_gate                  Sum clear or accumulate                   0     1 or more
+u_estimator.u_clock_gate                C2 busy or estimate register load         0     1 or more
+u_intake.g_skid[*].u_gate               Beat written to that skid entry           0     1 or more
+u_intake.u_store_gate                   Queue entry at the write pointer changes  0     any
+u_intake.g_chan[*].u_gate               Channel's beat, update or release,        0     any
+                                        enable change, reset
+u_regs.g_chan[*].u_gate                 Register group write, synchronous reset   0     0
+u_corr_sram_*.u_pin_gate                Memory access                             0     1 or more
+u_pm_sram_*.u_pin_gate                  Memory access                             0     1 or more
+u_sv_sram_*.u_pin_gate                  Memory access                             0     1 or more
+u_corr_sram_*.u_capture_gate            Read data capture, reset                  0     1 or more
+u_pm_sram_*.u_capture_gate              Read data capture, reset                  0     1 or more
+u_sv_sram_*.u_capture_gate              Read data capture, reset                  0     any
+======================================  ========================================  ====  =========
+
+In the final revision the register groups' gates also open for the core's
+clear of the group's MASK, and the aiding registers of the scheduler share
+the gates of the update start (the carried masks and the run masks) and of
+the update counts (the late counts). The flip-flops that stay on the free
+clock are the control state of each unit, the SRAM pin controls, the reset
+synchronizers and the pass-through. The interface specification requires
+the pass-through to copy its bus bit for bit with no enable, and its control
+bits carry no valid flag, so its two stages are not gated.
 
 ===========================
 8 Floorplan and clocking

@@ -12,7 +12,7 @@
    input  logic [1:0]       search_step,
    input  logic             offset_shift,
    input  logic             final_take,
-@@ -186,9 +189,18 @@
+@@ -220,9 +223,18 @@
    logic [7:0][15:0] metric_next;
    logic [7:0]       decision;
    logic [15:0]      third_double;
@@ -31,7 +31,7 @@
    // New state y = {u, b1, b2} from x0 = {b1, b2, 0} and x1 = {b1, b2, 1}.
    // Both branches carry the sign (-1)^(u ^ b1), and their difference is
    // (-1)^u 2 R3, so the compare does not wait for the two sums.
-@@ -223,7 +235,7 @@
+@@ -257,7 +269,7 @@
        assign difference = path_metric[X0] - path_metric[X1] + third_double;
      end
  
@@ -40,7 +40,7 @@
      assign metric_next[y] = decision[y] ? metric_1 : metric_0;
    end
  
-@@ -264,30 +276,39 @@
+@@ -298,30 +310,39 @@
    // Bin-best search
    // ===========================================================================
  
@@ -83,6 +83,7 @@
    end
  
    // ===========================================================================
+Only in b/rtl: bte_acs_lane.sv.orig
 --- a/rtl/bte_regs.sv
 +++ b/rtl/bte_regs.sv
 @@ -37,8 +37,17 @@
@@ -258,7 +259,7 @@
    // ===========================================================================
    // Update start
    // ===========================================================================
-@@ -169,6 +186,92 @@
+@@ -187,6 +204,92 @@
    end
  
    // ===========================================================================
@@ -294,8 +295,8 @@
 +  assign older_sign   = carry_sign[upd_chan];
 +
 +  // The register file reads the late counts on its own clock, so they reset
-+  // through D.
-+  always_ff @(posedge clk) begin
++  // through D. They share the clock of the update counts.
++  always_ff @(posedge count_clk) begin
 +    for (int c = 0; c < 16; c++) begin
 +      if (!rst_sync_n) begin
 +        late_count[c] <= 8'd0;
@@ -307,7 +308,7 @@
 +
 +  // Blocks 5 to 7 stay in force for the first three steps of the channel's
 +  // next update.
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge sample_clk) begin
 +    if (upd_pop) begin
 +      carry_mask[upd_chan] <= mask_used[7:5];
 +      carry_sign[upd_chan] <= smp_sign[7:5];
@@ -315,7 +316,7 @@
 +  end
 +
 +  // Step j takes its decision from block j - 3, so run bit j holds block j - 3.
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge sample_clk) begin
 +    if (upd_pop) begin
 +      run_mask    <= {mask_used[4:0], older_mask};
 +      run_sign    <= {smp_sign[4:0], older_sign};
@@ -340,7 +341,7 @@
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge sample_clk) begin
 +    if (upd_pop) begin
 +      clear_chan <= upd_chan;
 +      clear_mark <= smp_mark;
@@ -351,7 +352,7 @@
    // Stage L prompt reads
    // ===========================================================================
  
-@@ -281,6 +384,21 @@
+@@ -299,6 +402,21 @@
    assign issue_step  = 3'(issue_phase - 4'(BUBBLES));
    assign window      = 3'(5'(issue_step) + 5'd11 - 5'(prompt_count));
  
@@ -373,7 +374,7 @@
    bte_lag u_lag (
      .clk         (clk),
      .scan_en     (scan_en),
-@@ -354,7 +472,10 @@
+@@ -372,7 +490,10 @@
        .factor_load  (factor_load),
        .acs_step     (acs_step),
        .swap         (swap),
@@ -384,7 +385,7 @@
        .search_step  (phase[1:0]),
        .offset_shift (phase == 4'd0),
        .final_take   (phase == 4'd4),
-@@ -615,6 +736,10 @@
+@@ -659,6 +780,10 @@
  
    assert property (@(posedge clk) disable iff (!rst_n)
      (win_wr_en & ~win_wr_allow) == 4'd0);
@@ -395,6 +396,7 @@
    // verilator lint_on SYNCASYNCNET
  
  endmodule
+Only in b/rtl: bte_sched.sv.orig
 --- a/rtl/siegenite_bte.sv
 +++ b/rtl/siegenite_bte.sv
 @@ -109,7 +109,15 @@
@@ -413,7 +415,7 @@
    logic              status_queue;
    logic              status_b_busy;
    logic              status_c1_busy;
-@@ -208,7 +216,15 @@
+@@ -209,7 +217,15 @@
      .smp_system      (smp_system),
      .smp_doppler     (smp_doppler),
      .smp_code        (smp_code),
@@ -429,7 +431,7 @@
      .status_queue    (status_queue),
      .status_b_busy   (status_b_busy),
      .c1_valid        (c1_valid),
-@@ -338,7 +354,15 @@
+@@ -340,7 +356,15 @@
      .smp_system     (smp_system),
      .smp_doppler    (smp_doppler),
      .smp_code       (smp_code),
@@ -445,3 +447,4 @@
      .status_queue   (status_queue),
      .status_b_busy  (status_b_busy),
      .status_c1_busy (status_c1_busy),
+Only in b/rtl: siegenite_bte.sv.orig

@@ -98,6 +98,40 @@ module bte_acs_lane #(
     .gated_clk   (lane_clk)
   );
 
+  // Registers that load once or twice a group have clocks of their own
+  logic factor_clk;
+  logic shadow_clk;
+  logic offset_clk;
+  logic result_clk;
+
+  bte_clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (busy && factor_load),
+    .test_enable (scan_en),
+    .gated_clk   (factor_clk)
+  );
+
+  bte_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (busy && (swap || load_en)),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  bte_clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (busy && offset_shift),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
+  bte_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (busy && final_take),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   // ===========================================================================
   // Bin factors
   // ===========================================================================
@@ -111,7 +145,7 @@ module bte_acs_lane #(
   assign angle[1] = {angle[0][4:0], 1'b0};
   assign angle[2] = angle[0] + angle[1];
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge factor_clk) begin
     if (factor_load) begin
       for (int k = 0; k < 3; k++) begin
         cos_factor[k] <= cosine(angle[k]);
@@ -250,7 +284,7 @@ module bte_acs_lane #(
 
   // The shadow takes the final metrics at the swap, gives them back for
   // write-back, then receives the next bin from the memory.
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge shadow_clk) begin
     if (swap) begin
       shadow <= metric_next;
     end else if (load_en && load_high) begin
@@ -304,7 +338,7 @@ module bte_acs_lane #(
   assign shortfall   = ref_metric - loaded_best;
   assign below_floor = !shortfall[15] && (shortfall > FLOOR);
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge offset_clk) begin
     if (offset_shift) begin
       offset      <= below_floor ? shortfall - FLOOR : 16'd0;
       loaded_best <= search_metric;
@@ -323,7 +357,7 @@ module bte_acs_lane #(
     assign write_data[16 * s +: 16] = write_word[s] + offset;
   end
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge result_clk) begin
     if (final_take) begin
       final_metric <= search_metric + offset;
       final_state  <= search_state;

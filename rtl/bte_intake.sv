@@ -6,6 +6,7 @@
 module bte_intake (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] enable,
 
   input  logic        corr_valid,
@@ -100,10 +101,24 @@ module bte_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_data[skid_write_ptr] <= corr_data;
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    logic        entry_clk;
+    logic [63:0] entry_data;
+
+    bte_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_push && skid_write_ptr == 1'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (skid_push && skid_write_ptr == 1'(e)) begin
+        entry_data <= corr_data;
+      end
     end
+
+    assign skid_data[e] = entry_data;
   end
 
   // ===========================================================================
@@ -271,8 +286,20 @@ module bte_intake (
   end
 
   // The free entry at the write pointer follows the head beat every cycle, so
-  // the late push only moves the pointer.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the late push only moves the pointer. Its clock runs only when that entry
+  // would change.
+  logic store_clk;
+
+  bte_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      ((store_count != 5'(STORE_DEPTH)
+                   && store_entry[store_write_ptr] != {head_chan, head_half})
+                  || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk or negedge rst_n) begin
     if (!rst_n) begin
       store_entry <= '0;
     end else if (store_count != 5'(STORE_DEPTH)) begin
@@ -343,30 +370,54 @@ module bte_intake (
     end
   end
 
+  // A channel's state changes only at one of its events, or once when its
+  // enable changes. A disabled channel is then held at fixed values, which
+  // further cycles leave as they are. Gates of flops with a clear also open
+  // in reset, so that simulation sees the clear at a clock edge too.
+  logic [15:0] enable_seen;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_count <= '0;
-      bad        <= '0;
-      slot_half  <= '0;
-      slot_block <= '0;
-      busy       <= '0;
-      pend       <= '0;
-      first      <= '0;
-      first_next <= '1;
-      inflight   <= '0;
-      stale      <= '0;
+      enable_seen <= '0;
     end else begin
-      beat_count <= beat_count_d;
-      bad        <= bad_d;
-      slot_half  <= slot_half_d;
-      slot_block <= slot_block_d;
-      busy       <= busy_d;
-      pend       <= pend_d;
-      first      <= first_d;
-      first_next <= first_next_d;
-      inflight   <= inflight_d;
-      stale      <= stale_d;
+      enable_seen <= enable;
     end
+  end
+
+  for (genvar c = 0; c < 16; c++) begin : g_chan
+    logic touch;
+    logic chan_clk;
+
+    assign touch = (rel_valid && rel_chan == 4'(c))
+                || (first_end_valid && first_end_chan == 4'(c))
+                || (head_valid && head_chan == 4'(c))
+                || (update_taken && upd_chan == 4'(c))
+                || (enable[c] != enable_seen[c])
+                || !rst_n;
+
+    bte_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (touch),
+      .test_enable (scan_en),
+      .gated_clk   (chan_clk)
+    );
+
+    logic [15:0] state;
+    logic [15:0] state_d;
+
+    assign state_d = {beat_count_d[c], bad_d[c], slot_half_d[c], slot_block_d[c], busy_d[c],
+                      pend_d[c], first_d[c], first_next_d[c], inflight_d[c], stale_d[c]};
+
+    always_ff @(posedge chan_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state <= 16'b00_0_0_000_00_00_00_1_0_0;
+      end else begin
+        state <= state_d;
+      end
+    end
+
+    assign {beat_count[c], bad[c], slot_half[c], slot_block[c], busy[c],
+            pend[c], first[c], first_next[c], inflight[c], stale[c]} = state;
   end
 
 endmodule

@@ -58,8 +58,38 @@ module bte_lag (
   // window + 3 - k.
   logic [19:0]      current;
   logic [2:0][19:0] previous;
+  logic [2:0]       window_seen;
+  logic             prompt_moved;
+  logic             select_change;
+  logic             product_change;
+  logic             select_clk;
+  logic             product_clk;
 
+  // The operands change only after a new window or a buffer load, and the
+  // products one cycle after their operands
   always_ff @(posedge clk) begin
+    window_seen    <= window;
+    prompt_moved   <= prompt_load;
+    product_change <= select_change;
+  end
+
+  assign select_change = (window != window_seen) || prompt_moved;
+
+  bte_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_change),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  bte_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_change),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     current     <= prompt[4'(window) + 4'd3];
     previous[0] <= prompt[4'(window) + 4'd2];
     previous[1] <= prompt[4'(window) + 4'd1];
@@ -79,7 +109,7 @@ module bte_lag (
     assign imag_sum = $signed(current[19:10]) * $signed(previous[k][9:0])
                     - $signed(current[9:0]) * $signed(previous[k][19:10]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       lag_re[k] <= saturate_12(14'(real_sum >>> 7));
       lag_im[k] <= saturate_12(14'(imag_sum >>> 7));
     end

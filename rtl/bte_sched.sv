@@ -133,7 +133,16 @@ module bte_sched #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sample_clk;
+
+  bte_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (upd_pop),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (upd_pop) begin
       system_sample  <= smp_system;
       doppler_sample <= smp_doppler;
@@ -148,7 +157,16 @@ module bte_sched #(
   // ===========================================================================
 
   // The register file reads these on its own clock, so they reset through D.
-  always_ff @(posedge clk) begin
+  logic count_clk;
+
+  bte_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (upd_pop || !rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     for (int c = 0; c < 16; c++) begin
       if (!rst_sync_n) begin
         upd_count[c] <= 8'd0;
@@ -436,7 +454,16 @@ module bte_sched #(
   // Update end
   // ===========================================================================
 
-  always_ff @(posedge clk) begin
+  logic table_clk;
+
+  bte_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (finish) begin
       ref_table[chan] <= best_metric;
     end
@@ -454,7 +481,27 @@ module bte_sched #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c1_valid   <= 1'b0;
+      c1_valid <= 1'b0;
+    end else if (finish && !first) begin
+      c1_valid <= 1'b1;
+    end else if (c1_ready) begin
+      c1_valid <= 1'b0;
+    end
+  end
+
+  // The gate also opens in reset, so that simulation sees the clear at a
+  // clock edge
+  logic handoff_clk;
+
+  bte_clock_gate u_handoff_gate (
+    .clk         (clk),
+    .enable      ((finish && !first) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (handoff_clk)
+  );
+
+  always_ff @(posedge handoff_clk or negedge rst_n) begin
+    if (!rst_n) begin
       c1_chan    <= 4'd0;
       c1_half    <= 1'b0;
       c1_bin     <= 5'd0;
@@ -464,7 +511,6 @@ module bte_sched #(
       c1_code    <= 24'd0;
       c1_count   <= 8'd0;
     end else if (finish && !first) begin
-      c1_valid   <= 1'b1;
       c1_chan    <= chan;
       c1_half    <= half;
       c1_bin     <= best_bin;
@@ -473,8 +519,6 @@ module bte_sched #(
       c1_doppler <= doppler_sample;
       c1_code    <= code_sample;
       c1_count   <= count_sample;
-    end else if (c1_ready) begin
-      c1_valid   <= 1'b0;
     end
   end
 

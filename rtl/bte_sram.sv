@@ -7,6 +7,7 @@ module bte_sram (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        req_en,
   input  logic        req_write,
   input  logic [7:0]  req_addr,
@@ -41,7 +42,18 @@ module bte_sram (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address and data load only for an access, so that the macro inputs stay
+  // still between accesses
+  logic pin_clk;
+
+  bte_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (req_en),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     pin_addr <= req_addr;
     pin_din  <= req_wdata;
   end
@@ -75,8 +87,18 @@ module bte_sram (
   // ===========================================================================
 
   // The macro output goes straight into this flop, because its access time
-  // leaves about one nanosecond of the period.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // leaves about one nanosecond of the period. The gate also opens in reset,
+  // so that simulation sees the clear at a clock edge.
+  logic capture_clk;
+
+  bte_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data <= 64'd0;
     end else if (read_done) begin

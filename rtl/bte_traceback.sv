@@ -6,6 +6,7 @@
 module bte_traceback (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 c1_valid,
   output logic                 c1_ready,
@@ -70,7 +71,16 @@ module bte_traceback (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic context_clk;
+
+  bte_clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (context_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
     if (accept) begin
       c2_chan    <= c1_chan;
       new_half   <= c1_half;
@@ -220,6 +230,25 @@ module bte_traceback (
   assign frequency_offset = {~c2_bin[4], ~c2_bin[4], c2_bin[3:0]};
   assign rotation_index   = frequency_offset * {3'b000, capture_block};
 
+  // Word clocks
+  logic word_clk;
+  logic product_clk;
+
+  bte_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (capture || multiply_step[2:0] != 3'b000),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  // The products follow the word registers one cycle later
+  bte_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (multiply_step != 4'b0000),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
   // round(127 cos(pi m / 32)), round(127 sin(pi m / 32))
   always_comb begin
     case (rotation_index)
@@ -299,7 +328,7 @@ module bte_traceback (
   end
 
   // Factors turn between (c, s) for X and (-s, c) for Y, shared by the four paths
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (capture) begin
       factor_in_phase   <= table_cos;
       factor_quadrature <= table_sin;
@@ -312,14 +341,14 @@ module bte_traceback (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (capture) begin
       wipe_negative <= old_bits[capture_block];
     end
   end
 
   // The odd tap takes over after both products of the even tap
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     for (int k = 0; k < 4; k++) begin
       if (capture) begin
         tap_current[k] <= win_rdata[k][31:0];
@@ -356,7 +385,7 @@ module bte_traceback (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     sum_negative <= wipe_negative;
     for (int k = 0; k < 4; k++) begin
       rotated[k] <= product[k][23:7];
@@ -371,12 +400,20 @@ module bte_traceback (
   // (even real, even imaginary, odd real, odd imaginary), and return to their places after
   // every word.
   logic [3:0][21:0] ring_term;
+  logic             sum_clk;
+
+  bte_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (accept || sum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
 
   for (genvar k = 0; k < 4; k++) begin : g_ring
     assign ring_term[k] = {{5{rotated[k][16]}}, rotated[k]};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     for (int k = 0; k < 4; k++) begin
       if (accept) begin
         c2_sum_re[2*k]   <= 22'd0;
