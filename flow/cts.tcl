@@ -171,13 +171,19 @@ proc sram_lead {pins} {
 }
 
 # A buffer moves the lead by about 0.13 ns, and what it adds also goes into
-# the published latency of both trees, so buffers stop once the next one
-# would overshoot the target by more than the lead falls short of it.
+# the published latency of both trees. Buffers go in while the lead falls
+# short of its target, or the core tree's mean, less what routing takes off
+# it, falls short of the published latency, each by more than half a step.
+proc core_latency_short {} {
+  return [expr {$::latency_target_slow + $::core_route_shift - [mean_clock_arrival core_clk slow]}]
+}
+
 set lead [sram_lead $sram_pins]
-set lead_step 0.0
+set lead_step $clock_delay_step
 set register_delay_cells 0
 puts [format "Register mean less latest SRAM clock at slow before delay: %.3f ns" $lead]
-while {$lead + $lead_step / 2 < $sram_lead_target && $register_delay_cells < $clock_delay_cells_max} {
+while {($lead + $lead_step / 2 < $sram_lead_target || [core_latency_short] > $lead_step / 2)
+       && $register_delay_cells < $clock_delay_cells_max} {
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $register_roots -location [near_port clk] \
     -buffer_name core_clock_delay -net_name core_clock_delay
   incr register_delay_cells
@@ -186,37 +192,42 @@ while {$lead + $lead_step / 2 < $sram_lead_target && $register_delay_cells < $cl
   set lead_step [expr {$new_lead - $lead}]
   set lead      $new_lead
 }
-puts [format "Register tree delay: %d buffers; register mean less latest SRAM clock at slow %.3f ns" \
-  $register_delay_cells $lead]
+puts [format "Register tree delay: %d buffers; register mean less latest SRAM clock at slow %.3f ns, mean %.3f ns" \
+  $register_delay_cells $lead [mean_clock_arrival core_clk slow]]
 
 # ------------------------------------------------------------------------------
 # Insertion of the two trees
 # ------------------------------------------------------------------------------
 
-# Paths between the domains are timed at the shared edge, so the AXI tree's
-# root is delayed until its mean insertion at the slow corner meets the core
-# tree's. mean_clock_arrival, from the sign-off command's SDC procedures,
-# counts registers alone.
+# Paths between the domains are timed at the shared edge, and both trees are
+# held to one published latency, so the AXI tree's root is delayed until its
+# mean insertion at the slow corner, less what routing takes off it, meets
+# that latency. mean_clock_arrival, from the sign-off command's SDC
+# procedures, counts registers alone.
 proc insertion_gap {scene} {
   return [expr {[mean_clock_arrival core_clk $scene] - [mean_clock_arrival axi_clk $scene]}]
 }
 
+proc axi_latency_short {} {
+  return [expr {$::latency_target_slow + $::axi_route_shift - [mean_clock_arrival axi_clk slow]}]
+}
+
 set axi_roots [lmap iterm [[[$block findBTerm axi_clk] getNet] getITerms] {sta_pin $iterm}]
-set gap        [insertion_gap slow]
-set step_delay 0.0
+set step_delay $clock_delay_step
 set axi_delay_cells 0
-puts [format "Insertion core_clk - axi_clk at slow before matching: %.3f ns" $gap]
-while {$gap > $step_delay / 2 && $axi_delay_cells < $clock_delay_cells_max} {
+puts [format "Insertion core_clk - axi_clk at slow before matching: %.3f ns" [insertion_gap slow]]
+set short [axi_latency_short]
+while {$short > $step_delay / 2 && $axi_delay_cells < $clock_delay_cells_max} {
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins $axi_roots -location [near_port axi_clk] \
     -buffer_name axi_clock_delay -net_name axi_clock_delay
   incr axi_delay_cells
   estimate_parasitics -placement
-  set new_gap    [insertion_gap slow]
-  set step_delay [expr {$gap - $new_gap}]
-  set gap        $new_gap
+  set new_short  [axi_latency_short]
+  set step_delay [expr {$short - $new_short}]
+  set short      $new_short
 }
-puts [format "AXI tree delay: %d buffers; insertion core_clk - axi_clk at slow %.3f ns, fast %.3f ns" \
-  $axi_delay_cells $gap [insertion_gap fast]]
+puts [format "AXI tree delay: %d buffers; insertion core_clk - axi_clk at slow %.3f ns, fast %.3f ns; mean %.3f ns" \
+  $axi_delay_cells [insertion_gap slow] [insertion_gap fast] [mean_clock_arrival axi_clk slow]]
 
 # The SRAM branch and both delay chains stay as built
 foreach inst [$block getInsts] {

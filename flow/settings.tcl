@@ -143,6 +143,14 @@ set clock_delay_buffer    sg13g2_buf_4
 set clock_delay_cells_max 24
 set sram_lead_target      1.05
 
+# Published mean register latency at slow (specification, section 8.5), and
+# what routing takes off each tree's placement estimate of it: 0.08 and
+# 0.02 ns in both revisions of release 1.0 and in the final revision of R18
+set latency_target_slow   1.90
+set core_route_shift      0.08
+set axi_route_shift       0.02
+set clock_delay_step      0.13
+
 # ------------------------------------------------------------------------------
 # Repair margins
 # ------------------------------------------------------------------------------
