@@ -480,6 +480,7 @@ ir-feed: $(BUILD)/final/final.gds
 # ------------------------------------------------------------------------------
 
 include flow/views.mk
+include scripts/power.mk
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
@@ -498,7 +499,7 @@ own-checks: gds
 	cat $(BUILD)/final/checks.rpt $(BUILD)/final/timing_summary.rpt
 	sed -n '1,/^$$/p' $(BUILD)/final/clock.rpt
 
-signoff-revision: own-checks views check-views
+signoff-revision: own-checks views check-views idle-power gate-pulses-bad gate-mutants
 	signoff run $(SIGNOFF) --record -j $(FLOW_THREADS) --out build/signoff/bte_$(REVISION)
 
 # Both revisions, base then final. The final is signed off even when the
@@ -531,7 +532,7 @@ signoff-function-final:
 model-test:
 	python3 tests/test_model.py
 
-ci: model-test sram-lockstep sram-lockstep-bad signoff-function signoff-function-final ci-flow
+ci: model-test sram-lockstep sram-lockstep-bad gate-mutants signoff-function signoff-function-final ci-flow
 
 clean:
 	rm -rf $(BUILD)
