@@ -125,6 +125,7 @@ else
 BASE_DB        :=
 BASE_DEF       :=
 FLOORPLAN_FLOW := flow/floorplan.tcl
+FLOORPLAN_PINS := views/siegenite_bte.lef
 PLACE_IN       := $(BUILD)/pdn/pdn.odb
 endif
 
@@ -138,7 +139,7 @@ endif
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v $(FLOORPLAN_FLOW) $(BASE_DB) $(SETTINGS) $(TOOLS) FORCE
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v $(FLOORPLAN_FLOW) $(FLOORPLAN_PINS) $(BASE_DB) $(SETTINGS) $(TOOLS) FORCE
 	$(call hash,$(LAYOUT_VERSION))
 
 $(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
@@ -168,7 +169,7 @@ $(BUILD)/place/inputs.sha: $(PLACE_IN) flow/place.tcl flow/scan_stitch.tcl \
 	$(call hash,$(LAYOUT_VERSION))
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
-	IN_DB=$(PLACE_IN) OUT_DB=$@ $(call layout,flow/place.tcl,$(@D)/place.log)
+	REVISION=$(REVISION) IN_DB=$(PLACE_IN) OUT_DB=$@ $(call layout,flow/place.tcl,$(@D)/place.log)
 	cat $(@D)/timing_summary.rpt
 
 cts: $(BUILD)/cts/cts.odb

@@ -449,25 +449,36 @@ foreach entry $pt_inputs {
 # Other pins
 # ------------------------------------------------------------------------------
 
-set pin_llx [format %.2f [expr {$spine_llx + $halo_x}]]
-set pin_urx [format %.2f [expr {$spine_urx - $halo_x}]]
-
 # The correlation link enters north and all but the pass-through leaves
-# south, both over the spine, which is the only vertical path.
-set north_ports {}
-set south_ports {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[string match corr_* $name]} {
-    lappend north_ports $name
-  } elseif {![string match pt_* $name]} {
-    lappend south_ports $name
-  }
+# south, both over the spine. Each pin stands where the published abstract
+# puts it, with its layer and shape, since a netlist of its own would move
+# the pins that a placer chose.
+set abstract_file [file join [file dirname [info script]] .. views siegenite_bte.lef]
+set abstract [open $abstract_file]
+set abstract_text [read $abstract]
+close $abstract
+set pin_pattern {PIN (\S+)\s+DIRECTION \w+ ;\s+USE SIGNAL ;\s+PORT\s+LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;\s+END\s}
+array set published_pins {}
+foreach {match name layer x_min y_min x_max y_max} [regexp -all -inline $pin_pattern $abstract_text] {
+  set published_pins($name) [list $layer $x_min $y_min $x_max $y_max]
 }
 
-set_io_pin_constraint -pin_names $north_ports -region top:$pin_llx-$pin_urx
-set_io_pin_constraint -pin_names $south_ports -region bottom:$pin_llx-$pin_urx
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4}
+set pins_placed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match pt_* $name] || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![info exists published_pins($name)]} {
+    error "floorplan: port $name has no pin in $abstract_file"
+  }
+  lassign $published_pins($name) layer x_min y_min x_max y_max
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]] \
+    -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]] -force_to_die_boundary
+  incr pins_placed
+}
+puts "Pins placed as published: $pins_placed"
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -162,12 +162,11 @@ set_dont_touch [get_nets -of_objects [get_pins -hierarchical */A_DOUT*]]
 # estimator and intake, and fill past the 65% budget of a region when placed
 # at the global target density. One site of padding on those units' cells
 # moves the overflow into the spine, which stays near 53%. The lag products
-# get two sites, because the west window channel that holds them is the
-# densest region, and global routing overflowed at its mouth once its
-# operand and product registers had clock gates of their own (R18).
+# get more, set by revision, because the west window channel that holds them
+# is the densest region (R18).
 set padded_cells [get_cells {u_sched.u_lag.* u_sched.g_lane* u_traceback.* u_estimator.* u_intake.*}]
 set_placement_padding -instances $padded_cells -right 1
-set_placement_padding -instances [get_cells u_sched.u_lag.*] -right 2
+set_placement_padding -instances [get_cells u_sched.u_lag.*] -right $lag_padding_sites($::env(REVISION))
 puts "Padded cells: [llength $padded_cells]"
 
 # Routability passes estimate congestion with the router's own layers and

@@ -113,6 +113,12 @@ array set scan_twin {
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 
+# Right padding of the lag products' cells in sites. With the published pins
+# and gated operand registers, global routing overflowed at the west window
+# channel's mouth with 2 and 4 in the base and with 3 in the final revision,
+# and routed with 3 in the base and with 2 and 4 in the final revision (R18).
+array set lag_padding_sites {base 3 final 2}
+
 # ------------------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------------------
