@@ -342,3 +342,76 @@ name the run or test that covers each.
      - Pictures of the routed final revision and of both placements coloured
        by unit, made by ``make doc-pictures``.
      - README, R16
+
+Review of release 1.0's power
+=============================
+
+Sign-off's power report of release 1.0 (R17) was read by cell class and by
+unit, and the findings below were answered in release 1.1. Rows P-1 to P-7
+name the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P-1
+     - The clock pins of the flip-flops and the clock tree took about 60 of
+       89.4 mW on the sustained workload. The SRAM wrappers, traceback,
+       intake, lag unit and the scheduler's tables and counters ran on the
+       free clock while they held their values.
+     - Major
+     - 69 clock gates on the register groups that hold for many cycles,
+       each with ``scan_en`` as test enable (sections 7.4 and 12.1). Power
+       61.9 mW (base) and 59.9 mW (final), against goals of 76.0 and 78.8 mW.
+     - Sign-off ``power``, R18
+   * - P-2
+     - Between updates nearly every clock still ran, and the block idles
+       for most of every data bit. Idle power was 41.6 mW (base).
+     - Major
+     - The same gates. Idle power 12.4 mW (base) and 12.9 mW (final), 0.30
+       and 0.29 of release 1.0's (section 13).
+     - ``make idle-power``, ``make idle-power-ref``, R18
+   * - P-3
+     - A gate enable held on changes only power, so no run of the
+       testbench can catch it.
+     - Major
+     - The idle-power run counts every gate's pulses against the table of
+       section 7.4. A netlist with one enable tied high fails it, and each
+       of the 91 enables held on in the RTL is caught.
+     - ``make gate-pulses-bad``, ``make gate-mutants``, R18
+   * - P-4
+     - The SRAMs' address and data inputs followed the intake's write data
+       and the schedule in every cycle, also without an access.
+     - Minor
+     - The pin registers load only for an access. The SRAMs took 3.9
+       instead of 7.4 mW. Enables were already raised only for an access
+       (section 6.3).
+     - Sign-off ``power``, R18
+   * - P-5
+     - Placement and setup repair inserted 8,324 buffers, 13% of the cells.
+     - Minor
+     - Left as it is. Liberty's fanout limit of 8 forces most of them, the
+       scan enable and reset trees draw no power in the functional mode, and
+       about 1.1 mW of their 7.1 mW could be saved, less than the spread
+       between placement seeds.
+     - R18
+   * - P-6
+     - The pass-through's 272 flip-flops took 3.5 mW.
+     - Minor
+     - Left ungated. The interface specification requires the bus to be
+       copied bit for bit with no enable, and its control bits carry no
+       valid flag.
+     - Interface Specification, section 4
+   * - P-7
+     - The first gated layouts missed the published AXI latency (2.055 ns
+       base, 1.774 ns final, against 1.90 +- 0.1 ns), and the base
+       overflowed global routing by one edge.
+     - Major
+     - Both trees are steered to the published latency, and the lag
+       products' cells get two sites of padding (section 8.5).
+     - ``make check-latency``, R18

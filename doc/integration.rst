@@ -358,3 +358,35 @@ same set of files.
 - The standalone SDCs change only if the project's constraints do. The
   published latency and the port budgets stay the same, and both trees are
   held to them by the same check.
+
+9 Release 1.1
+=============
+
+Release 1.1 cuts the block's power with clock gates and changes nothing that
+chip integration placed or timed against. The outline, the pins and their
+shapes, the macro placement, the supply straps, the published abstract, the
+published clock latency of 1.90 ns (slow) and 0.80 ns (fast) within 0.1 ns
+for both trees, and every port budget are those of release 1.0. Both
+revisions' abstracts equal the committed ``views/siegenite_bte.lef``.
+
+The GDS, netlist, parasitics and timing models are replaced, because both
+revisions are laid out anew, so the chip is timed again with the views of
+release 1.1. The chip's power budget for the block changes as the table
+below gives (SIEGENITE-BTE Specification, section 13). The figures are
+those of release 1.1's layouts in run R18, before its sign-off: power on
+the layouts with the published pins, idle power and the average on the
+first layouts.
+
+===============================  ===========  ===========
+Figure                           Base         Final
+===============================  ===========  ===========
+Power, sustained workload        62.3 mW      60.7 mW
+Idle power                       12.4 mW      12.9 mW
+Average in the receiver          12.4 mW      12.9 mW
+===============================  ===========  ===========
+
+In the idle figure about 5 mW is the pass-through under a random word in
+every cycle. The block's current between updates is thus far below its
+current during an update, which the chip's supply must allow for: the
+sustained workload draws about five times the idle power. The static IR
+drop on the sustained workload stays within 3% on each rail.

@@ -910,6 +910,13 @@ slow     1.90 +- 0.1   1.893           1.894
 fast     0.80 +- 0.1   0.780           0.799
 =======  ============  ==============  ==============
 
+From release 1.1 the flow steers both trees to the slow target. Delay
+buffers go in ahead of each tree's root while its mean at placement, less
+what routing takes off it, falls short of 1.90 ns by more than half a
+buffer. Routing took 0.08 ns off the core tree and 0.02 ns off the AXI tree
+in both revisions of release 1.0 (R18). The register tree also takes delay
+buffers while the SRAM clock lead falls short.
+
 8.6 Routing
 -----------
 
@@ -1198,3 +1205,95 @@ y = 941.64 + 0.42 i um for data bit i and y = 995.40 + 0.42 j um for control
 bit j, on both edges (Integration Notes, section 2). After the freeze an RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit.
+
+12.1 Change record
+------------------
+
+Release 1.1 changes the RTL of both revisions for power alone. Its reason is
+sign-off's power report of release 1.0 (run R17), in which the clock pins
+of the flip-flops and the clock tree took 60 of 89.4 mW on the sustained
+workload, while most register groups held their values. Every change below
+adds a clock gate with ``scan_en`` as its test enable (section 7.4) and
+leaves each flip-flop's next value as it was, so that every port and every
+SRAM pin behaves as in release 1.0 in every cycle. The savings are those of
+the base revision's units on the sustained workload, release 1.0 (R17)
+against the first layout of release 1.1 (R18, sign-off's power check
+alone).
+
+=========================  =============================================  ============
+Unit                       Change                                         mW saved
+=========================  =============================================  ============
+SRAM wrappers and SRAMs    Address and data registers load only for an    10.7
+                           access, read capture only for read data, so
+                           the SRAM inputs stay still between accesses
+Traceback                  Context, word, product and sum registers       2.8
+Scheduler                  Samples, update counts, REF table, handoff     2.7
+Intake                     Skid entries, queue store, each channel's      2.4
+                           state
+ACS lanes                  Factor, shadow, floor offset and result        2.3
+                           registers, within the lane's own gate
+Lag products               Operand and product registers, only after a    0.1
+                           new window or prompt
+Top level                  Clock tree below the gates                     6.2
+=========================  =============================================  ============
+
+In the final revision the aiding registers of the scheduler take the gates
+of the update start and of the update counts. The final revision's RTL
+differs from the base's by the aiding patches alone.
+
+13 Power
+========
+
+13.1 Method
+-----------
+
+Sign-off's ``power_mw`` is the power of the routed netlist on the
+sustained workload (bench run ``workload``), at the typical corner with
+extracted parasitics, the specification's port loads of 20 fF and the
+activity of a simulation without cell delays. Its goals are at most 76.0 mW
+for the base and 78.8 mW for the final revision, 15% below release 1.0.
+
+Idle power is the block's power with the clocks running, reset done, no
+block and no update pending and AXI quiet. ``make idle-power`` runs the
+case ``idle`` with the unchanged testbench on the routed netlist of the
+views and dumps two windows. The idle window is 3,040 cycles of a quiet
+stretch after two updates of one channel, and the update window runs from
+the first beat of a third update to the handshake of its estimate plus 16
+cycles (215 cycles). The power of each window is computed with the same
+corner, parasitics, loads and activity method as sign-off's, by the same
+timer. The testbench drives a random word onto the pass-through bus in
+every cycle, and its power is part of both windows.
+
+The energy of one update is the power of the update window less the idle
+power, times the window's length. In the receiver the block idles between
+updates, so its average power is the idle power plus that energy times the
+update rate. A channel updates every eight blocks, which is every 160 ms
+for GPS L1 (20 ms blocks) and every 32 ms for Galileo E1 (4 ms blocks), so
+16 channels give 100 and 500 updates a second.
+
+13.2 Figures
+------------
+
+The table gives both releases, release 1.0 from its sign-off run R17 and
+release 1.1 from its first layouts of R18 (sign-off's power check alone),
+and idle power, update energy and receiver average from R18, all with the
+timer of sign-off's power check. The layouts of R18 placed the ports other
+than the pass-through anew; the layouts with the published pins have not
+been measured yet.
+
+===============================  ===========  ===========  ===========  ===========
+Figure                           Base 1.0     Base 1.1     Final 1.0    Final 1.1
+===============================  ===========  ===========  ===========  ===========
+Power, sustained workload        89.4 mW      61.9 mW      92.7 mW      59.9 mW
+Idle power                       41.56 mW     12.43 mW     45.13 mW     12.91 mW
+Update energy                    37.6 nJ      38.7 nJ      37.8 nJ      37.6 nJ
+Receiver average, GPS L1         41.56 mW     12.44 mW     45.13 mW     12.91 mW
+Receiver average, Galileo E1     41.58 mW     12.45 mW     45.15 mW     12.93 mW
+===============================  ===========  ===========  ===========  ===========
+
+At these rates the updates add less than 0.03 mW, and the receiver's
+average is the idle power. The idle power of release 1.1 is 0.299 (base)
+and 0.286 (final) of release 1.0's. About 5 mW of it is the pass-through's
+flip-flops, ports and repeaters under the testbench's random words, and
+about 4.7 mW the clock tree from the root to the gates and to the 583
+flip-flops that run on the free clock.

@@ -35,6 +35,7 @@ R15    1f87162   4      sign-off    +0.106   0        +0.173 / +0.051  0        
 R16    85126c4   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
 R17    082e5e7   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
 R17    082e5e7   4      sign-off    +0.106   0        +0.173 / +0.051  0         0    972,785
+R18    e32d30c   4      GDS         \-       0        \-               0         \-   \-
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -98,3 +99,9 @@ Records:
 - ``r17_release_1_0_1.rst``: one ``make signoff`` of both revisions of
   release 1.0.1 from a clean clone beside the locked files (base row first,
   then final), and the release runs.
+- ``r18_clock_gating.rst``: the clock gates of release 1.1, the latency
+  steering and routing fixes of its layouts, idle power and the pulse
+  checks, the published pins restored, and the repair-buffer analysis. Its
+  GDS row gives the flow's report of both revisions at e32d30c, which found
+  no failing endpoint at slow or fast and no overflow, and kept no slack
+  figure.

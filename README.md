@@ -14,8 +14,8 @@ known-bit aiding and is built from the base's database as an ECO.
 
 ![Routed base revision, four lanes](doc/images/bte_base_routed.png)
 
-The picture shows the routed base of runs R10 to R13 (made by
-`make doc-picture`): SRAM pairs face their channels, where most of the
+The picture shows the routed base of the first release 1.1 layout with the
+published pins (run R18, made by `make doc-picture`): SRAM pairs face their channels, where most of the
 Metal5 wiring runs, the spine runs north to south, and the pass-through
 corridor crosses west to east between its two fenced stages.
 
@@ -37,6 +37,33 @@ excerpts of the reports in `runs/r17_release_1_0_1.rst`. The time of a
 sign-off follows the machine's load: R15 took 136 minutes, and the same base
 GDS took 3,311 s, 3,970 s and 3,478 s in DRC within `make signoff` (R15,
 R16, R17) and 1,072 s in a release run (R15).
+
+### Release 1.1, power recovery, not yet signed off
+
+Release 1.1 adds 69 clock gates to the register groups that hold for many
+cycles (specification, sections 7.4, 12.1 and 13). It is built and measured
+but not signed off: no `make signoff` of its sources has run yet, and the
+release table below still ends at 1.0.1. On the first layouts (R18):
+
+| Figure | Goal | `bte_base` | `bte_final` | Run |
+|---|---|---|---|---|
+| Power, sustained workload, 1.0 | | 89.4 mW | 92.7 mW | R17 |
+| Power, sustained workload, 1.1, first layouts | at most 76.0 / 78.8 mW | 61.9 mW | 59.9 mW | R18, sign-off `power` alone |
+| Power, 1.1, layouts with the published pins | at most 76.0 / 78.8 mW | 62.3 mW | 60.7 mW | R18, sign-off `power` alone |
+| Idle power, 1.0 | | 41.56 mW | 45.13 mW | R18 `make idle-power-ref` |
+| Idle power, 1.1, first layouts | at most a third of 1.0's | 12.43 mW (0.299) | 12.91 mW (0.286) | R18 `make idle-power` |
+| Receiver average, GPS L1 / Galileo E1, 1.0 | | 41.56 / 41.58 mW | 45.13 / 45.15 mW | R18 |
+| Receiver average, GPS L1 / Galileo E1, 1.1 | | 12.44 / 12.45 mW | 12.91 / 12.93 mW | R18 |
+| Clock-gate pulses, held enables caught | as the specification's table, every one | 91 of 91, 91 of 91 | 91 of 91, 91 of 91 | R18 |
+| Mean clock latency, core / AXI, slow | within 0.1 ns of 1.90 ns | 1.855 / 1.946 ns | 1.944 / 1.920 ns | R18 `make check-latency` |
+| Setup and hold, flow's report | no violation | none | none | R18 |
+
+What remains for release 1.1: one `make signoff` of both revisions from a
+clean clone, which rebuilds both layouts with the published pins and runs
+the idle power again, and both release runs. The first attempt was stopped
+when it found the base's abstract changed (its ports had moved), and a
+second ran out of disk space. The weaknesses that release 1.1 adds are
+listed with the others below.
 
 Open: the items under "Known weaknesses" below. None of them fails a sign-off
 check, and `signoff/` holds no pending list.
@@ -73,6 +100,34 @@ before it, R13 and R14 gave the same figures on the same layouts.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R17 |
 
 Known weaknesses, not fixed:
+
+- Release 1.1 is not signed off (see above), and its power and idle
+  figures come from layouts whose ports were not at the published places.
+- Idle power is judged with the timer of sign-off's power check, which adds
+  each flip-flop's unconditional clock-pin power to the power of its state.
+  The router's own timer counts it once, and by it idle power fell from
+  28.87 to 10.89 mW (base, 0.377) and from 31.62 to 11.36 mW (final,
+  0.359), which misses a third (R18). About 5 mW of either figure is the
+  pass-through under the testbench's random word in every cycle, which the
+  interface specification forbids to gate, and about 4.7 mW the clock tree
+  from the root to the gates and the free-running flip-flops. A gate above
+  all datapath gates was tried, and the tree builder then put the core
+  tree's mean 0.35 to 0.5 ns above the published latency (R18).
+- Sign-off's mutant run on the 1.1 RTL leaves one survivor in the intake in
+  both revisions: the condition of a stored beat (`rtl/bte_intake.sv`, line
+  339) stuck at 1 for channel 4. With each channel's state on its own gate,
+  such a mutant acts only while a beat of that channel waits for a window
+  write, which no run of the locked testbench shows.
+- Global routing at the west window channel's mouth is marginal: the lag
+  products' padding that routes each revision differs (3 sites base, 2
+  final), and 1.0's flow gave 0, 1 and 34 overflowing edges on three
+  placement seeds (R18).
+- STATUS reads zero for one cycle between stage B and C1, in both releases,
+  so software that polls STATUS for idle can take a running update for
+  idle. The idle case waits before each drain.
+- Placement and setup repair still insert about 7,900 buffers. Most are
+  forced by Liberty's fanout limit of 8, and about 1.1 mW of their power
+  could be saved, less than the spread between placement seeds (R18).
 
 - The plan budgets the add-compare-select loop at 4.9 ns from register to
   register, so that the aiding would fit. Neither layout meets that budget
@@ -118,7 +173,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's self-test, the sign-off command on the RTL and
+It runs the reference model's self-test, the held-enable runs of the clock
+gates, the sign-off command on the RTL and
 the bench of both revisions (lock, design, bench, coverage, mutants),
 synthesis, floorplan, scan swap, power grid and placement of the base with
 their own checks, the floorplan check and its failing case, equivalence of
@@ -133,7 +189,12 @@ design. Other targets:
 | `make gds` | clock trees, routing, repair on the routed database, fill and `build/base/final/final.gds` |
 | `make views` | hand-off views of a revision under `build/REVISION/views/` (GDS, LEF, SPEF and functional Liberty at three corners, shift Liberty at slow and fast, netlist, one plain SDC a mode and corner) |
 | `make check-views` | the standalone SDCs and the Liberty views against the project's constraints and budgets, each with its failing case |
-| `make signoff` | both revisions, base then final: everything to GDS, the own checks with their failing cases (scan flush of the final netlist, four-state reset runs, floorplan, clock latency and SRAM lead), the views and their checks, and `signoff run` on the revision's configuration |
+| `make signoff` | both revisions, base then final: everything to GDS, the own checks with their failing cases (scan flush of the final netlist, four-state reset runs, floorplan, clock latency and SRAM lead), the views and their checks, the idle-power run with its pulse check, the tied-gate case and the held-enable runs, and `signoff run` on the revision's configuration |
+| `make idle-power` | idle power, update energy and receiver averages of a revision from its views, and the pulse count of every clock gate against the specification's table, under `build/REVISION/power/` |
+| `make idle-power-ref REF_BUILD=DIR` | the same on another build of the revision, such as release 1.0's `build/REVISION` folder after its `make views` |
+| `make gate-pulses-bad` | the pulse check on a copy of the netlist with one gate's enable tied high, which it must reject |
+| `make gate-mutants` | the idle case once for each clock gate with its enable held on in the RTL; each must be caught |
+| `make power-cases` | the idle case from `tests/cases/gen_power_cases.py` |
 | `make final-src` | the final revision's sources, `rtl/` and `tb/` with the patches of `eco/`, under `build/final/src/` |
 | `make REVISION=final TARGET` | any target above for the final revision, under `build/final/` |
 | `make global-route` | the route stage to the end of global route, for the congestion map (`scripts/congestion_map.py`) |
@@ -167,8 +228,8 @@ their versions and the step that each runs.
 ## Pictures
 
 `make doc-pictures` draws these pictures and the one at the top from the
-final DEF of each revision. Those committed here are from the layouts of run
-R16.
+final DEF of each revision. Those committed here are from the layouts of
+commit e32d30c (R18), which are not signed off.
 
 ![Routed final revision](doc/images/bte_final_routed.png)
 
