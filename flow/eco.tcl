@@ -31,6 +31,13 @@ set ::clock_tree_built 1
 set ::env(SDC_MODE) func
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# The reset bypass is timed too. In shift mode the reset inputs reach the
+# register groups' load logic through it, bounded like every reset path,
+# while the earlier stages only see the synchronized reset with a whole AXI
+# period, and repair had left a chain of 20 buffers on it.
+unset_case_analysis [get_ports test_mode]
+
 set_corner_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
