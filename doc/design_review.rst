@@ -347,8 +347,9 @@ Review of release 1.0's power
 =============================
 
 Sign-off's power report of release 1.0 (R17) was read by cell class and by
-unit, and the findings below were answered in release 1.1. Rows P-1 to P-7
-name the run or test that covers each.
+unit, and its findings P-1 to P-7 were answered in release 1.1. P-8 is a
+finding of release 1.1's own sign-off. Each row names the run or test that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -367,15 +368,15 @@ name the run or test that covers each.
      - Major
      - 69 clock gates on the register groups that hold for many cycles,
        each with ``scan_en`` as test enable (sections 7.4 and 12.1). Power
-       61.9 mW (base) and 59.9 mW (final), against goals of 76.0 and 78.8 mW.
-     - Sign-off ``power``, R18
+       62.3 mW (base) and 60.7 mW (final), against goals of 76.0 and 78.8 mW.
+     - Sign-off ``power`` and ``goals``, R19
    * - P-2
      - Between updates nearly every clock still ran, and the block idles
        for most of every data bit. Idle power was 41.6 mW (base).
      - Major
-     - The same gates. Idle power 12.4 mW (base) and 12.9 mW (final), 0.30
-       and 0.29 of release 1.0's (section 13).
-     - ``make idle-power``, ``make idle-power-ref``, R18
+     - The same gates. Idle power 12.6 mW (base) and 12.6 mW (final), 0.30
+       and 0.28 of release 1.0's (section 13).
+     - ``make idle-power``, R19, and ``make idle-power-ref``, R18
    * - P-3
      - A gate enable held on changes only power, so no run of the
        testbench can catch it.
@@ -383,7 +384,7 @@ name the run or test that covers each.
      - The idle-power run counts every gate's pulses against the table of
        section 7.4. A netlist with one enable tied high fails it, and each
        of the 91 enables held on in the RTL is caught.
-     - ``make gate-pulses-bad``, ``make gate-mutants``, R18
+     - ``make gate-pulses-bad``, ``make gate-mutants``, R18, R19
    * - P-4
      - The SRAMs' address and data inputs followed the intake's write data
        and the schedule in every cycle, also without an access.
@@ -391,7 +392,7 @@ name the run or test that covers each.
      - The pin registers load only for an access. The SRAMs took 3.9
        instead of 7.4 mW. Enables were already raised only for an access
        (section 6.3).
-     - Sign-off ``power``, R18
+     - Sign-off ``power``, R19
    * - P-5
      - Placement and setup repair inserted 8,324 buffers, 13% of the cells.
      - Minor
@@ -415,3 +416,13 @@ name the run or test that covers each.
      - Both trees are steered to the published latency, and the lag
        products' cells get two sites of padding (section 8.5).
      - ``make check-latency``, R18
+   * - P-8
+     - The final revision's first sign-off of release 1.1 missed setup in
+       shift mode by 0.72 ns, from ``axi_rst_n`` through the reset bypass
+       into the register groups' load logic. The flow had timed only the
+       functional mode, in which that logic sees the synchronized reset.
+     - Major
+     - The repair on the routed database frees ``test_mode``, so that the
+       bypass is held to the resets' bound there too. The path then had
+       +0.17 ns by the flow's report, and the base's layout is unchanged.
+     - Sign-off ``slack``, R19

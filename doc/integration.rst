@@ -373,16 +373,14 @@ The GDS, netlist, parasitics and timing models are replaced, because both
 revisions are laid out anew, so the chip is timed again with the views of
 release 1.1. The chip's power budget for the block changes as the table
 below gives (SIEGENITE-BTE Specification, section 13). The figures are
-those of release 1.1's layouts in run R18, before its sign-off: power on
-the layouts with the published pins, idle power and the average on the
-first layouts.
+those of release 1.1's signed-off layouts (run R19).
 
 ===============================  ===========  ===========
 Figure                           Base         Final
 ===============================  ===========  ===========
 Power, sustained workload        62.3 mW      60.7 mW
-Idle power                       12.4 mW      12.9 mW
-Average in the receiver          12.4 mW      12.9 mW
+Idle power                       12.6 mW      12.6 mW
+Average in the receiver          12.6 mW      12.6 mW
 ===============================  ===========  ===========
 
 In the idle figure about 5 mW is the pass-through under a random word in

@@ -1217,8 +1217,7 @@ adds a clock gate with ``scan_en`` as its test enable (section 7.4) and
 leaves each flip-flop's next value as it was, so that every port and every
 SRAM pin behaves as in release 1.0 in every cycle. The savings are those of
 the base revision's units on the sustained workload, release 1.0 (R17)
-against the first layout of release 1.1 (R18, sign-off's power check
-alone).
+against release 1.1 (R19), both from sign-off's power check.
 
 =========================  =============================================  ============
 Unit                       Change                                         mW saved
@@ -1230,11 +1229,11 @@ Traceback                  Context, word, product and sum registers       2.8
 Scheduler                  Samples, update counts, REF table, handoff     2.7
 Intake                     Skid entries, queue store, each channel's      2.4
                            state
-ACS lanes                  Factor, shadow, floor offset and result        2.3
+ACS lanes                  Factor, shadow, floor offset and result        2.6
                            registers, within the lane's own gate
-Lag products               Operand and product registers, only after a    0.1
+Lag products               Operand and product registers, only after a    0.4
                            new window or prompt
-Top level                  Clock tree below the gates                     6.2
+Top level                  Clock tree below the gates                     5.3
 =========================  =============================================  ============
 
 In the final revision the aiding registers of the scheduler take the gates
@@ -1274,26 +1273,25 @@ for GPS L1 (20 ms blocks) and every 32 ms for Galileo E1 (4 ms blocks), so
 13.2 Figures
 ------------
 
-The table gives both releases, release 1.0 from its sign-off run R17 and
-release 1.1 from its first layouts of R18 (sign-off's power check alone),
-and idle power, update energy and receiver average from R18, all with the
-timer of sign-off's power check. The layouts of R18 placed the ports other
-than the pass-through anew; the layouts with the published pins have not
-been measured yet.
+The table gives both releases from their sign-off runs, R17 for release
+1.0 and R19 for release 1.1. Idle power, update energy and receiver
+average come from ``make idle-power``, on release 1.0's views in R18 and on
+release 1.1's signed-off views in R19, all with the timer of sign-off's
+power check.
 
 ===============================  ===========  ===========  ===========  ===========
 Figure                           Base 1.0     Base 1.1     Final 1.0    Final 1.1
 ===============================  ===========  ===========  ===========  ===========
-Power, sustained workload        89.4 mW      61.9 mW      92.7 mW      59.9 mW
-Idle power                       41.56 mW     12.43 mW     45.13 mW     12.91 mW
-Update energy                    37.6 nJ      38.7 nJ      37.8 nJ      37.6 nJ
-Receiver average, GPS L1         41.56 mW     12.44 mW     45.13 mW     12.91 mW
-Receiver average, Galileo E1     41.58 mW     12.45 mW     45.15 mW     12.93 mW
+Power, sustained workload        89.4 mW      62.3 mW      92.7 mW      60.7 mW
+Idle power                       41.56 mW     12.62 mW     45.13 mW     12.56 mW
+Update energy                    37.6 nJ      38.8 nJ      37.8 nJ      37.8 nJ
+Receiver average, GPS L1         41.56 mW     12.62 mW     45.13 mW     12.56 mW
+Receiver average, Galileo E1     41.58 mW     12.64 mW     45.15 mW     12.58 mW
 ===============================  ===========  ===========  ===========  ===========
 
 At these rates the updates add less than 0.03 mW, and the receiver's
-average is the idle power. The idle power of release 1.1 is 0.299 (base)
-and 0.286 (final) of release 1.0's. About 5 mW of it is the pass-through's
+average is the idle power. The idle power of release 1.1 is 0.304 (base)
+and 0.278 (final) of release 1.0's. About 5 mW of it is the pass-through's
 flip-flops, ports and repeaters under the testbench's random words, and
 about 4.7 mW the clock tree from the root to the gates and to the 583
-flip-flops that run on the free clock.
+flip-flops that run on the free clock (R18).

@@ -36,6 +36,10 @@ R16    85126c4   4      sign-off    +0.309   0        +0.194 / +0.042  0        
 R17    082e5e7   4      sign-off    +0.309   0        +0.194 / +0.042  0         0    905,444
 R17    082e5e7   4      sign-off    +0.106   0        +0.173 / +0.051  0         0    972,785
 R18    e32d30c   4      GDS         \-       0        \-               0         \-   \-
+R19a   0b44311   4      sign-off    +0.151   0        +0.150 / +0.065  0         0    916,091
+R19a   0b44311   4      sign-off    -0.719   -30.640  +0.192 / +0.060  0         0    968,204
+R19b   1cc52d1   4      sign-off    +0.151   0        +0.150 / +0.065  0         0    916,091
+R19b   1cc52d1   4      sign-off    +0.194   0        +0.192 / +0.060  0         0    968,204
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -61,6 +65,13 @@ R12 to R17 give sign-off's slack group of whole runs. R13 and R14 are the
 clean runs of the base and the final revision; both also passed with the
 release bars. R15 signed off release 1.0. R16 rebuilt release 1.0 and was
 stopped after the base's verdict, and R17 signed off release 1.0.1.
+
+R19 signed off release 1.1, base row first, then final. R19a is the first
+``make signoff``, whose final revision missed setup in shift mode, and
+R19b the two halves of ``make signoff`` after the repair of that path. The
+WNS of R19a's final row is that of shift mode at slow, and its TNS sums the
+76 missing endpoints. The area of R19 is synthesis's chip area less the
+twelve SRAMs.
 
 Records:
 
@@ -105,3 +116,7 @@ Records:
   GDS row gives the flow's report of both revisions at e32d30c, which found
   no failing endpoint at slow or fast and no overflow, and kept no slack
   figure.
+- ``r19_release_1_1.rst``: release 1.1 signed off, after a first
+  ``make signoff`` that failed the final revision in shift mode and the
+  repair of the reset bypass, with idle power on the signed-off layouts,
+  power by class and unit, and the release runs.

@@ -14,95 +14,88 @@ known-bit aiding and is built from the base's database as an ECO.
 
 ![Routed base revision, four lanes](doc/images/bte_base_routed.png)
 
-The picture shows the routed base of the first release 1.1 layout with the
-published pins (run R18, made by `make doc-picture`): SRAM pairs face their channels, where most of the
+The picture shows the routed base of release 1.1 (run R19, made by `make
+doc-picture`): SRAM pairs face their channels, where most of the
 Metal5 wiring runs, the spine runs north to south, and the pass-through
 corridor crosses west to east between its two fenced stages.
 
 ## Status
 
-Release 1.0.1 of both revisions is signed off: one `make signoff
-FLOW_THREADS=8` from a clean clone of commit 082e5e7 beside the locked
-files, with an empty build folder, built the base and then the final
-revision to GDS, ran every own check with its failing case, wrote and
-checked both revisions' hand-off views, the plain SDCs and shift-mode models
-included, and gave **SIGNOFF PASS** for `bte_base` (30 checks) and for
-`bte_final` (31 checks, the frozen outline, pins and macros included) in 150
-minutes (run R17). The `lock` check found the testbench, its models and
-cases and the limits equal to the locked copies. Both final DEFs are byte
-for byte those of release 1.0 rebuilt (R16), every recorded figure equals
-`runs/signoff.csv`, and both revisions' abstracts equal the published
-`views/siegenite_bte.lef`. The release runs are in the section Releases, and
-excerpts of the reports in `runs/r17_release_1_0_1.rst`. The time of a
-sign-off follows the machine's load: R15 took 136 minutes, and the same base
-GDS took 3,311 s, 3,970 s and 3,478 s in DRC within `make signoff` (R15,
-R16, R17) and 1,072 s in a release run (R15).
+Release 1.1 of both revisions is signed off (run R19). The first `make
+signoff FLOW_THREADS=8` of its sources at 0b44311, from a clean clone beside the
+locked files, signed off the base and failed the final revision on setup in
+shift mode, where the reset bypass met a chain of repair buffers. Commit
+1cc52d1 times that bypass in the repair on the routed database, which
+changes only the final revision's layout. Both halves of `make signoff`
+then ran from clean clones of 1cc52d1 with empty build folders, side by
+side to finish within the session, and gave **SIGNOFF PASS** for
+`bte_base` (30 checks) and for `bte_final` (31 checks, the frozen outline,
+pins and macros included), after every own check with its failing case,
+both revisions' hand-off views with their checks, the idle-power run and
+the pulse check of every clock gate. Both release runs passed (section
+Releases). The `lock` check found the testbench, its models and cases and
+the limits equal to the locked copies, and both revisions' abstracts equal
+the published `views/siegenite_bte.lef`. Excerpts of the reports are in
+`runs/r19_release_1_1.rst`.
 
-### Release 1.1, power recovery, not yet signed off
-
-Release 1.1 adds 69 clock gates to the register groups that hold for many
-cycles (specification, sections 7.4, 12.1 and 13). It is built and measured
-but not signed off: no `make signoff` of its sources has run yet, and the
-release table below still ends at 1.0.1. On the first layouts (R18):
+Release 1.1 cuts power with 69 new clock gates on the register groups that
+hold for many cycles (specification, sections 7.4, 12.1 and 13). Function,
+outline, pins, macro placement, abstract, published clock latency and every
+timing target are those of release 1.0. The power figures, each with the
+run that made it:
 
 | Figure | Goal | `bte_base` | `bte_final` | Run |
 |---|---|---|---|---|
-| Power, sustained workload, 1.0 | | 89.4 mW | 92.7 mW | R17 |
-| Power, sustained workload, 1.1, first layouts | at most 76.0 / 78.8 mW | 61.9 mW | 59.9 mW | R18, sign-off `power` alone |
-| Power, 1.1, layouts with the published pins | at most 76.0 / 78.8 mW | 62.3 mW | 60.7 mW | R18, sign-off `power` alone |
+| Power, sustained workload, 1.0 | | 89.4 mW | 92.7 mW | R17 power |
+| Power, sustained workload, 1.1 | at most 76.0 / 78.8 mW | 62.3 mW | 60.7 mW | R19 power, goals |
 | Idle power, 1.0 | | 41.56 mW | 45.13 mW | R18 `make idle-power-ref` |
-| Idle power, 1.1, first layouts | at most a third of 1.0's | 12.43 mW (0.299) | 12.91 mW (0.286) | R18 `make idle-power` |
+| Idle power, 1.1 | at most a third of 1.0's | 12.62 mW (0.304) | 12.56 mW (0.278) | R19 `make idle-power` |
 | Receiver average, GPS L1 / Galileo E1, 1.0 | | 41.56 / 41.58 mW | 45.13 / 45.15 mW | R18 |
-| Receiver average, GPS L1 / Galileo E1, 1.1 | | 12.44 / 12.45 mW | 12.91 / 12.93 mW | R18 |
-| Clock-gate pulses, held enables caught | as the specification's table, every one | 91 of 91, 91 of 91 | 91 of 91, 91 of 91 | R18 |
-| Mean clock latency, core / AXI, slow | within 0.1 ns of 1.90 ns | 1.855 / 1.946 ns | 1.944 / 1.920 ns | R18 `make check-latency` |
-| Setup and hold, flow's report | no violation | none | none | R18 |
-
-What remains for release 1.1: one `make signoff` of both revisions from a
-clean clone, which rebuilds both layouts with the published pins and runs
-the idle power again, and both release runs. The first attempt was stopped
-when it found the base's abstract changed (its ports had moved), and a
-second ran out of disk space. The weaknesses that release 1.1 adds are
-listed with the others below.
+| Receiver average, GPS L1 / Galileo E1, 1.1 | | 12.62 / 12.64 mW | 12.56 / 12.58 mW | R19 |
+| Energy of one update, 1.0 / 1.1 | | 37.6 / 38.8 nJ | 37.8 / 37.8 nJ | R18, R19 |
+| Clock-gate pulses, held enables caught | as the specification's table, every one | 91 of 91, 91 of 91 | 91 of 91, 91 of 91 | R19 |
 
 Open: the items under "Known weaknesses" below. None of them fails a sign-off
 check, and `signoff/` holds no pending list.
 
-The RTL of the base is frozen at commit 57be84c (four lanes). The final
-revision is the base with the aiding patches of `eco/`, laid out again
-inside the base's frozen outline, pins, macros and power grid.
+The RTL of the base was frozen at commit 57be84c (four lanes) and changed
+after the freeze for power alone, at release 1.1 (specification, section
+12.1). The final revision is the base with the aiding patches of `eco/`,
+laid out again inside the base's frozen outline, pins, macros and power
+grid.
 
 The table gives the specification's targets against what was measured, with
-the run that measured each figure (see `runs/runs.rst`). R17 is the single
-`make signoff` of both revisions of release 1.0.1. R15 (release 1.0) and,
-before it, R13 and R14 gave the same figures on the same layouts.
+the run that measured each figure (see `runs/runs.rst`). R19 is the single
+`make signoff` of both revisions of release 1.1, and R17 that of release
+1.0.1, whose layouts were those of release 1.0.
 
 | Target | Specification | `bte_base` | `bte_final` | Run |
 |---|---|---|---|---|
-| Update rate, update_cycles x LANES | at most 640 | 114.94 x 4 = 459.8 | 114.94 x 4 = 459.8, aided | R17 bench |
-| Standard cells | about 30,000 and 32,500 (estimates); planned 60,000 and 67,500 (locked) | 62,396 (59,159 logic) | 67,563 (63,897 logic) | R17 size |
-| Setup, both modes, slow and fast | no violation | +0.309 ns | +0.106 ns | R17 slack |
-| Hold, both modes, slow and fast | no violation | +0.042 ns fast, +0.194 ns slow | +0.051 ns fast, +0.173 ns slow | R17 slack |
-| ACS loop, register to register, slow | closes at 6.982 ns (plan 4.9 ns) | 5.780 ns, +0.590 ns | 5.709 ns, +0.701 ns | R17 final stage |
-| SRAM clock lead, slow | at least 0.75 ns | 0.913 ns | 0.858 ns | R17 clock report |
-| Mean clock latency, core / AXI | within 0.1 ns of 1.90 ns slow, 0.80 ns fast | 1.883 / 1.949 slow, 0.777 / 0.819 fast | 1.868 / 1.940 slow, 0.772 / 0.814 fast | R17 `make check-latency` |
-| Outline | 3:2, die area 3,243,000 to 3,243,300 um2 | 2205.60 x 1470.42 um, 3,243,160 um2 | the same, frozen | R17 goals |
-| Utilization, scan-inserted netlist | 50% base, near 54% final | 49.96% | 53.73% | R17 floorplan check |
-| Density of every region | at most 65% base, 70% final | 56.0% to 59.2% (corridor 16%) | 60.3% to 63.2% (corridor 16%) | R17 floorplan check |
-| Pins and macros | identical in both revisions | published | equal to the base | R17 frozen, floorplan check |
-| Abstract | final equals base | published `views/siegenite_bte.lef` | equal | R17 rebuilt |
-| Global route overflow, router and antenna violations, DRC, LVS | none | none | none | R17 |
-| Static IR drop | within 3% per rail | 0.09% (1.1 mV) | 0.08% (0.97 mV) | R17 ir |
-| Static IR drop, one TopVia2 a strap | within 3% per rail | 0.57% (6.8 mV) | 0.59% (7.0 mV) | R16 `make ir-feed` |
-| Power, sustained workload | | 89.4 mW | 92.7 mW | R17 power |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | R17 mutants |
-| Line and branch coverage | 90% | 98.5% and 97.8% | 99.6% and 99.1% | R17 coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R17 |
+| Update rate, update_cycles x LANES | at most 640 | 114.94 x 4 = 459.8 | 114.94 x 4 = 459.8, aided | R19 bench |
+| Standard cells | about 30,000 and 32,500 (estimates); planned 60,000 and 67,500 (locked) | 63,970 (60,415 logic) | 66,676 (62,879 logic) | R19 size |
+| Setup, both modes, slow and fast | no violation | +0.151 ns | +0.194 ns | R19 slack |
+| Hold, both modes, slow and fast | no violation | +0.065 ns fast, +0.150 ns slow | +0.060 ns fast, +0.192 ns slow | R19 slack |
+| ACS loop, register to register, slow | closes at 6.982 ns (plan 4.9 ns) | 5.903 ns, +0.448 ns | 5.737 ns, +0.615 ns | R19 final stage |
+| SRAM clock lead, slow | at least 0.75 ns | 0.820 ns | 0.895 ns | R19 clock report |
+| Mean clock latency, core / AXI | within 0.1 ns of 1.90 ns slow, 0.80 ns fast | 1.855 / 1.946 slow, 0.791 / 0.817 fast | 1.944 / 1.920 slow, 0.819 / 0.806 fast | R19 `make check-latency` |
+| Outline | 3:2, die area 3,243,000 to 3,243,300 um2 | 2205.60 x 1470.42 um, 3,243,160 um2 | the same, frozen | R19 goals |
+| Utilization, scan-inserted netlist | 50% base, near 54% final | 50.51% | 53.54% | R19 floorplan check |
+| Density of every region | at most 65% base, 70% final | 52.8% to 61.5% (corridor 16%) | 59.7% to 64.5% (corridor 16%) | R19 floorplan check |
+| Pins and macros | identical in both revisions | published | equal to the base | R19 frozen, floorplan check |
+| Abstract | final equals base | published `views/siegenite_bte.lef` | equal | R19 rebuilt |
+| Global route overflow, router and antenna violations, DRC, LVS | none | none | none | R19 |
+| Static IR drop | within 3% per rail | 0.12% (1.4 mV) | 0.12% (1.43 mV) | R19 ir |
+| Static IR drop, one TopVia2 a strap | within 3% per rail | 0.57% (6.8 mV) | 0.59% (7.0 mV) | R16 `make ir-feed`, release 1.0 |
+| Power, sustained workload | at most 76.0 / 78.8 mW (release 1.1) | 62.3 mW | 60.7 mW | R19 power |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | R19 mutants |
+| Line and branch coverage | 90% | 98.5% and 95.0% | 99.6% and 95.7% | R19 coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R19 |
 
 Known weaknesses, not fixed:
 
-- Release 1.1 is not signed off (see above), and its power and idle
-  figures come from layouts whose ports were not at the published places.
+- The finish stage reports the worst setup path in shift mode, but no own
+  check fails on it. The final revision's shift-mode miss of R19 was first
+  failed by sign-off's `slack` check.
 - Idle power is judged with the timer of sign-off's power check, which adds
   each flip-flop's unconditional clock-pin power to the power of its state.
   The router's own timer counts it once, and by it idle power fell from
@@ -125,16 +118,19 @@ Known weaknesses, not fixed:
 - STATUS reads zero for one cycle between stage B and C1, in both releases,
   so software that polls STATUS for idle can take a running update for
   idle. The idle case waits before each drain.
-- Placement and setup repair still insert about 7,900 buffers. Most are
-  forced by Liberty's fanout limit of 8, and about 1.1 mW of their power
-  could be saved, less than the spread between placement seeds (R18).
+- Placement and setup repair insert 9,294 buffers in the base, 970 more
+  than in release 1.0, since the published pin places were chosen for
+  release 1.0's netlist. Most are forced by Liberty's fanout limit of 8, and
+  about 1.1 mW of their power could be saved, less than the spread between
+  placement seeds (R18, R19).
 
 - The plan budgets the add-compare-select loop at 4.9 ns from register to
   register, so that the aiding would fit. Neither layout meets that budget
-  (5.78 ns in the base, 5.71 ns in the final revision), but both close the
-  loop at 6.982 ns with about 0.6 ns to spare.
-- The AXI tree of the final revision is 0.06 ns inside its latency
-  tolerance, and its SRAM clock lead 0.11 ns above the minimum.
+  (5.90 ns in the base, 5.74 ns in the final revision), but both close the
+  loop at 6.982 ns with 0.45 and 0.62 ns to spare (R19).
+- The base's core tree is 0.055 ns and its AXI tree 0.054 ns inside their
+  latency tolerance, and its SRAM clock lead is 0.07 ns above the minimum
+  (R19).
 - A MASK write whose handshake falls exactly on an update's start edge is
   not tested, because the bench cannot tell which of two outcomes to
   expect. Mutants of single valid flags in the floor search are only partly
@@ -149,9 +145,9 @@ Known weaknesses, not fixed:
   same run again passed. The command was not changed.
 - Eight chains of up to 1,264 flip-flops are flushed by the project's own
   bench; no ATPG was run.
-- Sign-off's `rtl` check rests 586 compare points of the base, in the lane
-  branch registers (`u_sched.g_lane[*].u_lane.branch[*]`), and 337 of the
-  final revision, in the estimator and the intake, on 20,000 random cycles.
+- Sign-off's `rtl` check rests 601 compare points of the base, in the lane
+  branch registers (`u_sched.g_lane[*].u_lane.branch[*]`) and the
+  estimator, and 337 of 29,875 of the final revision, on 20,000 random cycles (R19).
   The project's equivalence check proves both revisions' synthesized
   netlists equal to their RTL at every output and SRAM pin, so no difference
   in those registers can reach a port or a memory, but it pairs no
@@ -159,13 +155,14 @@ Known weaknesses, not fixed:
   leaves some registers unnamed (R16). A paired proof against a reference
   that keeps every register's name would decide them one by one.
 - Static IR drop with the chip's TopVia2 only at the crossings of its
-  TopMetal2 straps was run at three pitches: even one via a strap keeps both
-  rails of both revisions under 0.6% (R16). A strap without a via, and the
+  TopMetal2 straps was run at three pitches on release 1.0's layouts: even
+  one via a strap keeps both rails of both revisions under 0.6% (R16). It
+  was not run again on release 1.1, whose sustained power is a third lower. A strap without a via, and the
   chip's own drop above TopMetal1, were not analysed.
 - The scan ports' arcs are the same in the functional and the shift models,
   so the Liberty port check would pass a functional model given as a shift
-  model. Shift hold of `scan_in[7]` at the fast corner has 80 ps of margin
-  in the base and 98 ps in the final revision.
+  model. Shift hold of `scan_in[7]` at the fast corner has 113 ps of margin
+  in the base and 100 ps in the final revision (R19).
 
 ## Building and testing
 
@@ -229,7 +226,7 @@ their versions and the step that each runs.
 
 `make doc-pictures` draws these pictures and the one at the top from the
 final DEF of each revision. Those committed here are from the layouts of
-commit e32d30c (R18), which are not signed off.
+release 1.1 that R19 signed off.
 
 ![Routed final revision](doc/images/bte_final_routed.png)
 
@@ -254,22 +251,29 @@ group in the spine, which holds the aiding masks, has grown.
 
 The repository carries only its main branch, so each release is named by
 its commit and by the run that signed it off. Where a clone has the tags
-`v1.0` and `v1.0.1`, they point at the release commits below.
+`v1.0.1` and `v1.1`, they point at the release commits below.
 
 | Release | Release commit | Signed-off sources | Sign-off run | Change |
 |---|---|---|---|---|
 | 1.0 | 85126c4 | 1f87162 | R15 | both revisions signed off |
-| 1.0.1 | the commit that adds this row | 082e5e7 | R17 | plain SDCs a mode and corner, shift-mode Liberty, SRAM model lockstep test, IR drop at the chip's feed points, equivalence record, pictures; layouts, abstract and published latency unchanged |
+| 1.0.1 | b464aee | 082e5e7 | R17 | plain SDCs a mode and corner, shift-mode Liberty, SRAM model lockstep test, IR drop at the chip's feed points, equivalence record, pictures; layouts, abstract and published latency unchanged |
+| 1.1 | the commit that adds this row | 1cc52d1 (base also 0b44311) | R19 | 69 clock gates for power, sustained power 62.3 and 60.7 mW, idle power 0.30 and 0.28 of 1.0's; pins, abstract, published latency and timing targets unchanged, layouts new |
 
-For each release one clean `make signoff` from the signed-off sources gave
-SIGNOFF PASS for both revisions, and the same clone then passed the release
+For releases 1.0 and 1.0.1 one clean `make signoff` from the signed-off
+sources gave SIGNOFF PASS for both revisions. For 1.1 its two halves ran
+from two clean clones of 1cc52d1, and the base's layout is also that of the
+first pass at 0b44311 (R19). The clones then passed the release
 bars of the sign-off command, `signoff run signoff/bte_base.toml --release`
 and `signoff run signoff/bte_final.toml --release`, each comparing its
 figures with `runs/signoff.csv`. For 1.0.1 these passed with 31 and 32
-checks (R17). The commits between the signed-off sources
+checks (R17), and for 1.1 with 31 and 32 (R19). The commits between the signed-off sources
 and the release commit change only documents: the run records and runs
-table, this README and, for 1.0.1, the integration notes and the review
-table, none of which a build or the sign-off reads.
+table, this README and, for 1.0.1 and 1.1, the integration notes and the
+review table, and for 1.1 the figures of the specification's sections 12.1
+and 13. No build step or sign-off reads these. The pulse check reads the
+specification's gate table in section 7.4, which is unchanged. For 1.1 the
+release commit also holds `runs/signoff.csv` as the two `--record` runs
+wrote it, the file against which both release runs compared.
 
 A release holds the base's RTL in `rtl/`, the final revision's RTL and
 testbench patches in `eco/`, the testbench and reference model, the
