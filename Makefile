@@ -482,6 +482,7 @@ ir-feed: $(BUILD)/final/final.gds
 
 include flow/views.mk
 include scripts/power.mk
+include scripts/mutant.mk
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
@@ -533,7 +534,7 @@ signoff-function-final:
 model-test:
 	python3 tests/test_model.py
 
-ci: model-test sram-lockstep sram-lockstep-bad gate-mutants signoff-function signoff-function-final ci-flow
+ci: model-test sram-lockstep sram-lockstep-bad gate-mutants intake-case intake-mutant signoff-function signoff-function-final ci-flow
 
 clean:
 	rm -rf $(BUILD)

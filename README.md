@@ -108,9 +108,14 @@ Known weaknesses, not fixed:
   tree's mean 0.35 to 0.5 ns above the published latency (R18).
 - Sign-off's mutant run on the 1.1 RTL leaves one survivor in the intake in
   both revisions: the condition of a stored beat (`rtl/bte_intake.sv`, line
-  339) stuck at 1 for channel 4. With each channel's state on its own gate,
-  such a mutant acts only while a beat of that channel waits for a window
-  write, which no run of the locked testbench shows.
+  339) stuck at 1 for channel 4. In sign-off's mutated netlist it changes
+  only the multiplexer of that channel's first-update flag, which a beat
+  that completes a half then clears whenever the channel's clock gate
+  opens. No run of the locked testbench shows it, and sign-off's twelve
+  runs stay as they are. The project's own case `full_queue` enables
+  channel 4 while a completing beat waits behind a full queue, and `make
+  intake-mutant` shows that it catches this mutant and a wider one (the
+  whole beat-stored branch of channel 4) in both revisions.
 - Global routing at the west window channel's mouth is marginal: the lag
   products' padding that routes each revision differs (3 sites base, 2
   final), and 1.0's flow gave 0, 1 and 34 overflowing edges on three
@@ -171,7 +176,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's self-test, the held-enable runs of the clock
-gates, the sign-off command on the RTL and
+gates, the case `full_queue` on the RTL and on the intake mutants, the sign-off command on the RTL and
 the bench of both revisions (lock, design, bench, coverage, mutants),
 synthesis, floorplan, scan swap, power grid and placement of the base with
 their own checks, the floorplan check and its failing case, equivalence of
@@ -192,6 +197,9 @@ design. Other targets:
 | `make gate-pulses-bad` | the pulse check on a copy of the netlist with one gate's enable tied high, which it must reject |
 | `make gate-mutants` | the idle case once for each clock gate with its enable held on in the RTL; each must be caught |
 | `make power-cases` | the idle case from `tests/cases/gen_power_cases.py` |
+| `make intake-case` | the unchanged testbench on the RTL with the case `full_queue` |
+| `make intake-mutant` | the same case on two copies of the RTL with channel 4's beat-stored condition held at 1; each must fail the bench |
+| `make mutant-cases` | the case `full_queue` from `tests/cases/gen_mutant_cases.py` |
 | `make final-src` | the final revision's sources, `rtl/` and `tb/` with the patches of `eco/`, under `build/final/src/` |
 | `make REVISION=final TARGET` | any target above for the final revision, under `build/final/` |
 | `make global-route` | the route stage to the end of global route, for the congestion map (`scripts/congestion_map.py`) |
