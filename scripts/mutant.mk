@@ -11,6 +11,9 @@ INTAKE_DIR   := $(BUILD)/intake_mutant
 INTAKE_HEX   := tests/cases/$(INTAKE_CASE)_stream.hex tests/cases/$(INTAKE_CASE)_expect.hex
 INTAKE_RUN   := test=$(INTAKE_CASE)
 
+# Each target builds the whole bench again; its compile jobs
+INTAKE_JOBS  ?= 8
+
 ifeq ($(REVISION),final)
 INTAKE_SOURCES := $(FINAL_SRC)/patched
 endif
@@ -25,7 +28,7 @@ mutant-cases:
 # ------------------------------------------------------------------------------
 
 intake-case: $(INTAKE_SOURCES) $(INTAKE_HEX)
-	@$(MAKE) --no-print-directory BENCH_DIR=$(INTAKE_DIR)/rtl BENCH_RUNS=$(INTAKE_RUN) sim
+	@$(MAKE) --no-print-directory BENCH_DIR=$(INTAKE_DIR)/rtl BENCH_JOBS=$(INTAKE_JOBS) BENCH_RUNS=$(INTAKE_RUN) sim
 
 # ------------------------------------------------------------------------------
 # Mutants of channel 4's state
@@ -57,7 +60,7 @@ intake_mutant = \
   diff $$intake $$dir/rtl/bte_intake.sv | sed -n 's/^> \(..*\)/$(1): \1/p'; \
   log=$$dir/test_$(INTAKE_CASE).log; \
   rm -f $$log; \
-  $(MAKE) --no-print-directory BENCH_DIR=$$dir BENCH_RTL=$$dir/rtl/files.f \
+  $(MAKE) --no-print-directory BENCH_DIR=$$dir BENCH_RTL=$$dir/rtl/files.f BENCH_JOBS=$(INTAKE_JOBS) \
       BENCH_RUNS=$(INTAKE_RUN) sim > $$dir/sim.out 2>&1; \
   status=$$?; \
   failed=0; \
