@@ -41,11 +41,11 @@ runs, the floorplan check with the final's targets, the latency and SRAM
 lead check, and the views' checks. The final's abstract equals the
 published base abstract byte for byte.
 
-The whole run's verdict:
+The whole run's verdict follows. Its ``lock`` check was not applicable,
+because no locked copies stood beside that clone, so nothing was compared.
 
 ::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  rebuilt      1 of 1 items passed, 0 s
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 28 s

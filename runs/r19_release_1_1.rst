@@ -1,6 +1,6 @@
-######################################################
+#######################################################
 R19 Release 1.1, sign-off, a shift-mode repair, release
-######################################################
+#######################################################
 
 Release 1.1 adds the clock gates of R18 and lays out both revisions with the
 published pins. Its sign-off took two passes. The first ``make signoff
