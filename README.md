@@ -265,7 +265,7 @@ its commit and by the run that signed it off. Where a clone has the tags
 |---|---|---|---|---|
 | 1.0 | 85126c4 | 1f87162 | R15 | both revisions signed off |
 | 1.0.1 | b464aee | 082e5e7 | R17 | plain SDCs a mode and corner, shift-mode Liberty, SRAM model lockstep test, IR drop at the chip's feed points, equivalence record, pictures; layouts, abstract and published latency unchanged |
-| 1.1 | the commit that adds this row | 1cc52d1 (base also 0b44311) | R19 | 69 clock gates for power, sustained power 62.3 and 60.7 mW, idle power 0.30 and 0.28 of 1.0's; pins, abstract, published latency and timing targets unchanged, layouts new |
+| 1.1 | 3200eb0 | 1cc52d1 (base also 0b44311) | R19 | 69 clock gates for power, sustained power 62.3 and 60.7 mW, idle power 0.30 and 0.28 of 1.0's; pins, abstract, published latency and timing targets unchanged, layouts new |
 
 For releases 1.0 and 1.0.1 one clean `make signoff` from the signed-off
 sources gave SIGNOFF PASS for both revisions. For 1.1 its two halves ran
