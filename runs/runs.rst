@@ -40,6 +40,8 @@ R19a   0b44311   4      sign-off    +0.151   0        +0.150 / +0.065  0        
 R19a   0b44311   4      sign-off    -0.719   -30.640  +0.192 / +0.060  0         0    968,204
 R19b   1cc52d1   4      sign-off    +0.151   0        +0.150 / +0.065  0         0    916,091
 R19b   1cc52d1   4      sign-off    +0.194   0        +0.192 / +0.060  0         0    968,204
+R20    b622f6e   4      sign-off    +0.151   0        +0.150 / +0.065  0         0    916,091
+R20    b622f6e   4      sign-off    +0.194   0        +0.192 / +0.060  0         0    968,204
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -72,6 +74,9 @@ R19b the two halves of ``make signoff`` after the repair of that path. The
 WNS of R19a's final row is that of shift mode at slow, and its TNS sums the
 76 missing endpoints. The area of R19 is synthesis's chip area less the
 twelve SRAMs.
+
+R20 ran ``make signoff`` in one piece on b622f6e, base row first, then
+final, and gave the layouts and figures of R19b.
 
 Records:
 
@@ -120,3 +125,6 @@ Records:
   ``make signoff`` that failed the final revision in shift mode and the
   repair of the reset bypass, with idle power on the signed-off layouts,
   power by class and unit, and the release runs.
+- ``r20_make_signoff.rst``: one ``make signoff`` of both revisions of
+  b622f6e from a clean clone beside the locked files, with R19b's layouts
+  and figures, and the release runs.

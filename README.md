@@ -37,6 +37,8 @@ Releases). The `lock` check found the testbench, its models and cases and
 the limits equal to the locked copies, and both revisions' abstracts equal
 the published `views/siegenite_bte.lef`. Excerpts of the reports are in
 `runs/r19_release_1_1.rst`.
+One later `make signoff` of b622f6e in one piece gave the same layouts,
+figures and verdicts (R20, `runs/r20_make_signoff.rst`).
 
 Release 1.1 cuts power with 69 new clock gates on the register groups that
 hold for many cycles (specification, sections 7.4, 12.1 and 13). Function,
@@ -274,7 +276,11 @@ first pass at 0b44311 (R19). The clones then passed the release
 bars of the sign-off command, `signoff run signoff/bte_base.toml --release`
 and `signoff run signoff/bte_final.toml --release`, each comparing its
 figures with `runs/signoff.csv`. For 1.0.1 these passed with 31 and 32
-checks (R17), and for 1.1 with 31 and 32 (R19). The commits between the signed-off sources
+checks (R17), and for 1.1 with 31 and 32 (R19). Later, one `make signoff
+FLOW_THREADS=8` of b622f6e, whose layout inputs are those of 1cc52d1, ran in
+one piece from a clean clone: SIGNOFF PASS for both revisions with R19's
+layouts byte for byte and its recorded figures, and both release runs
+passed again (R20). The commits between the signed-off sources
 and the release commit change only documents: the run records and runs
 table, this README and, for 1.0.1 and 1.1, the integration notes and the
 review table, and for 1.1 the figures of the specification's sections 12.1
