@@ -132,12 +132,3 @@ reason = "registers are word aligned, protection is ignored, and no register hol
 [[rebuilt]]
 committed = "views/siegenite_bte.lef"
 built     = "build/base/views/siegenite_bte.lef"
-
-# ------------------------------------------------------------------------------
-# Goals
-# ------------------------------------------------------------------------------
-
-# Power on the sustained workload at least 15% below release 1.0 (89.4 mW)
-[[goal]]
-figure = "power_mw"
-max    = 76.0

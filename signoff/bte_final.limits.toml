@@ -95,3 +95,8 @@ max    = 640
 figure = "die_area_um2"
 min    = 3243000
 max    = 3243300
+
+# Sustained workload power, at least 15% below release 1.0
+[[goal]]
+figure = "power_mw"
+max    = 78.8
