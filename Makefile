@@ -137,6 +137,21 @@ $(BASE_DEF): FORCE
 	$(MAKE) --no-print-directory REVISION=base final
 endif
 
+# PLACE_SEED (default 1, the placer's own) places, builds the trees and
+# routes globally under build/REVISION/seeds/N from the usual placement
+# input, to see how a setting holds over placements. Only the placer's
+# default seed is taken further than global route.
+PLACE_SEED ?= 1
+ifeq ($(PLACE_SEED),1)
+SEED_BUILD := $(BUILD)
+else
+SEED_BUILD := $(BUILD)/seeds/$(PLACE_SEED)
+endif
+
+.PHONY: seed-guard
+seed-guard:
+	@echo "PLACE_SEED=$(PLACE_SEED): only place, cts and global-route take another seed"; exit 1
+
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v $(FLOORPLAN_FLOW) $(FLOORPLAN_PINS) $(BASE_DB) $(SETTINGS) $(TOOLS) FORCE
@@ -162,40 +177,58 @@ $(BUILD)/pdn/inputs.sha: $(BUILD)/scan/scan.odb flow/pdn.tcl $(SETTINGS) $(TOOLS
 $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha
 	IN_DB=$(BUILD)/scan/scan.odb OUT_DB=$@ $(call layout,flow/pdn.tcl,$(@D)/pdn.log)
 
-place: $(BUILD)/place/place.odb
+place: $(SEED_BUILD)/place/place.odb
 
-$(BUILD)/place/inputs.sha: $(PLACE_IN) flow/place.tcl flow/scan_stitch.tcl \
+$(SEED_BUILD)/place/inputs.sha: $(PLACE_IN) flow/place.tcl flow/scan_stitch.tcl \
                            flow/report_timing.tcl $(SDC) $(SETTINGS) $(TOOLS) FORCE
-	$(call hash,$(LAYOUT_VERSION))
+	$(call hash,$(LAYOUT_VERSION) seed $(PLACE_SEED))
 
-$(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
-	REVISION=$(REVISION) IN_DB=$(PLACE_IN) OUT_DB=$@ $(call layout,flow/place.tcl,$(@D)/place.log)
+$(SEED_BUILD)/place/place.odb: $(SEED_BUILD)/place/inputs.sha
+	REVISION=$(REVISION) PLACE_SEED=$(PLACE_SEED) IN_DB=$(PLACE_IN) OUT_DB=$@ $(call layout,flow/place.tcl,$(@D)/place.log)
 	cat $(@D)/timing_summary.rpt
 
-cts: $(BUILD)/cts/cts.odb
+cts: $(SEED_BUILD)/cts/cts.odb
 
-$(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb flow/cts.tcl flow/report_timing.tcl \
+$(SEED_BUILD)/cts/inputs.sha: $(SEED_BUILD)/place/place.odb flow/cts.tcl flow/report_timing.tcl \
                          scripts/clock_report.tcl $(SDC) $(SETTINGS) $(TOOLS) FORCE
 	$(call hash,$(LAYOUT_VERSION))
 
-$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
-	IN_DB=$(BUILD)/place/place.odb OUT_DB=$@ $(call layout,flow/cts.tcl,$(@D)/cts.log)
+$(SEED_BUILD)/cts/cts.odb: $(SEED_BUILD)/cts/inputs.sha
+	IN_DB=$(SEED_BUILD)/place/place.odb OUT_DB=$@ $(call layout,flow/cts.tcl,$(@D)/cts.log)
 	cat $(@D)/cts_summary.rpt
 
 # Global route alone, to judge congestion before the long detailed route
-global-route: $(BUILD)/route/global.odb
+global-route: $(SEED_BUILD)/route/global.odb
 
-$(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.odb flow/route.tcl flow/report_timing.tcl \
+$(SEED_BUILD)/route/inputs.sha: $(SEED_BUILD)/cts/cts.odb flow/route.tcl flow/report_timing.tcl \
                            scripts/clock_report.tcl $(SDC) $(SETTINGS) $(TOOLS) FORCE
 	$(call hash,$(LAYOUT_VERSION))
 
-$(BUILD)/route/global.odb: $(BUILD)/route/inputs.sha
-	ROUTE_STEPS=global IN_DB=$(BUILD)/cts/cts.odb OUT_DB=$(@D)/route.odb \
+$(SEED_BUILD)/route/global.odb: $(SEED_BUILD)/route/inputs.sha
+	ROUTE_STEPS=global IN_DB=$(SEED_BUILD)/cts/cts.odb OUT_DB=$(@D)/route.odb \
 	  $(call layout,flow/route.tcl,$(@D)/global.log)
+
+# Global route on each of SEEDS, one after the other at the flow's threads,
+# and the table of overflowing edges; fails where any seed overflows
+SEEDS ?= 1 2 3
+SEED_LOG = $(if $(filter 1,$(1)),$(BUILD),$(BUILD)/seeds/$(1))/route/global.log
+
+.PHONY: seed-table
+seed-table:
+	@for seed in $(SEEDS); do \
+	  log=$$(echo '$(foreach seed,$(SEEDS),$(seed)=$(call SEED_LOG,$(seed)))' | tr ' ' '\n' | sed -n "s/^$$seed=//p"); \
+	  if ! $(MAKE) --no-print-directory PLACE_SEED=$$seed global-route > $(BUILD)/seed_$$seed.log 2>&1; then \
+	    echo "seed $$seed: global-route stopped, see $(BUILD)/seed_$$seed.log"; \
+	    grep -q 'flow/route.tcl' $(BUILD)/seed_$$seed.log || rm -f $$log; \
+	  fi; \
+	done
+	@python3 scripts/seed_overflow.py --label "$(REVISION)" \
+	  $(foreach seed,$(SEEDS),$(seed)=$(call SEED_LOG,$(seed))) > $(BUILD)/seed_table.rpt; \
+	status=$$?; cat $(BUILD)/seed_table.rpt; exit $$status
 
 route: $(BUILD)/route/route.odb
 
-$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
+$(BUILD)/route/route.odb: $(SEED_BUILD)/route/inputs.sha $(if $(filter-out 1,$(PLACE_SEED)),seed-guard)
 	IN_DB=$(BUILD)/cts/cts.odb OUT_DB=$@ $(call layout,flow/route.tcl,$(@D)/route.log)
 	cat $(@D)/route_summary.rpt
 

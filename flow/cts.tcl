@@ -142,6 +142,7 @@ clock_tree_synthesis -clk_nets $sram_net \
   -buf_list             $clock_buffers
 report_cts -out_file $report_dir/cts_sram.rpt
 
+puts "Buffers joined to the pass-through fences: [join_fences]"
 detailed_placement
 estimate_parasitics -placement
 
@@ -235,6 +236,7 @@ foreach inst [$block getInsts] {
     set_dont_touch [$inst getName]
   }
 }
+puts "Buffers joined to the pass-through fences: [join_fences]"
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -263,6 +265,7 @@ puts "Hold buffers added: $hold_added (total [hold_buffer_count])"
 # Legal placement
 # ------------------------------------------------------------------------------
 
+puts "Buffers joined to the pass-through fences: [join_fences]"
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {

@@ -161,6 +161,7 @@ while {($setup < $eco_setup_margin || $hold_slow < 0 || $hold_fast < 0 || [lleng
     repair_timing -hold -hold_margin $hold_margin
   }
   unset_case_analysis [get_ports scan_en]
+  puts "Buffers joined to the pass-through fences: [join_fences]"
   detailed_placement
 
   # Nets with a pin on a new, resized or moved cell lose their wires and are

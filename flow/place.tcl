@@ -161,32 +161,28 @@ set_dont_touch [get_nets -of_objects [get_pins -hierarchical */A_DOUT*]]
 # Channels between facing SRAMs hold the lag products, the lanes, traceback,
 # estimator and intake, and fill past the 65% budget of a region when placed
 # at the global target density. One site of padding on those units' cells
-# moves the overflow into the spine, which stays near 53%. The lag products
-# get more, set by revision, because the west window channel that holds them
-# is the densest region (R18).
+# moves the overflow into the spine, which stays near 53%. Up to release
+# 1.1 the lag products took more, three sites in the base and two in the
+# final revision, against overflow at the west window channel's mouth
+# (R18); with the SRAM pin cells in place before global placement one site
+# serves both revisions (R21).
 set padded_cells [get_cells {u_sched.u_lag.* u_sched.g_lane* u_traceback.* u_estimator.* u_intake.*}]
 set_placement_padding -instances $padded_cells -right 1
-set_placement_padding -instances [get_cells u_sched.u_lag.*] -right $lag_padding_sites($::env(REVISION))
 puts "Padded cells: [llength $padded_cells]"
-
-# Routability passes estimate congestion with the router's own layers and
-# adjustments
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
-foreach {layer adjustment} $global_route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-global_placement -timing_driven -routability_driven -density $place_density
 
 # ------------------------------------------------------------------------------
 # SRAM pin flops
 # ------------------------------------------------------------------------------
 
 # The flops that drive an SRAM's inputs, and the read capture with its
-# enable mux, are moved in front of their pins; legal placement then packs
-# them into the rows along the macro's edge. The placer alone leaves read
-# captures halfway to their readers, and the SRAM output then drives a wire
-# far longer than its tables cover.
+# enable mux, are put in front of their pins before global placement and
+# held there through it, so that its routability passes see the SRAM buses
+# that leave those rows for the spine; legal placement then packs them into
+# the rows along the macro's edge. The placer alone leaves read captures
+# halfway to their readers, and the SRAM output then drives a wire far
+# longer than its tables cover. Moved only after global placement, as up to
+# release 1.1, the buses crowded the west window channel's mouth, which
+# global placement had filled without them (R21).
 set pin_gap [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
 
 proc move_to_pin {inst iterm macro gap} {
@@ -202,9 +198,12 @@ proc move_to_pin {inst iterm macro gap} {
     set y [expr {[$box yMax] + $gap}]
   }
   $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend ::pin_cells $inst
 }
 
 set moved 0
+set ::pin_cells {}
 foreach macro $macros {
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
@@ -245,9 +244,55 @@ foreach macro $macros {
   }
 }
 puts "Cells moved to SRAM pins: $moved"
+
+# The outer 40% of each window channel gets a soft blockage, which keeps
+# global placement out and lets legal placement pack the SRAM pin cells
+# there. Logic at a window's outer end that belongs to the units below the
+# corridor reached them only round the ends of the macro column, through
+# the 10 um between the SRAMs and the die's edge, and overflowed there:
+# lane 2 in the east window in both revisions (R21).
+set window_outer_share 0.4
+foreach {side lower upper} {west u_corr_sram_1 u_corr_sram_0 east u_corr_sram_3 u_corr_sram_2} {
+  set lower_box [[$block findInst $lower.u_macro] getBBox]
+  set upper_box [[$block findInst $upper.u_macro] getBBox]
+  set width [expr {[$lower_box xMax] - [$lower_box xMin]}]
+  if {$side eq "west"} {
+    set x0 [$lower_box xMin]
+    set x1 [expr {[$lower_box xMin] + round($window_outer_share * $width)}]
+  } else {
+    set x0 [expr {[$lower_box xMax] - round($window_outer_share * $width)}]
+    set x1 [$lower_box xMax]
+  }
+  set outer [odb::dbBlockage_create $block $x0 [$lower_box yMax] $x1 [$upper_box yMin]]
+  $outer setSoft
+  puts [format "Soft blockage over the %s window's outer end: x %.2f to %.2f um" $side \
+    [expr {$x0 / double([$block getDbUnitsPerMicron])}] [expr {$x1 / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Routability passes estimate congestion with the router's own layers and
+# adjustments
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# PLACE_SEED varies the placer's random choices, to see how a setting
+# holds up over placements; the released layouts use the placer's default, 1
+set place_seed 1
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set place_seed $::env(PLACE_SEED)
+}
+puts "Placement seed: $place_seed"
+
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+foreach inst [lsort -unique $::pin_cells] {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -287,11 +332,13 @@ puts "Hold pads taken off SRAM inputs: [llength [lsort -unique $pads]]"
 # Legal placement
 # ------------------------------------------------------------------------------
 
+puts "Buffers joined to the pass-through fences: [join_fences]"
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   error "place: the placement is not legal: $message"
 }
+
 
 # ------------------------------------------------------------------------------
 # Supplies

@@ -50,7 +50,11 @@ proc slack_summary {label} {
 estimate_parasitics -placement
 set_case_analysis 0 [get_ports scan_en]
 lassign [slack_summary "After the tree"] entry_wns
-if {$entry_wns < $route_setup_limit} {
+set global_only [expr {[info exists ::env(ROUTE_STEPS)] && $::env(ROUTE_STEPS) eq "global"}]
+if {$entry_wns < $route_setup_limit && $global_only} {
+  puts [format "route: setup WNS %.3f ns at slow after the tree is below the limit of %.3f ns; global route only" \
+    $entry_wns $route_setup_limit]
+} elseif {$entry_wns < $route_setup_limit} {
   error [format "route: setup WNS %.3f ns at slow after the tree is below the limit of %.3f ns" \
     $entry_wns $route_setup_limit]
 }
@@ -112,7 +116,7 @@ if {$overflow > 0} {
 }
 
 # ROUTE_STEPS=global ends the run here, for a look at the congestion
-if {[info exists ::env(ROUTE_STEPS)] && $::env(ROUTE_STEPS) eq "global"} {
+if {$global_only} {
   estimate_parasitics -global_routing
   set_case_analysis 0 [get_ports scan_en]
   slack_summary "Global route"
@@ -132,6 +136,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+puts "Buffers joined to the pass-through fences: [join_fences]"
 detailed_placement
 global_route -end_incremental
 

@@ -113,12 +113,6 @@ array set scan_twin {
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 
-# Right padding of the lag products' cells in sites. With the published pins
-# and gated operand registers, global routing overflowed at the west window
-# channel's mouth with 2 and 4 in the base and with 3 in the final revision,
-# and routed with 3 in the base and with 2 and 4 in the final revision (R18).
-array set lag_padding_sites {base 3 final 2}
-
 # ------------------------------------------------------------------------------
 # Layers
 # ------------------------------------------------------------------------------
@@ -203,4 +197,58 @@ proc near_port {port} {
   set x [expr {min(max($x, [$core xMin] / double($dbu) + 2.0), [$core xMax] / double($dbu) - 2.0)}]
   set y [expr {min(max($y, [$core yMin] / double($dbu) + 2.0), [$core yMax] / double($dbu) - 2.0)}]
   return [list $x $y]
+}
+
+# Buffers and inverters that drive only clock, scan enable and reset pins
+# of a pass-through fence's cells join that fence's group, so that legal placement keeps them inside it. Left out, leaves of
+# the clock tree and buffers of the scan enable were legalised into the
+# macro channels above and below the corridor, and their wires ran round
+# the SRAMs' ends outside the core (R21). The stages' data repeaters and the
+# clock tree above its leaves stay free. Returns the number that joined.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL" || [$region getRegionType] ne "EXCLUSIVE"} {
+      continue
+    }
+    set members [dict create]
+    foreach inst [$group getInsts] {
+      dict set members [$inst getName] cell
+    }
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [$inst isFixed] ||
+          ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {[llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      set inside 1
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $inst} {
+          continue
+        }
+        incr loads
+        if {![dict exists $members [$load getName]] ||
+            [[$iterm getMTerm] getName] ni {CLK SCE RESET_B}} {
+          set inside 0
+          break
+        }
+      }
+      if {$inside && $loads > 0} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  return $joined
 }
