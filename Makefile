@@ -179,7 +179,7 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha
 
 place: $(SEED_BUILD)/place/place.odb
 
-$(SEED_BUILD)/place/inputs.sha: $(PLACE_IN) flow/place.tcl flow/scan_stitch.tcl \
+$(SEED_BUILD)/place/inputs.sha: $(PLACE_IN) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl \
                            flow/report_timing.tcl $(SDC) $(SETTINGS) $(TOOLS) FORCE
 	$(call hash,$(LAYOUT_VERSION) seed $(PLACE_SEED))
 
@@ -273,6 +273,43 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.odb scripts/merge_gds.py
 	  $(foreach lef,$(LEF_FILES),--lef $(lef)) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
 	  --map $(GDS_MAP) --top $(TOP) --out $@ > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
 	tail -1 $(@D)/gds.log
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The plan of the specification's floorplan section: groups, the cells of
+# one group, and the largest distance from a unit's cell to the nearest
+# spare of each type. SPARE_STAGE picks the DEF: place, or final for the
+# routed layout.
+SPARE_GROUPS       := 90
+SPARE_MIX          := nand2_2:2,nor2_2:2,nand3_1:1,a21oi_2:1,o21ai_1:1,a22oi_1:1,mux2_2:1,xor2_1:1,inv_2:2,buf_4:1,sdfrbpq_1:1
+SPARE_DISTANCE_MAX := 200
+SPARE_STAGE        ?= final
+SPARE_DEF          := $(BUILD)/$(SPARE_STAGE)/$(SPARE_STAGE).def
+SPARE_REPORT        = python3 scripts/spare_report.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                        --groups $(SPARE_GROUPS) --mix $(SPARE_MIX) --max-distance $(SPARE_DISTANCE_MAX)
+
+.PHONY: spare-report spare-report-bad
+
+spare-report: $(BUILD)/$(SPARE_STAGE)/$(SPARE_STAGE).odb scripts/spare_report.py
+	$(SPARE_REPORT) $(SPARE_DEF) > $(BUILD)/$(SPARE_STAGE)/spares.rpt; \
+	status=$$?; cat $(BUILD)/$(SPARE_STAGE)/spares.rpt; exit $$status
+
+# A copy of the DEF without one group, the first that the insertion places
+# (the west end of the southern lane channel on the west side), which the
+# report must reject
+SPARE_BAD_GROUP := 00
+
+spare-report-bad: $(BUILD)/$(SPARE_STAGE)/$(SPARE_STAGE).odb scripts/spare_report.py tests/spares/drop_group.py
+	@mkdir -p $(BUILD)/spares_bad
+	python3 tests/spares/drop_group.py $(SPARE_DEF) $(SPARE_BAD_GROUP) $(BUILD)/spares_bad/dropped.def
+	@if $(SPARE_REPORT) $(BUILD)/spares_bad/dropped.def > $(BUILD)/spares_bad/spares.rpt; then \
+	    cat $(BUILD)/spares_bad/spares.rpt; echo "a DEF without group $(SPARE_BAD_GROUP) passed"; exit 1; \
+	else \
+	    grep -E 'FAULT|FAIL' $(BUILD)/spares_bad/spares.rpt; \
+	    echo "a DEF without group $(SPARE_BAD_GROUP) rejected, as it must be"; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -958,6 +958,120 @@ routing, so layer reassignment was not used. The worst routed paths lie
 inside the lanes and the lag products, with positive slack after routing
 (R10).
 
+8.7 Spare cells
+---------------
+
+From release 1.2 both revisions carry spare cells, so that a late
+functional fix can be made by a metal-only change: new metal and via masks
+on the released base layers. A fix in this design's control logic, such as
+the one that the STATUS gap needs (Interface Specification, section 5.3), takes
+a few two-input gates, an and-or term, a multiplexer or an exclusive-or,
+an inverter or a buffer, and sometimes a flip-flop. One group holds:
+
+================  =====  ==========  ============================================
+Cell              Count  Area (um2)  Use
+================  =====  ==========  ============================================
+sg13g2_nand2_2    2      21.77       and, or with inverted inputs, and any logic
+sg13g2_nor2_2     2      21.77       or, and with inverted inputs
+sg13g2_nand3_1    1      9.07        three-input terms, such as a qualified enable
+sg13g2_a21oi_2    1      14.52       and-or with inversion, a hold or set term
+sg13g2_o21ai_1    1      9.07        or-and with inversion
+sg13g2_a22oi_1    1      10.89       two-way select without a multiplexer
+sg13g2_mux2_2     1      19.96       a select or a load enable ahead of a register
+sg13g2_xor2_1     1      14.52       a compare or a parity bit
+sg13g2_inv_2      2      14.52       polarity
+sg13g2_buf_4      1      14.52       a long wire or several loads
+sg13g2_sdfrbpq_1  1      63.50       a register, of the design's own kind
+sg13g2_tielo      4      29.03       inputs tied low, at most 8 pins each
+sg13g2_tiehi      1      7.26        the flip-flop's RESET_B tied high
+Group                    250.38
+================  =====  ==========  ============================================
+
+The gates that take part in most fixes (NAND2, NOR2, AOI21, MUX2) and the
+buffer come at drive 2 or 4, because a spare drives a wire of up to about
+200 um to the logic it mends (below); the others at drive 1. The flip-flop is
+the scan flip-flop with an asynchronous active-low reset that every register
+of the design becomes.
+
+Groups stand on a grid of about 157 um laid over every standard-cell
+region, and beside the control units:
+
+==============================  ==========================  ======
+Region                          Grid                        Groups
+==============================  ==========================  ======
+Six macro channels, 784 x 178   5 along, 1 across           30
+Spine south of the corridor     4 across, 6 along           24
+Spine north of the corridor     4 across, 3 along           12
+Corridor between the fences     11 along                    11
+Gaps between the lane pairs     3 along each, at twice the  6
+                                pitch
+Pass-through fences             1 in each, in the fence     2
+Control units                   at the middle of the cells  5
+                                of the scheduler, registers,
+                                intake, traceback and
+                                estimator
+Total                                                       90
+==============================  ==========================  ======
+
+90 groups take 22,535 um2: 2.2% of the base's scan-inserted standard-cell
+area (1,033,300 um2) and 2.1% of the final revision's. That is above the
+usual 1 to 2%, by choice: the corridor and the gaps between the lane pairs
+hold few cells, but legal placement puts some cells of the lanes and the
+scheduler there despite their soft blockages, so they get groups too (17
+groups, 0.4%), and every control unit gets a group of its own beside its
+registers. Without groups in the gaps, a lane cell there lay 240 um from
+the nearest spare. With the spares the utilization is 51.6% (base) and
+54.6% (final), inside the bands of section 8.1.
+
+A cell of a unit lies within half a grid step along and half the region's
+height across of its group, so the largest Manhattan distance from a unit's
+cell to the nearest spare of every type is set by the channels:
+
+::
+
+    784.48 / 5 / 2 + 178.16 / 2 = 78.4 + 89.1 = 167.5 um
+
+The spine (151.7 um), the corridor (122 um), the gaps (149.8 um) and the
+fences (145.5 um) stay below that. Legal placement moves the group's cells and packs unit cells
+into halos' edges, so the limit is 200 um. ``make spare-report`` reads the
+routed DEF and gives, for each type, the count, the area and the largest
+distance from any cell of a unit to the nearest spare of that type; it
+fails where a group is missing or incomplete, or a distance exceeds 200 um.
+``make spare-report-bad`` runs it on a copy of the DEF without the first
+group, which it must reject.
+
+The script ``flow/spares.tcl`` inserts the groups in the placement stage,
+after global placement and after the scan chains are stitched, and before
+repair and legal placement. It finds the regions by query: the macro
+channels between an R0 macro above and an MX macro below in one column,
+the bands between an MX macro above and an R0 macro below (the corridor
+and the two gaps), the spine between the columns, the corridor's ends from
+the pass-through fences, and each control unit's cells. A group's gates have their inputs on the
+group's own tie cells, their outputs open and ``dont_touch`` on them, their
+ties and their tie nets. Groups in a fence join its group. After legal
+placement every spare cell is fixed in place, so that later legalisation
+and repair leave the groups whole.
+
+The spare flip-flop's clock pin is joined, before the clock trees are built,
+to the clock port net of the register nearest its group (``clk`` or
+``axi_clk``), through any clock gate above that register. The tree builder
+then gives it a leaf like any free-running register, and its D, SCD and SCE
+pins are tied low and RESET_B high. A metal-only change that uses it
+reconnects D, RESET_B and Q only: its clock pin, its leaf and that leaf's
+latency stay as built and timed, so the new register's clock latency is
+one of the tree's balanced arrivals and its hold is that of any register on
+its leaf. A spare flip-flop with its clock tied would need a wire into a
+built clock leaf, which adds load after the tree was balanced and moves the
+latency of every register on that leaf. The price is the clock pin power of
+90 flip-flops, which the idle power of section 13 includes. The tree
+builder needs them free: ``dont_touch`` stays off them.
+
+No spare flip-flop is in a scan chain. The chains are stitched before the
+spares are inserted, and SCD and SCE are tied low, so a flip-flop that a
+fix uses stays outside the chains unless the fix also stitches it. Spare
+cells change no function: their outputs drive nothing, so equivalence,
+structure and the chains are those of the netlist without them.
+
 =======================
 9 Power grid and layers
 =======================

@@ -293,6 +293,9 @@ detailed_placement
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Spare cells join after the chains are stitched, so that no chain holds a
+# spare flip-flop, and before repair and legal placement
+source [file join [file dirname [info script]] spares.tcl]
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -339,6 +342,16 @@ if {[catch {check_placement -verbose} message]} {
   error "place: the placement is not legal: $message"
 }
 
+# Spare cells stay where they now stand: later legalisation and repair
+# moved them by up to 300 um, out of their groups (R21)
+set fixed_spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr fixed_spares
+  }
+}
+puts "Spare cells fixed in place: $fixed_spares"
 
 # ------------------------------------------------------------------------------
 # Supplies

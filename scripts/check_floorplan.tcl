@@ -428,6 +428,22 @@ if {$netlist_area >= 0} {
     [format "%.2f %% of %.0f um2 free, %s (target %.0f +- %.0f; placed %.2f %%)" \
       $utilization [expr {$free_area / $dbu / $dbu}] $basis $target_utilization $utilization_slack \
       [expr {100.0 * $placed_area / $free_area}]]
+
+  # The spare cells and their ties, which join after global placement, held
+  # to the same band with the scan-inserted netlist
+  set spare_area 0.0
+  set spare_cells 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_g* [$inst getName]]} {
+      set spare_area [expr {$spare_area + [cell_area [$inst getMaster]]}]
+      incr spare_cells
+    }
+  }
+  set with_spares [expr {100.0 * ($netlist_area + $spare_area) / $free_area}]
+  verdict [expr {$spare_cells > 0 && abs($with_spares - $target_utilization) <= $utilization_slack}] \
+    utilization_spares [format "%.2f %% with %d spare cells and ties, %.0f um2 (%.2f %% of %s's cells)" \
+      $with_spares $spare_cells [expr {$spare_area / $dbu / $dbu}] \
+      [expr {100.0 * $spare_area / $netlist_area}] $basis]
 }
 verdict [expr {$unplaced == 0}] cells_placed "$unplaced of [llength $cells] unplaced"
 
