@@ -165,9 +165,13 @@ set_dont_touch [get_nets -of_objects [get_pins -hierarchical */A_DOUT*]]
 # 1.1 the lag products took more, three sites in the base and two in the
 # final revision, against overflow at the west window channel's mouth
 # (R18); with the SRAM pin cells in place before global placement one site
-# serves both revisions (R21).
+# serves both revisions. The lanes take three: with the window channels'
+# outer ends blocked, one site packed lane channels 0, 1 and 3 of the base
+# to 65.4 to 67.9%, over the budget of 65%, and two sites left the final
+# revision's lane 3 at 69.0% of its 70% (R21).
 set padded_cells [get_cells {u_sched.u_lag.* u_sched.g_lane* u_traceback.* u_estimator.* u_intake.*}]
 set_placement_padding -instances $padded_cells -right 1
+set_placement_padding -instances [get_cells u_sched.g_lane*] -right 3
 puts "Padded cells: [llength $padded_cells]"
 
 # ------------------------------------------------------------------------------
