@@ -559,15 +559,17 @@ include scripts/mutant.mk
 # ------------------------------------------------------------------------------
 
 # Everything to GDS, the project's own checks on the final layout, each with
-# its failing case, the clock report, the hand-off views and the sign-off
-# command's whole run, for one revision. The own checks run first and stop
-# the target if one fails; the sign-off command's verdict is its last line.
+# its failing case (the spare cells' report among them), the clock report,
+# the hand-off views and the sign-off command's whole run, for one revision.
+# The own checks run first and stop the target if one fails; the sign-off
+# command's verdict is its last line.
 .PHONY: signoff signoff-revision signoff-function-final own-checks
 
 own-checks: gds
 	$(MAKE) --no-print-directory SCAN_STAGE=final scan-flush scan-flush-bad
 	$(MAKE) --no-print-directory reset-x reset-x-bad check-floorplan check-floorplan-bad
 	$(MAKE) --no-print-directory check-latency check-latency-bad
+	$(MAKE) --no-print-directory SPARE_STAGE=final spare-report spare-report-bad
 	cat $(BUILD)/final/checks.rpt $(BUILD)/final/timing_summary.rpt
 	sed -n '1,/^$$/p' $(BUILD)/final/clock.rpt
 
@@ -587,9 +589,10 @@ signoff:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Synthesis to legal placement, with the stages' own checks, then equivalence
-# and the early sign-off
+# Synthesis to legal placement, with the stages' own checks, then equivalence,
+# the early sign-off and the spare cells of the placed design
 ci-flow: place check-floorplan check-floorplan-bad equiv early
+	$(MAKE) --no-print-directory SPARE_STAGE=place spare-report spare-report-bad
 
 # Function checks of the sign-off command on the RTL and the bench
 signoff-function:
