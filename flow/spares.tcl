@@ -329,13 +329,15 @@ proc spare_master {name} {
   return $master
 }
 
-# A tie cell of kind low or high and its net, named tielo or tiehi
+# A tie cell of kind low or high, named tielo or tiehi, and its net, named
+# low or high: a netlist whose instance and net share a name draws warnings
+# from the simulator
 proc spare_tie_net {group kind index} {
   global spare_block tie_low tie_high
   lassign [set tie_$kind] master pin
-  set name spare_g${group}_tie[string map {low lo high hi} $kind]_$index
-  set tie [odb::dbInst_create $spare_block [spare_master $master] $name]
-  set net [odb::dbNet_create $spare_block $name]
+  set tie [odb::dbInst_create $spare_block [spare_master $master] \
+    spare_g${group}_tie[string map {low lo high hi} $kind]_$index]
+  set net [odb::dbNet_create $spare_block spare_g${group}_${kind}_$index]
   $net setSigType SIGNAL
   [$tie findITerm $pin] connect $net
   return [list $tie $net]
