@@ -24,6 +24,10 @@ synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(LANES) $(
 layout = laypnr -exit -no_splash -threads $(FLOW_THREADS) $(1) \
            > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
+# $(call place_options,SEED): the placer's own option for the seed of its
+# random choices, which OpenROAD's global placement has no option for
+place_options = -random_seed $(1)
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
