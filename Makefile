@@ -184,7 +184,7 @@ $(SEED_BUILD)/place/inputs.sha: $(PLACE_IN) flow/place.tcl flow/scan_stitch.tcl 
 	$(call hash,$(LAYOUT_VERSION) seed $(PLACE_SEED))
 
 $(SEED_BUILD)/place/place.odb: $(SEED_BUILD)/place/inputs.sha
-	REVISION=$(REVISION) PLACE_SEED=$(PLACE_SEED) IN_DB=$(PLACE_IN) OUT_DB=$@ $(call layout,flow/place.tcl,$(@D)/place.log)
+	REVISION=$(REVISION) PLACE_OPTIONS='$(call place_options,$(PLACE_SEED))' IN_DB=$(PLACE_IN) OUT_DB=$@ $(call layout,flow/place.tcl,$(@D)/place.log)
 	cat $(@D)/timing_summary.rpt
 
 cts: $(SEED_BUILD)/cts/cts.odb

@@ -280,15 +280,15 @@ foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# PLACE_SEED varies the placer's random choices, to see how a setting
-# holds up over placements; the released layouts use the placer's default, 1
-set place_seed 1
-if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
-  set place_seed $::env(PLACE_SEED)
+# Options of the placer's own from make, such as the seed that varies its
+# random choices; the released layouts use the default seed
+set place_options {}
+if {[info exists ::env(PLACE_OPTIONS)]} {
+  set place_options $::env(PLACE_OPTIONS)
 }
-puts "Placement seed: $place_seed"
+puts "Placement options: $place_options"
 
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
 foreach inst [lsort -unique $::pin_cells] {
   $inst setPlacementStatus PLACED

@@ -2,16 +2,10 @@
 # spares.tcl
 # Spare cells for metal-only changes, inserted after global placement
 # ==============================================================================
-#
-# Sourced by place.tcl once the cells are globally placed and the scan chains
-# are stitched, before repair and legal placement. The plan is that of the
-# specification's floorplan section: groups of the same cells, one group at
-# each point of a grid laid over every standard-cell region that the macros
-# and fences define, and one more at the middle of each control unit. Spare
-# gates have their inputs on tie cells of their own group, their outputs
-# open, and dont_touch on them, their ties and the tie nets. The spare
-# flip-flop of a group hangs on the clock root of the register nearest to
-# its group, so that the tree is built for it with the other registers.
+
+# Each spare flip-flop hangs on the clock root of the register nearest its
+# group, so that the tree builder gives it a leaf like any other register
+# and a metal-only change that uses it keeps the tree's latency and hold.
 
 # Cells of one group, by master and count
 set spare_group {
@@ -32,8 +26,7 @@ set spare_group {
 set spare_pitch     157.0
 set spare_row_width 24.0
 
-# Units that get a group at the middle of their cells, beside their control
-# registers
+# Control units with a group of their own
 set spare_units {
   u_sched  {u_sched.*}  {u_sched.g_lane* u_sched.u_lag.*}
   u_regs   {u_regs.*}   {}
@@ -42,8 +35,7 @@ set spare_units {
   u_estimator {u_estimator.*} {}
 }
 
-# Pins of the spare flip-flop that are tied high; every other input is tied
-# low
+# Flip-flop pins tied high, all other inputs low
 set spare_tie_high_pins {RESET_B}
 
 set spare_block [ord::get_db_block]
@@ -93,11 +85,8 @@ foreach inst $spare_macros {
   lappend spare_columns($side) $inst
 }
 
-# Regions as {name x0 y0 x1 y1 ?stretch?}: the channels between an R0 macro
-# above and an MX macro below in one column, which face each other with
-# their pins; the spine between the columns, cut by the pass-through
-# corridor; the corridor between the fences; and the gaps between the lane
-# pairs, whose grid is stretched by the factor given
+# Regions as {name x0 y0 x1 y1 ?stretch?}. A channel lies between an R0
+# macro above and an MX macro below, whose pins face each other.
 set spare_regions {}
 set spare_gaps {}
 foreach side {west east} {
@@ -113,8 +102,7 @@ foreach side {west east} {
     if {[$lower getOrient] eq "MX" && [$upper getOrient] eq "R0"} {
       lappend spare_regions [concat channel_${side}_[$lower getName] $band]
     } elseif {[$lower getOrient] eq "R0" && [$upper getOrient] eq "MX"} {
-      # A band between macros' backs: the corridor, or a gap between lane
-      # pairs, whose soft blockage still takes some cells at legalisation
+      # Corridor or lane-pair gap
       lappend spare_gaps [concat gap_${side}_[$lower getName] $band]
     }
   }
@@ -124,7 +112,7 @@ if {$spare_channels != 6} {
   error "spares: found $spare_channels macro channels, not 6"
 }
 
-# The spine spans the core's height between the columns' halos
+# Spine between the columns' halos
 set spine_x0 -1e12
 foreach inst $spare_columns(west) {
   set spine_x0 [expr {max($spine_x0, [lindex [spare_halo_box $inst] 2])}]
@@ -134,7 +122,7 @@ foreach inst $spare_columns(east) {
   set spine_x1 [expr {min($spine_x1, [lindex [spare_halo_box $inst] 0])}]
 }
 
-# The corridor is the rows of the pass-through fences
+# Corridor rows from the pass-through fences
 set spare_fences {}
 foreach side {west east} {
   set region [$spare_block findRegion passthru_$side]
@@ -150,14 +138,13 @@ set corridor_y1 [lindex [lindex $spare_fences 0] 4]
 lappend spare_regions [list spine_south $spine_x0 [lindex $spare_core_box 1] $spine_x1 $corridor_y0]
 lappend spare_regions [list spine_north $spine_x0 $corridor_y1 $spine_x1 [lindex $spare_core_box 3]]
 
-# The corridor between the fences, where placement legalises some cells of
-# the lanes and repair buffers despite its soft blockage, gets one row
+# Legal placement puts some lane cells and repair buffers in the corridor
+# and the gaps despite their soft blockages. The gaps hold few cells, so
+# their grid takes twice the pitch.
 set fence_west_x1 [lindex [lindex $spare_fences 0] 3]
 set fence_east_x0 [lindex [lindex $spare_fences 1] 1]
 lappend spare_regions [list corridor $fence_west_x1 $corridor_y0 $fence_east_x0 $corridor_y1]
 
-# The gaps between the lane pairs, the bands between macros' backs outside
-# the corridor, hold few cells: their grid takes twice the pitch
 set spare_gap_count 0
 foreach gap $spare_gaps {
   lassign $gap name x0 y0 x1 y1
@@ -175,8 +162,7 @@ if {$spare_gap_count != 2} {
 # Group places
 # ------------------------------------------------------------------------------
 
-# Grid points: each region split into cells of about the pitch, one group at
-# the middle of each
+# Grid points at the middle of each grid cell
 set spare_anchors {}
 foreach region $spare_regions {
   lassign $region name x0 y0 x1 y1 stretch
@@ -198,14 +184,13 @@ foreach region $spare_regions {
   }
 }
 
-# One group in each pass-through fence, which joins that fence's group
+# One group in each pass-through fence
 foreach fence $spare_fences {
   lassign $fence side x0 y0 x1 y1
   lappend spare_anchors [list fence_$side [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] passthru_$side]
 }
 
-# Clips a point into the nearest region, so that a unit's middle above a
-# macro or in the corridor moves to where its cells can stand
+# A unit's middle may lie over a macro: clip it into the nearest region
 proc spare_snap {x y} {
   global spare_regions
   set best ""
@@ -257,7 +242,7 @@ foreach {unit pattern exclude} $spare_units {
 # Clock roots
 # ------------------------------------------------------------------------------
 
-# The clock port net above a register's clock pin, through clock gates
+# Clock port net above a register, through clock gates
 proc spare_clock_root {inst} {
   set iterm [$inst findITerm CLK]
   if {$iterm eq "NULL"} {
@@ -284,7 +269,7 @@ proc spare_clock_root {inst} {
   return ""
 }
 
-# Registers with a clock root, by place, for the nearest one to a group
+# Registers by place and clock root
 set spare_registers {}
 foreach inst [$spare_block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -329,9 +314,8 @@ proc spare_master {name} {
   return $master
 }
 
-# A tie cell of kind low or high, named tielo or tiehi, and its net, named
-# low or high: a netlist whose instance and net share a name draws warnings
-# from the simulator
+# Tie cell and net. Their names differ, because the simulator warns on a
+# netlist whose instance and net share a name.
 proc spare_tie_net {group kind index} {
   global spare_block tie_low tie_high
   lassign [set tie_$kind] master pin
@@ -353,7 +337,7 @@ foreach anchor $spare_anchors {
   set group [format %02d $group_index]
   incr group_index
 
-  # The group's cells, then their tie cells
+  # Group cells and ties
   set cells {}
   foreach {master count} $spare_group {
     for {set i 0} {$i < $count} {incr i} {
@@ -396,8 +380,7 @@ foreach anchor $spare_anchors {
     }
   }
 
-  # Rows of the group's width around the anchor; legal placement then
-  # packs them among the placed cells
+  # Rows around the anchor, for legal placement to pack
   set members [concat $cells $ties]
   set width 0.0
   foreach inst $members {
@@ -422,8 +405,7 @@ foreach anchor $spare_anchors {
     }
   }
 
-  # Gates, ties and tie nets keep dont_touch, once connected; a flip-flop
-  # stays free for the tree builder
+  # The tree builder stops on a dont_touch flip-flop
   foreach inst $ties {
     $inst setDoNotTouch 1
   }
