@@ -426,3 +426,77 @@ covers it.
        bypass is held to the resets' bound there too. The path then had
        +0.17 ns by the flow's report, and the base's layout is unchanged.
      - Sign-off ``slack``, R19
+
+Review of release 1.1's layouts for release 1.2
+===============================================
+
+Release 1.2 answers two findings on release 1.1's layouts, S-1 and S-2;
+S-3 to S-7 are findings of the work on release 1.2 itself. Each row names
+the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S-1
+     - Neither revision had spare cells, so a late functional fix would
+       need a new set of base layers.
+     - Major
+     - 90 groups of spare gates, a flip-flop and their tie cells on a grid
+       over every standard-cell region and beside the control units
+       (section 8.7). Every cell of a unit lies within 200 um of a spare
+       of each type.
+     - ``make spare-report``, ``make spare-report-bad``, R21
+   * - S-2
+     - Global routing at the west window channel's mouth overflowed on
+       some placement seeds (base: 4 and 1 edges on seeds 3 and 5 of six
+       with release 1.1's flow), and the lag products' padding that routed
+       differed by revision.
+     - Major
+     - The SRAM pin cells stand in front of their pins through global
+       placement, soft blockages cover the window channels' outer 40%,
+       buffers of a pass-through stage's clock, scan enable and reset join
+       its fence, and one padding rule serves both revisions (sections 8.2
+       and 8.3). No overflow on seeds 1 to 6 of the base and 1 to 5 of the
+       final revision.
+     - ``make seed-table``, R21
+   * - S-3
+     - With spare cells in, lane 2 put up to 3,100 cells in the east window
+       channel, and their nets ran round the east end of the macro column
+       outside the core, where global routing overflowed.
+     - Major
+     - The soft blockage of the window channels' outer ends (S-2).
+     - R21
+   * - S-4
+     - Later legalisation and repair moved spare cells by up to 300 um, out
+       of their groups.
+     - Major
+     - Spare cells are fixed after legal placement.
+     - ``make spare-report``, R21
+   * - S-5
+     - With the window channels' outer ends blocked, the base's lane
+       channels 0, 1 and 3 reached 65.4 to 67.9%, over their 65% budget.
+     - Major
+     - The lanes' cells take three sites of padding (section 8.3).
+     - ``make check-floorplan``, R21
+   * - S-6
+     - The spare groups' tie nets had the names of their tie cells, and the
+       simulator's warning on the netlist failed the idle-power run.
+     - Minor
+     - The tie nets are named ``spare_gNN_low_*`` and
+       ``spare_gNN_high_*``.
+     - ``make idle-power``, R21
+   * - S-7
+     - Idle power rose from 12.62 to 13.58 mW (base) and from 12.56 to
+       14.07 mW (final), of which the 90 spare flip-flops take 0.54 mW, and
+       the base's idle power is 0.327 of release 1.0's, close to its limit
+       of a third.
+     - Minor
+     - Kept: a spare flip-flop on a built clock leaf keeps the tree's
+       latency and hold when a fix uses it (section 8.7).
+     - ``make idle-power``, R21

@@ -66,17 +66,18 @@ Sign-off feeds every strap along its whole length, where the base drops
 
 The chip's TopVia2 land only where its TopMetal2 straps cross these pins, so
 the drop was also measured with feed points at those crossings alone, for
-horizontal TopMetal2 straps of each net at three pitches (R16). The table
-gives the worst drop of either rail at the typical corner with the
-sustained workload's power.
+horizontal TopMetal2 straps of each net at three pitches, on release 1.0's
+layouts (R16) and again on release 1.2's (R21). The table gives the worst
+drop of either rail at the typical corner with the sustained workload's
+power.
 
-===========================  ================  ================
-TopVia2 spacing on a strap   Base              Final
-===========================  ================  ================
-200 um (7 a strap)           0.095% (VDD)           0.091% (VDD)
-600 um (2 a strap)           0.205% (VSS)           0.215% (VSS)
-One via a strap              0.565% (VDD)          0.585% (VDD)
-===========================  ================  ================
+===========================  ==============  ==============  ==============  ==============
+TopVia2 spacing on a strap   Base, 1.0       Final, 1.0      Base, 1.2       Final, 1.2
+===========================  ==============  ==============  ==============  ==============
+200 um (7 a strap)           0.095% (VDD)    0.091% (VDD)    0.099% (VDD)    0.084% (VDD)
+600 um (2 a strap)           0.205% (VSS)    0.215% (VSS)    0.183% (VSS)    0.176% (VSS)
+One via a strap              0.565% (VDD)    0.585% (VDD)    0.453% (VDD)    0.446% (VDD)
+===========================  ==============  ==============  ==============  ==============
 
 The block stays within its 3% at any TopVia2 spacing up to the strap's
 length, so one via on each strap is enough. The chip must still land a via
@@ -388,3 +389,44 @@ every cycle. The block's current between updates is thus far below its
 current during an update, which the chip's supply must allow for: the
 sustained workload draws about five times the idle power. The static IR
 drop on the sustained workload stays within 3% on each rail.
+
+10 Release 1.2
+==============
+
+Release 1.2 adds spare cells for metal-only changes and re-places both
+revisions so that global routing keeps its margin over placements. For chip
+integration only the cell content changes. The outline, the pins and their
+shapes, the macro placement, the supply straps, the published abstract,
+the published clock latency of 1.90 ns (slow) and 0.80 ns (fast) within
+0.1 ns for both trees, and every port budget are those of release 1.1.
+Both revisions' abstracts equal the committed ``views/siegenite_bte.lef``,
+which is unchanged.
+
+- The GDS, netlist, parasitics and timing models are replaced, because both
+  revisions are laid out anew. The chip is timed again with the views of
+  release 1.2.
+- The netlist holds 90 groups of spare cells, named ``spare_gNN_*``: 1,260
+  gates and flip-flops and 450 tie cells, with their nets
+  ``spare_gNN_low_*`` and ``spare_gNN_high_*``. Their outputs drive nothing.
+  A chip flow that reads the netlist must keep them: a clean-up of unloaded
+  cells would remove the cells that a later metal-only change of the block
+  needs. The spare flip-flops hang on the ``clk`` and ``axi_clk`` trees and
+  are in no scan chain; the eight chains hold only the design's registers,
+  as before.
+- The SIEGENITE-BTE Specification gives the plan of the spare cells in
+  section 8.7 and the power in section 13. The chip's power budget for the
+  block changes as the table gives (run R21).
+- The views are written as before, with ``make views`` and ``make
+  REVISION=final views`` under ``build/base/views/`` and
+  ``build/final/views/``.
+
+===============================  ===========  ===========
+Figure                           Base         Final
+===============================  ===========  ===========
+Power, sustained workload        61.3 mW       60.9 mW
+Idle power                       13.6 mW      14.1 mW
+Average in the receiver          13.6 mW      14.1 mW
+===============================  ===========  ===========
+
+Idle power rose from 12.6 to 13.6 mW (base) and from 12.6 to 14.1 mW
+(final) against release 1.1; the 90 spare flip-flops take 0.54 mW of it.

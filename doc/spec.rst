@@ -822,6 +822,17 @@ pairs carry soft placement blockages, because logic there could only leave
 through the channel mouths, and the pass-through's port buffers stand inside
 their stages' fences.
 
+From release 1.2 (R21) the outer 40% of each window channel also carries a
+soft blockage, which global placement leaves to the SRAM pin and capture
+cells, and those cells stand in front of their pins through global
+placement. The lag products then stand in the spine, north of the
+corridor. The inner parts of the window channels hold the traceback in the
+base and lanes 0 and 2 in the final revision. Buffers that serve only the clock, scan enable and reset pins of
+a pass-through stage stand in its fence. Logic at a window's outer end that
+belonged to a unit below the corridor could reach the rest of it only
+round the end of the macro column, through the 10 um between the SRAMs and
+the die's edge, where global routing overflowed (R21).
+
 8.3 Region density
 ------------------
 
@@ -850,6 +861,26 @@ One site of placement padding on the cells of the lag products, lanes,
 traceback, estimator and intake keeps the channels under the limit, because
 the placer's own view of the free area, without the corridor and the gaps,
 is fuller than the regions' share of the core.
+
+From release 1.2 the window channels' outer ends are left to the SRAM pin
+cells (section 8.2), and the lanes take three sites of padding, which keeps
+their channels within the budgets of both revisions. The densities of
+release 1.2's layouts (R21), counted the same way, without the spare cells:
+
+==================  ==========  ==========  ==========
+Region              Free (um2)  Base        Final
+==================  ==========  ==========  ==========
+Window west         136,405     45.6%       44.0%
+Window east         136,461     44.6%       43.8%
+Lane channel 0      136,405     61.1%       64.3%
+Lane channel 1      136,405     62.1%       66.2%
+Lane channel 2      136,461     60.1%       64.0%
+Lane channel 3      136,461     62.7%       67.2%
+Spine               878,941     60.1%       65.3%
+Corridor            106,774     18.5%       18.7%
+Gap west            17,792      4.2%        4.3%
+Gap east            17,799      5.5%        4.2%
+==================  ==========  ==========  ==========
 
 Each pass-through stage (136 flip-flops, about 8,800 um2) is spread over at
 least 230 um of the corridor's length, so its end of the corridor also stays
@@ -933,6 +964,12 @@ problem formulation).
 
 At four lanes the base routes with the router's layer adjustments at 0.1 on
 every layer, no global-route overflow and no router violation (R08 to R12).
+From release 1.2 the margin is judged over placements as well: global
+route has no overflow on the placer's seeds 1 to 6 of the base and 1 to 5
+of the final revision, and one edge on the final revision's seed 6 (R21),
+where release 1.1's flow overflowed the base on two of six seeds at the
+west window channel's mouth and at the die's edge beside the macro
+columns (section 8.2).
 ``make bus-report`` reads both buses from the final DEF. It traces each
 receiving register's input back through repeaters to the register that
 drives it, and sums the routed length by layer and region. The figures below
@@ -994,7 +1031,8 @@ the scan flip-flop with an asynchronous active-low reset that every register
 of the design becomes.
 
 Groups stand on a grid of about 157 um laid over every standard-cell
-region, and beside the control units:
+region, and beside the control units (scheduler, registers, intake,
+traceback and estimator):
 
 ==============================  ==========================  ======
 Region                          Grid                        Groups
@@ -1006,10 +1044,8 @@ Corridor between the fences     11 along                    11
 Gaps between the lane pairs     3 along each, at twice the  6
                                 pitch
 Pass-through fences             1 in each, in the fence     2
-Control units                   at the middle of the cells  5
-                                of the scheduler, registers,
-                                intake, traceback and
-                                estimator
+Control units                   1 at the middle of each     5
+                                unit's cells
 Total                                                       90
 ==============================  ==========================  ======
 
@@ -1402,6 +1438,24 @@ Update energy                    37.6 nJ      38.8 nJ      37.8 nJ      37.8 nJ
 Receiver average, GPS L1         41.56 mW     12.62 mW     45.13 mW     12.56 mW
 Receiver average, Galileo E1     41.58 mW     12.64 mW     45.15 mW     12.58 mW
 ===============================  ===========  ===========  ===========  ===========
+
+Release 1.2 adds 90 spare flip-flops on the free clock (section 8.7), and
+its layouts are placed anew. From its sign-off run R21 and ``make
+idle-power`` on its views:
+
+===============================  ===========  ===========
+Figure                           Base 1.2     Final 1.2
+===============================  ===========  ===========
+Power, sustained workload        61.3 mW      60.9 mW
+Idle power                       13.58 mW     14.07 mW
+Update energy                    37.2 nJ      36.7 nJ
+Receiver average, GPS L1         13.58 mW     14.07 mW
+Receiver average, Galileo E1     13.60 mW     14.09 mW
+===============================  ===========  ===========
+
+The spare flip-flops take 0.54 mW of the idle power in either revision.
+Release 1.2's idle power is 0.327 (base) and 0.312 (final) of release
+1.0's.
 
 At these rates the updates add less than 0.03 mW, and the receiver's
 average is the idle power. The idle power of release 1.1 is 0.304 (base)

@@ -42,6 +42,8 @@ R19b   1cc52d1   4      sign-off    +0.151   0        +0.150 / +0.065  0        
 R19b   1cc52d1   4      sign-off    +0.194   0        +0.192 / +0.060  0         0    968,204
 R20    b622f6e   4      sign-off    +0.151   0        +0.150 / +0.065  0         0    916,091
 R20    b622f6e   4      sign-off    +0.194   0        +0.192 / +0.060  0         0    968,204
+R21    5d63147   4      sign-off    +0.577   0        +0.218 / +0.060  0         0    916,091
+R21    5d63147   4      sign-off    +0.234   0        +0.206 / +0.056  0         0    968,204
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -77,6 +79,10 @@ twelve SRAMs.
 
 R20 ran ``make signoff`` in one piece on b622f6e, base row first, then
 final, and gave the layouts and figures of R19b.
+
+R21 signed off release 1.2, base row first, then final, from one ``make
+signoff`` of 5d63147. Its area is synthesis's, as for R19, since the spare
+cells join in the placement stage (22,535 um2 in either revision).
 
 Records:
 
@@ -128,3 +134,7 @@ Records:
 - ``r20_make_signoff.rst``: one ``make signoff`` of both revisions of
   b622f6e from a clean clone beside the locked files, with R19b's layouts
   and figures, and the release runs.
+- ``r21_release_1_2.rst``: release 1.2: the congestion diagnosis with the
+  overflow of six placement seeds before and after, the trials, the spare
+  cells of both routed layouts, and one ``make signoff`` of both revisions
+  from a clean clone with the release runs.

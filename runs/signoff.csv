@@ -4,36 +4,36 @@ bte_base,bench_stage_b_cycles,84
 bte_base,bench_stage_c1_cycles,56
 bte_base,bench_stage_c2_cycles,32
 bte_base,bench_update_cycles,114.94
-bte_base,cell_area_um2,1.15233e+06
+bte_base,cell_area_um2,1.1623e+06
 bte_base,core_area_um2,3.16395e+06
 bte_base,die_area_um2,3.24316e+06
 bte_base,excepted_endpoints,4988
 bte_base,exceptions,6
-bte_base,hold_slack_ns,0.065074
+bte_base,hold_slack_ns,0.060112
 bte_base,max_delays_ns,6.982
 bte_base,period_ns,6.982
-bte_base,power_mw,62.2882
-bte_base,setup_slack_ns,0.151424
+bte_base,power_mw,61.3141
+bte_base,setup_slack_ns,0.57738
 bte_base,synth_cells,63970
 bte_base,timed_endpoints,37768
 bte_base,update_lane_cycles,459.76
-bte_base,wire_length_um,4.54657e+06
+bte_base,wire_length_um,4.14192e+06
 bte_final,bench_lanes,4
 bte_final,bench_stage_b_cycles,84
 bte_final,bench_stage_c1_cycles,56
 bte_final,bench_stage_c2_cycles,32
 bte_final,bench_update_cycles,114.94
-bte_final,cell_area_um2,1.21044e+06
+bte_final,cell_area_um2,1.22933e+06
 bte_final,core_area_um2,3.16395e+06
 bte_final,die_area_um2,3.24316e+06
 bte_final,excepted_endpoints,6048
 bte_final,exceptions,6
-bte_final,hold_slack_ns,0.060407
+bte_final,hold_slack_ns,0.05586
 bte_final,max_delays_ns,6.982
 bte_final,period_ns,6.982
-bte_final,power_mw,60.7467
-bte_final,setup_slack_ns,0.194075
+bte_final,power_mw,60.9058
+bte_final,setup_slack_ns,0.234168
 bte_final,synth_cells,66676
 bte_final,timed_endpoints,40476
 bte_final,update_lane_cycles,459.76
-bte_final,wire_length_um,4.735e+06
+bte_final,wire_length_um,4.53146e+06

@@ -14,37 +14,73 @@ known-bit aiding and is built from the base's database as an ECO.
 
 ![Routed base revision, four lanes](doc/images/bte_base_routed.png)
 
-The picture shows the routed base of release 1.1 (run R19, made by `make
-doc-picture`): SRAM pairs face their channels, where most of the
+The picture shows the routed base of release 1.2 (run R21, made by `make
+doc-pictures`): SRAM pairs face their channels, where most of the
 Metal5 wiring runs, the spine runs north to south, and the pass-through
 corridor crosses west to east between its two fenced stages.
 
 ## Status
 
-Release 1.1 of both revisions is signed off (run R19). The first `make
-signoff FLOW_THREADS=8` of its sources at 0b44311, from a clean clone beside the
-locked files, signed off the base and failed the final revision on setup in
-shift mode, where the reset bypass met a chain of repair buffers. Commit
-1cc52d1 times that bypass in the repair on the routed database, which
-changes only the final revision's layout. Both halves of `make signoff`
-then ran from clean clones of 1cc52d1 with empty build folders, side by
-side to finish within the session, and gave **SIGNOFF PASS** for
-`bte_base` (30 checks) and for `bte_final` (31 checks, the frozen outline,
-pins and macros included), after every own check with its failing case,
-both revisions' hand-off views with their checks, the idle-power run and
-the pulse check of every clock gate. Both release runs passed (section
+Release 1.2 of both revisions is signed off (run R21). One `make signoff
+FLOW_THREADS=8` of 5d63147, from a clean clone beside the locked files with
+an empty build folder and an empty HOME, gave **SIGNOFF PASS** for
+`bte_base` (30 checks) and for `bte_final` (31 checks, the frozen
+outline, pins and macros included), after every own check with its failing
+case, both revisions' hand-off views with their checks, the idle-power run
+and the pulse check of every clock gate. Both release runs passed (section
 Releases). The `lock` check found the testbench, its models and cases and
-the limits equal to the locked copies, and both revisions' abstracts equal
-the published `views/siegenite_bte.lef`. Excerpts of the reports are in
-`runs/r19_release_1_1.rst`.
-One later `make signoff` of b622f6e in one piece gave the same layouts,
-figures and verdicts (R20, `runs/r20_make_signoff.rst`).
+the limits, which now hold release 1.1's power goals, equal to the locked
+copies, and both revisions' abstracts equal the published
+`views/siegenite_bte.lef`. Excerpts of the reports are in
+`runs/r21_release_1_2.rst`.
+
+Release 1.2 adds spare cells for metal-only changes and gives global
+routing a margin that holds over placements (specification, sections 8.2,
+8.3 and 8.7). Function, outline, pins, macro placement, power grid,
+abstract, published clock latency and every target of release 1.1 are
+kept; both revisions are placed and routed anew.
+
+Spare cells, from `make spare-report` on each routed DEF (R21). Each of
+the 90 groups holds two NAND2 and two NOR2 at drive 2, a NAND3, AOI21 at
+drive 2, OAI21, AOI22, MUX2 at drive 2, XOR2, two inverters, a buffer at
+drive 4 and a scan flip-flop with asynchronous reset, with four tie-low
+and one tie-high cells. Groups stand on a 157 um grid over every
+standard-cell region and beside the scheduler, registers, intake,
+traceback and estimator. The flip-flops hang on the clock tree and are in
+no scan chain.
+
+| Figure | `bte_base` | `bte_final` | Run |
+|---|---|---|---|
+| Spare gates and flip-flops, ties | 1,260 and 450 | 1,260 and 450 | R21 |
+| Area of spares and ties | 22,535 um2, 2.2% of the scan-inserted cells | 22,535 um2, 2.1% | R21 |
+| Largest distance from a unit's cell to a spare of each type (limit 200 um) | 170.9 to 177.1 um | 169.3 to 175.2 um | R21 `make spare-report` |
+| Utilization with spares (band 50 +- 2% base, 54 +- 2% final) | 51.61% | 54.64% | R21 floorplan check |
+| A DEF without one group | rejected | rejected | R21 `make spare-report-bad` |
+| Idle power with spares, and the spare flip-flops' part | 13.58 mW, 0.54 mW | 14.07 mW, 0.53 mW | R21 `make idle-power` |
+
+Routing margin: overflowing global-route edges by placement seed (`make
+PLACE_SEED=N global-route`; seed 1 is the released layout's). Release
+1.1's flow overflowed at the west window channel's mouth and at the die's
+edge beside the macro columns, and release 1.0's gave 0, 1 and 34 edges on
+three placements of the base (R18). The fix and the diagnosis are in R21.
+
+| Flow | Revision | Seed 1 | 2 | 3 | 4 | 5 | 6 |
+|---|---|---|---|---|---|---|---|
+| Release 1.1 | base | 0 | 0 | 4 | 0 | 1 | 0 |
+| Release 1.1 | final | 0 | 0 | 0 | 0 | 0 | 0 |
+| Release 1.2 | base | 0 | 0 | 0 | 0 | 0 | 0 |
+| Release 1.2 | final | 0 | 0 | 0 | 0 | 0 | 1 |
+
+Release 1.1 of both revisions was signed off by R19 from the two halves of
+`make signoff` in clean clones of 1cc52d1, after a first pass at 0b44311
+that failed the final revision on setup in shift mode; R20 repeated it in
+one piece (`runs/r19_release_1_1.rst`, `runs/r20_make_signoff.rst`).
 
 Release 1.1 cuts power with 69 new clock gates on the register groups that
 hold for many cycles (specification, sections 7.4, 12.1 and 13). Function,
 outline, pins, macro placement, abstract, published clock latency and every
 timing target are those of release 1.0. The power figures, each with the
-run that made it:
+run that made it, with those of release 1.2's layouts:
 
 | Figure | Goal | `bte_base` | `bte_final` | Run |
 |---|---|---|---|---|
@@ -56,6 +92,11 @@ run that made it:
 | Receiver average, GPS L1 / Galileo E1, 1.1 | | 12.62 / 12.64 mW | 12.56 / 12.58 mW | R19 |
 | Energy of one update, 1.0 / 1.1 | | 37.6 / 38.8 nJ | 37.8 / 37.8 nJ | R18, R19 |
 | Clock-gate pulses, held enables caught | as the specification's table, every one | 91 of 91, 91 of 91 | 91 of 91, 91 of 91 | R19 |
+| Power, sustained workload, 1.2 | at most 76.0 / 78.8 mW (locked) | 61.3 mW | 60.9 mW | R21 power, goals |
+| Idle power, 1.2 | at most a third of 1.0's | 13.58 mW (0.327) | 14.07 mW (0.312) | R21 `make idle-power` |
+| Receiver average, GPS L1 / Galileo E1, 1.2 | | 13.58 / 13.60 mW | 14.07 / 14.09 mW | R21 |
+| Energy of one update, 1.2 | | 37.2 nJ | 36.7 nJ | R21 |
+| Clock-gate pulses, held enables caught, 1.2 | as the specification's table, every one | 91 of 91, 91 of 91 | 91 of 91, 91 of 91 | R21 |
 
 Open: the items under "Known weaknesses" below. None of them fails a sign-off
 check, and `signoff/` holds no pending list.
@@ -67,37 +108,39 @@ laid out again inside the base's frozen outline, pins, macros and power
 grid.
 
 The table gives the specification's targets against what was measured, with
-the run that measured each figure (see `runs/runs.rst`). R19 is the single
-`make signoff` of both revisions of release 1.1, and R17 that of release
-1.0.1, whose layouts were those of release 1.0.
+the run that measured each figure (see `runs/runs.rst`). R21 is the single
+`make signoff` of both revisions of release 1.2.
 
 | Target | Specification | `bte_base` | `bte_final` | Run |
 |---|---|---|---|---|
-| Update rate, update_cycles x LANES | at most 640 | 114.94 x 4 = 459.8 | 114.94 x 4 = 459.8, aided | R19 bench |
-| Standard cells | about 30,000 and 32,500 (estimates); planned 60,000 and 67,500 (locked) | 63,970 (60,415 logic) | 66,676 (62,879 logic) | R19 size |
-| Setup, both modes, slow and fast | no violation | +0.151 ns | +0.194 ns | R19 slack |
-| Hold, both modes, slow and fast | no violation | +0.065 ns fast, +0.150 ns slow | +0.060 ns fast, +0.192 ns slow | R19 slack |
-| ACS loop, register to register, slow | closes at 6.982 ns (plan 4.9 ns) | 5.903 ns, +0.448 ns | 5.737 ns, +0.615 ns | R19 final stage |
-| SRAM clock lead, slow | at least 0.75 ns | 0.820 ns | 0.895 ns | R19 clock report |
-| Mean clock latency, core / AXI | within 0.1 ns of 1.90 ns slow, 0.80 ns fast | 1.855 / 1.946 slow, 0.791 / 0.817 fast | 1.944 / 1.920 slow, 0.819 / 0.806 fast | R19 `make check-latency` |
-| Outline | 3:2, die area 3,243,000 to 3,243,300 um2 | 2205.60 x 1470.42 um, 3,243,160 um2 | the same, frozen | R19 goals |
-| Utilization, scan-inserted netlist | 50% base, near 54% final | 50.51% | 53.54% | R19 floorplan check |
-| Density of every region | at most 65% base, 70% final | 52.8% to 61.5% (corridor 16%) | 59.7% to 64.5% (corridor 16%) | R19 floorplan check |
-| Pins and macros | identical in both revisions | published | equal to the base | R19 frozen, floorplan check |
-| Abstract | final equals base | published `views/siegenite_bte.lef` | equal | R19 rebuilt |
-| Global route overflow, router and antenna violations, DRC, LVS | none | none | none | R19 |
-| Static IR drop | within 3% per rail | 0.12% (1.4 mV) | 0.12% (1.43 mV) | R19 ir |
-| Static IR drop, one TopVia2 a strap | within 3% per rail | 0.57% (6.8 mV) | 0.59% (7.0 mV) | R16 `make ir-feed`, release 1.0 |
-| Power, sustained workload | at most 76.0 / 78.8 mW (release 1.1) | 62.3 mW | 60.7 mW | R19 power |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | R19 mutants |
-| Line and branch coverage | 90% | 98.5% and 95.0% | 99.6% and 95.7% | R19 coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R19 |
+| Update rate, update_cycles x LANES | at most 640 | 114.94 x 4 = 459.8 | 114.94 x 4 = 459.8, aided | R21 bench |
+| Standard cells | about 30,000 and 32,500 (estimates); planned 60,000 and 67,500 (locked) | 63,970 (60,415 logic) | 66,676 (62,879 logic) | R21 size |
+| Setup, both modes, slow and fast | no violation | +0.577 ns | +0.234 ns | R21 slack |
+| Hold, both modes, slow and fast | no violation | +0.060 ns fast, +0.218 ns slow | +0.056 ns fast, +0.206 ns slow | R21 slack |
+| ACS loop, register to register, slow | closes at 6.982 ns (plan 4.9 ns) | 5.853 ns, +0.519 ns | 5.778 ns, +0.620 ns | R21 final stage |
+| SRAM clock lead, slow | at least 0.75 ns | 0.857 ns | 0.919 ns | R21 `make check-latency` |
+| Mean clock latency, core / AXI | within 0.1 ns of 1.90 ns slow, 0.80 ns fast | 1.881 / 1.932 slow, 0.798 / 0.811 fast | 1.928 / 1.931 slow, 0.822 / 0.810 fast | R21 `make check-latency` |
+| Outline | 3:2, die area 3,243,000 to 3,243,300 um2 | 2205.60 x 1470.42 um, 3,243,160 um2 | the same, frozen | R21 goals |
+| Utilization, scan-inserted netlist | 50% base, near 54% final | 50.51% (51.61% with spares) | 53.54% (54.64% with spares) | R21 floorplan check |
+| Density of every region | at most 65% base, 70% final | 44.6% to 62.7% (corridor 18.5%, gaps 4 to 6%) | 43.8% to 67.2% (corridor 18.7%, gaps 4%) | R21 floorplan check |
+| Pins and macros | identical in both revisions | published | equal to the base | R21 frozen, floorplan check |
+| Abstract | final equals base | published `views/siegenite_bte.lef` | equal | R21 rebuilt |
+| Global route overflow, router and antenna violations, DRC, LVS | none | none | none | R21 |
+| Global route overflow over placement seeds | none (release 1.2) | none on seeds 1 to 6 | none on seeds 1 to 5, one edge on seed 6 | R21 `make PLACE_SEED=N global-route` |
+| Static IR drop | within 3% per rail | 0.09% (1.06 mV) | 0.07% (0.88 mV) | R21 ir |
+| Static IR drop, one TopVia2 a strap | within 3% per rail | 0.45% (5.4 mV) | 0.45% (5.4 mV) | R21 `make ir-feed` |
+| Power, sustained workload | at most 76.0 / 78.8 mW (locked) | 61.3 mW | 60.9 mW | R21 power, goals |
+| Idle power | at most a third of 1.0's (41.56 / 45.13 mW) | 13.58 mW (0.327) | 14.07 mW (0.312) | R21 `make idle-power` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | R21 mutants |
+| Line and branch coverage | 90% | 98.5% and 95.0% | 99.6% and 95.7% | R21 coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R21 |
 
 Known weaknesses, not fixed:
 
 - The finish stage reports the worst setup path in shift mode, but no own
   check fails on it. The final revision's shift-mode miss of R19 was first
-  failed by sign-off's `slack` check.
+  failed by sign-off's `slack` check. In R21 the path has +1.311 ns in the
+  base and +1.183 ns in the final revision by that report.
 - Idle power is judged with the timer of sign-off's power check, which adds
   each flip-flop's unconditional clock-pin power to the power of its state.
   The router's own timer counts it once, and by it idle power fell from
@@ -118,10 +161,22 @@ Known weaknesses, not fixed:
   channel 4 while a completing beat waits behind a full queue, and `make
   intake-mutant` shows that it catches this mutant and a wider one (the
   whole beat-stored branch of channel 4) in both revisions.
-- Global routing at the west window channel's mouth is marginal: the lag
-  products' padding that routes each revision differs (3 sites base, 2
-  final), and 1.0's flow gave 0, 1 and 34 overflowing edges on three
-  placement seeds (R18).
+- Global routing has no overflow on placement seeds 1 to 6 of the base
+  and 1 to 5 of the final revision, but one edge on the final revision's
+  seed 6, at the mouth of lane channel 3 (R21). The released layouts use
+  seed 1.
+- The plan puts the lag products in the west window channel and the
+  traceback in the east one. In release 1.2 the lag products stand in the
+  spine, and the window channels' inner parts hold the traceback in the
+  base and lanes 0 and 2 in the final revision (R21). A placement started
+  from the plan's arrangement overflowed global routing by 16 to 197 edges
+  in the base.
+- No spare flip-flop is in a scan chain. A fix that uses one leaves it
+  outside the chains unless the fix also stitches it.
+- Idle power rose from 12.62 to 13.58 mW in the base and from 12.56 to
+  14.07 mW in the final revision, of which the 90 spare flip-flops take
+  0.54 mW; the base's is 0.327 of release 1.0's, against a limit of a
+  third (R21).
 - STATUS reads zero for one cycle between stage B and C1, in both releases,
   so software that polls STATUS for idle can take a running update for
   idle. The idle case waits before each drain.
@@ -133,11 +188,11 @@ Known weaknesses, not fixed:
 
 - The plan budgets the add-compare-select loop at 4.9 ns from register to
   register, so that the aiding would fit. Neither layout meets that budget
-  (5.90 ns in the base, 5.74 ns in the final revision), but both close the
-  loop at 6.982 ns with 0.45 and 0.62 ns to spare (R19).
-- The base's core tree is 0.055 ns and its AXI tree 0.054 ns inside their
-  latency tolerance, and its SRAM clock lead is 0.07 ns above the minimum
-  (R19).
+  (5.85 ns in the base, 5.78 ns in the final revision), but both close the
+  loop at 6.982 ns with 0.52 and 0.62 ns to spare (R21).
+- The base's AXI tree is 0.068 ns inside its latency tolerance at slow, the
+  least of both trees in both revisions, and its SRAM clock lead is 0.107 ns
+  above the minimum (R21).
 - A MASK write whose handshake falls exactly on an update's start edge is
   not tested, because the bench cannot tell which of two outcomes to
   expect. Mutants of single valid flags in the floor search are only partly
@@ -152,9 +207,10 @@ Known weaknesses, not fixed:
   same run again passed. The command was not changed.
 - Eight chains of up to 1,264 flip-flops are flushed by the project's own
   bench; no ATPG was run.
-- Sign-off's `rtl` check rests 601 compare points of the base, in the lane
-  branch registers (`u_sched.g_lane[*].u_lane.branch[*]`) and the
-  estimator, and 337 of 29,875 of the final revision, on 20,000 random cycles (R19).
+- Sign-off's `rtl` check rests 605 of 27,844 compare points of the base, in
+  the lane branch registers (`u_sched.g_lane[*].u_lane.branch[*]`) and the
+  estimator, and 359 of 29,875 of the final revision, on 20,000 random cycles
+  (R21).
   The project's equivalence check proves both revisions' synthesized
   netlists equal to their RTL at every output and SRAM pin, so no difference
   in those registers can reach a port or a memory, but it pairs no
@@ -162,14 +218,15 @@ Known weaknesses, not fixed:
   leaves some registers unnamed (R16). A paired proof against a reference
   that keeps every register's name would decide them one by one.
 - Static IR drop with the chip's TopVia2 only at the crossings of its
-  TopMetal2 straps was run at three pitches on release 1.0's layouts: even
-  one via a strap keeps both rails of both revisions under 0.6% (R16). It
-  was not run again on release 1.1, whose sustained power is a third lower. A strap without a via, and the
-  chip's own drop above TopMetal1, were not analysed.
+  TopMetal2 straps was run at three pitches on release 1.0's layouts (R16)
+  and on release 1.2's (R21), where even one via a strap keeps both rails
+  of both revisions under 0.46%. Release 1.1 was not analysed so. A strap
+  without a via, and the chip's own drop above TopMetal1, were not
+  analysed.
 - The scan ports' arcs are the same in the functional and the shift models,
   so the Liberty port check would pass a functional model given as a shift
-  model. Shift hold of `scan_in[7]` at the fast corner has 113 ps of margin
-  in the base and 100 ps in the final revision (R19).
+  model. Shift hold at the fast corner has 142 ps of margin in the base
+  (`scan_in[7]`) and 132 ps in the final revision (`scan_in[1]`) (R21).
 
 ## Building and testing
 
@@ -178,12 +235,13 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's self-test, the held-enable runs of the clock
-gates, the case `full_queue` on the RTL and on the intake mutants, the sign-off command on the RTL and
-the bench of both revisions (lock, design, bench, coverage, mutants),
-synthesis, floorplan, scan swap, power grid and placement of the base with
-their own checks, the floorplan check and its failing case, equivalence of
-the synthesized netlist to the RTL, and the early sign-off on the placed
-design. Other targets:
+gates, the case `full_queue` on the RTL and on the intake mutants, the
+sign-off command on the RTL and the bench of both revisions (lock, design,
+bench, coverage, mutants), synthesis, floorplan, scan swap, power grid and
+placement of the base with their own checks, the floorplan check and its
+failing case, equivalence of the synthesized netlist to the RTL, the early
+sign-off on the placed design, and the spare cells' report on it with its
+failing case. Other targets:
 
 | Target | Result |
 |---|---|
@@ -193,7 +251,7 @@ design. Other targets:
 | `make gds` | clock trees, routing, repair on the routed database, fill and `build/base/final/final.gds` |
 | `make views` | hand-off views of a revision under `build/REVISION/views/` (GDS, LEF, SPEF and functional Liberty at three corners, shift Liberty at slow and fast, netlist, one plain SDC a mode and corner) |
 | `make check-views` | the standalone SDCs and the Liberty views against the project's constraints and budgets, each with its failing case |
-| `make signoff` | both revisions, base then final: everything to GDS, the own checks with their failing cases (scan flush of the final netlist, four-state reset runs, floorplan, clock latency and SRAM lead), the views and their checks, the idle-power run with its pulse check, the tied-gate case and the held-enable runs, and `signoff run` on the revision's configuration |
+| `make signoff` | both revisions, base then final: everything to GDS, the own checks with their failing cases (scan flush of the final netlist, four-state reset runs, floorplan, clock latency and SRAM lead, spare cells), the views and their checks, the idle-power run with its pulse check, the tied-gate case and the held-enable runs, and `signoff run` on the revision's configuration |
 | `make idle-power` | idle power, update energy and receiver averages of a revision from its views, and the pulse count of every clock gate against the specification's table, under `build/REVISION/power/` |
 | `make idle-power-ref REF_BUILD=DIR` | the same on another build of the revision, such as release 1.0's `build/REVISION` folder after its `make views` |
 | `make gate-pulses-bad` | the pulse check on a copy of the netlist with one gate's enable tied high, which it must reject |
@@ -205,6 +263,10 @@ design. Other targets:
 | `make final-src` | the final revision's sources, `rtl/` and `tb/` with the patches of `eco/`, under `build/final/src/` |
 | `make REVISION=final TARGET` | any target above for the final revision, under `build/final/` |
 | `make global-route` | the route stage to the end of global route, for the congestion map (`scripts/congestion_map.py`) |
+| `make PLACE_SEED=N global-route` | placement with the placer's seed N, the clock trees and global route under `build/REVISION/seeds/N` (seed 1, the placer's default, is the released layout's) |
+| `make seed-table` | global route of seeds 1 to 3 (`SEEDS` to change them) and the table of overflowing edges; fails where a seed overflows |
+| `make spare-report` | the spare cells of the routed DEF by type, their area, and for each type the largest distance from a unit's cell to the nearest spare; fails on a missing or incomplete group or a distance over 200 um (`SPARE_STAGE=place` for the placed DEF) |
+| `make spare-report-bad` | the same report on a copy of the DEF without one group, which it must reject |
 | `make bus-report` | where the lag broadcast and the pass-through run in the final layout |
 | `make check-floorplan` | the placed design held to the floorplan plan |
 | `make equiv` | equivalence of the synthesized netlist and the RTL |
@@ -236,7 +298,7 @@ their versions and the step that each runs.
 
 `make doc-pictures` draws these pictures and the one at the top from the
 final DEF of each revision. Those committed here are from the layouts of
-release 1.1 that R19 signed off.
+release 1.2 that R21 signed off.
 
 ![Routed final revision](doc/images/bte_final_routed.png)
 
@@ -246,16 +308,20 @@ with the supply nets left out.
 ![Placement of the base revision by unit](doc/images/bte_base_units.png)
 
 The base's placement shows the standard cells coloured by unit and the twelve
-SRAMs outlined, with the routing, filler and decap cells left out. The lag
-products, the traceback and the four ACS lanes each fill one macro channel,
-and the spine holds the intake, estimator and registers with part of each
-lane.
+SRAMs outlined, with the routing, filler and decap cells left out. Each lane
+fills its own macro channel, and the outer ends of the window channels hold
+only the SRAM pin cells. The traceback stands in the inner parts of both
+window channels, lane 2 partly in the east one, and the spine holds the lag
+products at its north end and the intake, estimator and registers further
+south. The spare groups are the small grey clusters, most visible in the
+corridor and the gaps between the lane pairs.
 
 ![Placement of the final revision by unit](doc/images/bte_final_units.png)
 
 The final revision's placement is drawn the same way from its own final DEF.
-Each unit keeps the macro channel that it has in the base, and the register
-group in the spine, which holds the aiding masks, has grown.
+Lanes 0 and 2 take the inner parts of the window channels and the traceback
+the north of the spine, and the register group, which holds the aiding
+masks, has grown.
 
 ## Releases
 
@@ -288,6 +354,17 @@ and 13. No build step or sign-off reads these. The pulse check reads the
 specification's gate table in section 7.4, which is unchanged. For 1.1 the
 release commit also holds `runs/signoff.csv` as the two `--record` runs
 wrote it, the file against which both release runs compared.
+
+For 1.2 one `make signoff FLOW_THREADS=8` of 5d63147 ran in one piece from
+a clean clone beside the locked files, with an empty HOME, and gave
+SIGNOFF PASS for both revisions; both release runs then passed in the same
+clone, with 31 and 32 checks (R21). Between 5d63147 and the release commit,
+two commits move the placer's seed option into `tools/` and shorten the
+spare-cell script's comments; rebuilt from placement on, they give both
+final DEFs byte for byte. The other commits change only documents and the
+README's pictures, and the release commit holds `runs/signoff.csv` as the
+two `--record` runs wrote it. The specification's gate table, which the
+pulse check reads, is unchanged.
 
 A release holds the base's RTL in `rtl/`, the final revision's RTL and
 testbench patches in `eco/`, the testbench and reference model, the
