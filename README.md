@@ -327,13 +327,14 @@ masks, has grown.
 
 The repository carries only its main branch, so each release is named by
 its commit and by the run that signed it off. Where a clone has the tags
-`v1.0.1` and `v1.1`, they point at the release commits below.
+`v1.0.1`, `v1.1` and `v1.2`, they point at the release commits below.
 
 | Release | Release commit | Signed-off sources | Sign-off run | Change |
 |---|---|---|---|---|
 | 1.0 | 85126c4 | 1f87162 | R15 | both revisions signed off |
 | 1.0.1 | b464aee | 082e5e7 | R17 | plain SDCs a mode and corner, shift-mode Liberty, SRAM model lockstep test, IR drop at the chip's feed points, equivalence record, pictures; layouts, abstract and published latency unchanged |
 | 1.1 | 3200eb0 | 1cc52d1 (base also 0b44311) | R19 | 69 clock gates for power, sustained power 62.3 and 60.7 mW, idle power 0.30 and 0.28 of 1.0's; pins, abstract, published latency and timing targets unchanged, layouts new |
+| 1.2 | 9307bd9 | 5d63147 | R21 | 90 groups of spare cells in both revisions, no global-route overflow over placement seeds 1 to 6 of the base and 1 to 5 of the final revision; pins, abstract, published latency and every target of 1.1 kept, layouts new |
 
 For releases 1.0 and 1.0.1 one clean `make signoff` from the signed-off
 sources gave SIGNOFF PASS for both revisions. For 1.1 its two halves ran
