@@ -318,7 +318,7 @@ ID        [7:0]    LANES        Number of ACS lanes
 ID        [15:8]   REVISION     1 in the base, 2 in the final revision
 ID        [31:16]  KEY          0xB7E5
 STATUS    [0]      QUEUE        Update queue not empty
-STATUS    [1]      B_BUSY       Stage B busy
+STATUS    [1]      B_BUSY       Stage B busy, or its update waiting for C1
 STATUS    [2]      C1_BUSY      C1 busy
 STATUS    [3]      C2_BUSY      C2 busy or an estimate waiting at the port
 CTRL      [0]      ENABLE       Channel enabled
@@ -338,7 +338,19 @@ COUNT     [15:8]   LATE         Late aiding masks, modulo 256, 0 in the
 ========  =======  ===========  ================================================
 
 STATUS and COUNT are flip-flops of the core domain, and a read returns their
-value at the read handshake edge. STATUS can lag the stages by a cycle.
+value at the read handshake edge. Each STATUS bit follows its stage one cycle
+late.
+
+An update is pending from the handshake edge of the beat that completes its
+half until the handshake edge of its estimate. A read whose handshake edge
+lies from the third ``clk`` edge after that beat's handshake edge up to and
+including the estimate's handshake edge returns STATUS[3:0] other than 0. A
+first update sends no estimate and is pending until its stage B ends. Once
+no update is pending, STATUS reads 0 from the second ``clk`` edge after the
+last estimate's handshake edge. Software can therefore take a read of 0 as
+idle, provided that no beat completed a half in the two cycles before it.
+Releases 1.0 to 1.2 read 0 for one core cycle while stage B hands an update
+that is not a first update to C1 (SIEGENITE-BTE Specification, section 12.1).
 
 5.4 When a written value acts
 -----------------------------
@@ -487,4 +499,6 @@ of every case in which requests meet on one address or resource.
      - Section 6.2. Beats are discarded from the core edge after the
        registers reset, and estimates of started updates still leave.
    * - STATUS read against an estimate leaving
-     - The order is free. STATUS can lag the stages by a cycle.
+     - The order is free within the rule of section 5.3. A read at the
+       estimate's handshake edge or at the next ``clk`` edge still returns
+       C2_BUSY.

@@ -1390,6 +1390,20 @@ In the final revision the aiding registers of the scheduler take the gates
 of the update start and of the update counts. The final revision's RTL
 differs from the base's by the aiding patches alone.
 
+Release 1.2.1 changes the function of both revisions. Its reason is a
+weakness listed with release 1.2 and the failing test that shows it: STATUS
+reads 0 for one core cycle while stage B hands an update to C1, because B's
+busy falls at the edge at which ``c1_valid`` rises and the traceback's busy
+rises one edge later, so software that polls STATUS for idle can take a
+running update for idle. The STATUS poll of the testbench (``+status_poll``,
+the patch ``eco/status_tb.patch``) fails on release 1.2's RTL and routed
+netlists of both revisions. The fix sets B_BUSY also while an update waits
+for C1 (``status_b_busy <= busy || c1_valid`` in the scheduler), which gives
+the rule of the Interface Specification, section 5.3. It is the patch
+``eco/status_rtl.patch``, which the build applies to a copy of each
+revision's sources. Release 1.2's RTL stays as it is, and the change is made
+on release 1.2's layouts by metal and via masks alone (section 8.8).
+
 13 Power
 ========
 
