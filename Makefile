@@ -9,17 +9,28 @@ SYNTH_THREADS ?= 8
 
 # The base revision builds from rtl/ and tb/. The final revision builds from
 # a copy of both with the aiding patches of eco/ applied (make final-src).
-REVISION  ?= base
-BUILD     := build/$(REVISION)
-FINAL_SRC := build/final/src
-ifeq ($(REVISION),final)
-SRC_DIR   := $(FINAL_SRC)/
-SIGNOFF   := signoff/bte_final.toml
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(r.replace(" +", ",").lstrip("+") \
-               for r in json.load(open("eco/bte_final.json"))["bench"]["plusargs"]))')
+# Release 1.2.1's metal-only ECOs, base_eco1 and final_eco1, build from a
+# copy of their revision's sources with the status patches (make eco-src),
+# and start from that revision's routed database.
+REVISION      ?= base
+BUILD         := build/$(REVISION)
+FINAL_SRC     := build/final/src
+ECO_REVISIONS := base_eco1 final_eco1
+ECO_OF        := $(if $(filter $(REVISION),$(ECO_REVISIONS)),$(REVISION:_eco1=))
+ECO_SRC       := $(BUILD)/src
+bench_runs     = $(shell python3 -c 'import json; print(" ".join(r.replace(" +", ",").lstrip("+") \
+                   for r in json.load(open("$(1)"))["bench"]["plusargs"]))')
+ifneq ($(ECO_OF),)
+SRC_DIR       := $(ECO_SRC)/
+SIGNOFF       := signoff/bte_$(REVISION).toml
+BENCH_RUNS     = $(call bench_runs,eco/bte_$(REVISION).json)
+else ifeq ($(REVISION),final)
+SRC_DIR       := $(FINAL_SRC)/
+SIGNOFF       := signoff/bte_final.toml
+BENCH_RUNS     = $(call bench_runs,eco/bte_final.json)
 else
-SRC_DIR   :=
-SIGNOFF   := signoff/bte_base.toml
+SRC_DIR       :=
+SIGNOFF       := signoff/bte_base.toml
 endif
 
 TOP       := siegenite_bte
@@ -41,7 +52,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: bus-report doc-picture all synth units floorplan scan pdn place cts global-route route eco final gds timing check-floorplan check-floorplan-bad picture \
         signoff-function model-test \
-        equiv early ci ci-flow clean FORCE
+        equiv early ci ci-flow ci-status clean FORCE
 
 all: place
 
@@ -84,6 +95,37 @@ $(FINAL_SRC)/patched: $(FINAL_SRC)/inputs.sha
 	sed -i -e 's|^rtl/|$(FINAL_SRC)/rtl/|' $(FINAL_SRC)/rtl/files.f
 	sed -i -e 's|^tb/|$(FINAL_SRC)/tb/|' $(FINAL_SRC)/tb/files.f
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO sources
+# ------------------------------------------------------------------------------
+
+# The STATUS fix of release 1.2.1, on the base's sources for base_eco1 and on
+# the final revision's patched copy for final_eco1
+STATUS_PATCHES := eco/status_rtl.patch eco/status_tb.patch
+ECO_START_SRC   = $(if $(filter final,$(ECO_OF)),$(FINAL_SRC)/)
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/patched
+
+ifneq ($(ECO_OF),)
+$(ECO_SRC)/inputs.sha: $(if $(filter final,$(ECO_OF)),$(FINAL_SRC)/patched) rtl/files.f \
+                       $(shell sed -e 's/\#.*//' -e 's://.*::' rtl/files.f) tb/files.f $(wildcard tb/*) \
+                       $(STATUS_PATCHES) FORCE
+	$(call hash,$(REVISION) sources)
+
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $@
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_START_SRC)rtl $(ECO_START_SRC)tb $(ECO_SRC)/
+	for patch in $(STATUS_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	sed -i -e 's|^\($(FINAL_SRC)/\)\{0,1\}rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f
+	sed -i -e 's|^\($(FINAL_SRC)/\)\{0,1\}tb/|$(ECO_SRC)/tb/|' $(ECO_SRC)/tb/files.f
+	touch $@
+endif
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -242,15 +284,78 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb flow/eco.tcl flow/spef.tcl flo
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	IN_DB=$(BUILD)/route/route.odb OUT_DB=$@ $(call layout,flow/eco.tcl,$(@D)/eco.log)
 
+# ------------------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------------------
+
+# The changed registers of the patched RTL's netlist against the start's,
+# mapped onto the start's spare cells, routed with every other wire held and
+# spliced into the start's layout. No cell is added, moved or resized.
+ifneq ($(ECO_OF),)
+START_BUILD    ?= build/$(ECO_OF)
+START_DB       := $(START_BUILD)/final/final.odb
+START_NETLIST  := $(START_BUILD)/synth/$(TOP).v
+FINAL_IN       := $(BUILD)/metal_eco/eco.odb
+
+ifeq ($(START_BUILD),build/$(ECO_OF))
+$(START_DB): FORCE
+	$(if $(filter final,$(ECO_OF)),$(MAKE) --no-print-directory final-src)
+	$(MAKE) --no-print-directory REVISION=$(ECO_OF) final
+endif
+
+.PHONY: metal-eco
+
+metal-eco: $(FINAL_IN)
+
+$(BUILD)/metal_eco/inputs.sha: $(START_DB) $(START_NETLIST) $(BUILD)/synth/$(TOP).v scripts/write_netlist.tcl \
+                               scripts/eco_diff.py flow/metal_eco.tcl flow/eco_route.tcl scripts/def_splice.py \
+                               flow/def_to_db.tcl $(SETTINGS) $(TOOLS) FORCE
+	$(call hash,$(LAYOUT_VERSION))
+
+$(FINAL_IN): $(BUILD)/metal_eco/inputs.sha
+	IN_DB=$(START_DB) OUT_NETLIST=$(@D)/start.v $(call layout,scripts/write_netlist.tcl,$(@D)/netlist.log)
+	python3 scripts/eco_diff.py $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --routed $(@D)/start.v \
+	  --json $(@D)/changes.json --tcl $(@D)/changes.tcl $(START_NETLIST) $(BUILD)/synth/$(TOP).v \
+	  > $(@D)/diff.rpt; status=$$?; cat $(@D)/diff.rpt; exit $$status
+	IN_DB=$(START_DB) ECO_CHANGES=$(@D)/changes.tcl ECO_NETS=$(@D)/nets.txt ECO_LAYER=$(@D)/layer.txt \
+	  ECO_REPORT=$(@D)/eco.rpt OUT_DEF=$(@D)/edit.def $(call layout,flow/metal_eco.tcl,$(@D)/edit.log)
+	IN_DEF=$(@D)/edit.def ECO_NETS=$(@D)/nets.txt ECO_LAYER=$(@D)/layer.txt OUT_DEF=$(@D)/routed.def \
+	  $(call layout,flow/eco_route.tcl,$(@D)/route.log)
+	python3 scripts/def_splice.py --nets $(@D)/nets.txt --out $(@D)/eco.def $(@D)/edit.def $(@D)/routed.def
+	IN_DEF=$(@D)/eco.def OUT_DB=$@ $(call layout,flow/def_to_db.tcl,$(@D)/db.log)
+	cat $(@D)/eco.rpt
+
+# STATUS polls through updates on the patched RTL and the ECO's routed
+# netlist, and on release 1.2's RTL and routed netlist, which must fail
+STATUS_RTL      := $(RTL_LIST)
+STATUS_TB       := $(BENCH_TB)
+STATUS_NETLIST  := $(BUILD)/views/$(TOP).v
+STATUS_BAD_RTL  := $(if $(filter final,$(ECO_OF)),$(FINAL_SRC)/)rtl/files.f
+STATUS_BAD_DB   := $(START_DB)
+
+.PHONY: status-checks
+
+status-checks: $(STATUS_NETLIST)
+	$(MAKE) --no-print-directory status-poll status-poll-bad status-poll-netlist status-poll-netlist-bad
+else
+FINAL_IN       := $(BUILD)/eco/eco.odb
+endif
+
+include tests/status/status.mk
+
+ifeq ($(ECO_OF),final)
+VIEW_LIMITS    := signoff/bte_final.limits.toml
+endif
+
 final: $(BUILD)/final/final.odb
 
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb flow/finish.tcl flow/parasitics.tcl scripts/scale_spef.py \
+$(BUILD)/final/inputs.sha: $(FINAL_IN) flow/finish.tcl flow/parasitics.tcl scripts/scale_spef.py \
                            flow/report_timing.tcl flow/report_acs.tcl scripts/clock_report.tcl $(SDC) $(SETTINGS) \
                            $(TOOLS) FORCE
 	$(call hash,$(LAYOUT_VERSION))
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha
-	IN_DB=$(BUILD)/eco/eco.odb OUT_DB=$@ $(call layout,flow/finish.tcl,$(@D)/finish.log)
+	IN_DB=$(FINAL_IN) OUT_DB=$@ $(call layout,flow/finish.tcl,$(@D)/finish.log)
 	cat $(@D)/checks.rpt
 	head -8 $(@D)/acs_loop.rpt
 	head -1 $(@D)/scan_shift_setup.rpt
@@ -416,7 +521,7 @@ SCAN_STAGE   ?= place
 SCAN_DB      ?= $(BUILD)/$(SCAN_STAGE)/$(SCAN_STAGE).odb
 SCAN_DIR     := $(BUILD)/scan_flush/$(SCAN_STAGE)
 SCAN_NETLIST ?= $(SCAN_DIR)/$(SCAN_STAGE).v
-SCAN_CHAINS  ?= $(BUILD)/place/scan_chains.txt
+SCAN_CHAINS  ?= $(if $(ECO_OF),$(START_BUILD),$(BUILD))/place/scan_chains.txt
 SCAN_BENCH   := tests/scan/scan_flush_tb.sv
 SCAN_LENGTHS := awk '{count[$$1]++} END {for (chain in count) printf "+length_%d=%d ", chain, count[chain]}'
 
@@ -565,9 +670,12 @@ include scripts/mutant.mk
 # command's verdict is its last line.
 .PHONY: signoff signoff-revision signoff-function-final own-checks
 
+# A metal-only ECO has no placement of its own: sign-off's frozen check holds
+# its cells to the start's, in place of the floorplan check.
 own-checks: gds
 	$(MAKE) --no-print-directory SCAN_STAGE=final scan-flush scan-flush-bad
-	$(MAKE) --no-print-directory reset-x reset-x-bad check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory reset-x reset-x-bad $(if $(ECO_OF),,check-floorplan check-floorplan-bad)
+	$(if $(ECO_OF),$(MAKE) --no-print-directory status-checks)
 	$(MAKE) --no-print-directory check-latency check-latency-bad
 	$(MAKE) --no-print-directory SPARE_STAGE=final spare-report spare-report-bad
 	cat $(BUILD)/final/checks.rpt $(BUILD)/final/timing_summary.rpt
@@ -576,13 +684,18 @@ own-checks: gds
 signoff-revision: own-checks views check-views idle-power gate-pulses-bad gate-mutants
 	signoff run $(SIGNOFF) --record -j $(FLOW_THREADS) --out build/signoff/bte_$(REVISION)
 
-# Both revisions, base then final. The final is signed off even when the
-# base is not, and the target fails if either does.
+# Both revisions, base then final, then release 1.2.1's ECO of each. Every
+# one is signed off even when an earlier one is not, and the target fails if
+# any does.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory REVISION=base signoff-revision || status=1; \
 	$(MAKE) --no-print-directory final-src && \
 	  $(MAKE) --no-print-directory REVISION=final signoff-revision || status=1; \
+	for revision in $(ECO_REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision eco-src && \
+	    $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; \
+	done; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -607,7 +720,16 @@ signoff-function-final:
 model-test:
 	python3 tests/test_model.py
 
-ci: model-test sram-lockstep sram-lockstep-bad gate-mutants intake-case intake-mutant signoff-function signoff-function-final ci-flow
+# The STATUS polls of release 1.2.1's ECOs on their patched RTL, and on
+# release 1.2's RTL, which they must reject
+ci-status:
+	for revision in $(ECO_REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision eco-src && \
+	    $(MAKE) --no-print-directory REVISION=$$revision status-poll status-poll-bad || exit 1; \
+	done
+
+ci: model-test sram-lockstep sram-lockstep-bad gate-mutants intake-case intake-mutant signoff-function signoff-function-final \
+    ci-status ci-flow
 
 clean:
 	rm -rf $(BUILD)

@@ -17,6 +17,9 @@ INTAKE_JOBS  ?= 8
 ifeq ($(REVISION),final)
 INTAKE_SOURCES := $(FINAL_SRC)/patched
 endif
+ifneq ($(ECO_OF),)
+INTAKE_SOURCES := $(ECO_SRC)/patched
+endif
 
 .PHONY: mutant-cases intake-case intake-mutant
 
