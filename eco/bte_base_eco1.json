@@ -59,11 +59,9 @@
       "+test=malformed",
       "+test=disable",
       "+test=axi",
-      "+test=long",
-      "+test=step",
-      "+test=toggle",
       "+test=long +status_poll",
-      "+test=step +status_poll +est_stall"
+      "+test=step +status_poll +est_stall",
+      "+test=toggle"
     ]
   },
   "spec": "doc/spec.rst",

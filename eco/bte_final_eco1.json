@@ -59,11 +59,9 @@
       "+test=malformed",
       "+test=disable",
       "+test=aid_axi",
-      "+test=long",
-      "+test=aid_step",
-      "+test=toggle",
       "+test=long +status_poll",
-      "+test=aid_step +status_poll +est_stall"
+      "+test=aid_step +status_poll +est_stall",
+      "+test=toggle"
     ]
   },
   "spec": "doc/spec.rst",
