@@ -333,10 +333,20 @@ STATUS_NETLIST  := $(BUILD)/views/$(TOP).v
 STATUS_BAD_RTL  := $(if $(filter final,$(ECO_OF)),$(FINAL_SRC)/)rtl/files.f
 STATUS_BAD_DB   := $(START_DB)
 
-.PHONY: status-checks
+.PHONY: status-checks eco-timing
 
 status-checks: $(STATUS_NETLIST)
 	$(MAKE) --no-print-directory status-poll status-poll-bad status-poll-netlist status-poll-netlist-bad
+
+# Slack at each changed register's input in the start's layout and in the ECO's
+eco-timing: $(BUILD)/final/final.odb flow/report_eco.tcl
+	IN_DB=$(START_DB) SPEF_DIR=$(START_BUILD)/final/spef ECO_CHANGES=$(BUILD)/metal_eco/changes.tcl \
+	  REPORT=$(BUILD)/final/eco_timing_start.rpt REPORT_LABEL="release 1.2" \
+	  $(call layout,flow/report_eco.tcl,$(BUILD)/final/eco_timing_start.log)
+	IN_DB=$< SPEF_DIR=$(BUILD)/final/spef ECO_CHANGES=$(BUILD)/metal_eco/changes.tcl \
+	  REPORT=$(BUILD)/final/eco_timing.rpt REPORT_LABEL="ECO" \
+	  $(call layout,flow/report_eco.tcl,$(BUILD)/final/eco_timing.log)
+	cat $(BUILD)/final/eco_timing_start.rpt $(BUILD)/final/eco_timing.rpt
 else
 FINAL_IN       := $(BUILD)/eco/eco.odb
 endif
@@ -675,7 +685,7 @@ include scripts/mutant.mk
 own-checks: gds
 	$(MAKE) --no-print-directory SCAN_STAGE=final scan-flush scan-flush-bad
 	$(MAKE) --no-print-directory reset-x reset-x-bad $(if $(ECO_OF),,check-floorplan check-floorplan-bad)
-	$(if $(ECO_OF),$(MAKE) --no-print-directory status-checks)
+	$(if $(ECO_OF),$(MAKE) --no-print-directory status-checks eco-timing)
 	$(MAKE) --no-print-directory check-latency check-latency-bad
 	$(MAKE) --no-print-directory SPARE_STAGE=final spare-report spare-report-bad
 	cat $(BUILD)/final/checks.rpt $(BUILD)/final/timing_summary.rpt
