@@ -500,3 +500,78 @@ the run or test that covers it.
      - Kept: a spare flip-flop on a built clock leaf keeps the tree's
        latency and hold when a fix uses it (section 8.7).
      - ``make idle-power``, R21
+
+Review of release 1.2 for release 1.2.1
+=======================================
+
+Release 1.2.1 answers the weakness listed with release 1.2, U-1; U-2 to
+U-7 are findings of the work on the fix itself. Each row names the run or
+test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U-1
+     - STATUS read 0 for one core cycle while stage B handed an update to
+       C1, in both revisions, so that software polling for idle could take
+       a running update for idle.
+     - Major
+     - B_BUSY is also set while an update waits for C1 (Interface
+       Specification, section 5.3), made on release 1.2's layouts by metal
+       and via masks alone (section 8.8).
+     - ``make status-checks`` on both ECOs, sign-off bench runs
+       ``long +status_poll`` and ``step +status_poll +est_stall``, R22
+   * - U-2
+     - A STATUS poll at a fixed phase never met the one-cycle gap in 1,601
+       reads of the workload case, because reads land only on AXI edges,
+       every fourth core cycle.
+     - Major
+     - The poll waits 0 to 3 AXI cycles at random between reads. On
+       release 1.2's RTL and routed netlists it fails 7 of 9 runs (base)
+       and 6 of 9 (final).
+     - ``make status-poll-bad``, ``make status-poll-netlist-bad``, R22
+   * - U-3
+     - Updates counted from the ports go wrong where the stream drops
+       malformed blocks, and after resets or enable changes.
+     - Minor
+     - Kept: the poll fails a run that shows any of these, so the random,
+       malformed, disable, toggle and reset cases are not polled. The rule
+       is tested on the workload, first, axi, long and step cases and the
+       final revision's aiding cases, with the estimate link free and
+       stalled.
+     - ``tests/status/status.mk``
+   * - U-4
+     - The router moved wires of nets that the ECO did not touch, whatever
+       their wire type.
+     - Major
+     - Every other net is held as special wiring while the changed nets
+       are routed, and their routing is spliced into the release's DEF.
+     - Sign-off ``frozen``, R22
+   * - U-5
+     - The abstract of a database read back from DEF listed the supply pins
+       first, and differed from the published one by that order.
+     - Minor
+     - The abstract writes supply pins after the signal pins, which leaves
+       release 1.2's abstracts unchanged.
+     - Sign-off ``rebuilt``, R22
+   * - U-6
+     - Sign-off takes at most twelve bench runs, and the poll's two runs
+       made fourteen.
+     - Minor
+     - The ECOs' bench runs the poll on the long case and with stalls on
+       the step case, in place of their plain runs.
+     - Sign-off ``design``, ``bench``, R22
+   * - U-7
+     - In the final revision the wire of ``c1_valid``, which gains a pin,
+       ran on Metal5, so the ECO changes Metal5 and Via4 there, two masks
+       more than in the base.
+     - Minor
+     - Kept: every net whose pins change is routed anew, since the router
+       can't extend a held wire.
+     - Sign-off ``frozen``, R22

@@ -430,3 +430,49 @@ Average in the receiver          13.6 mW      14.1 mW
 
 Idle power rose from 12.6 to 13.6 mW (base) and from 12.6 to 14.1 mW
 (final) against release 1.1; the 90 spare flip-flops take 0.54 mW of it.
+
+================
+11 Release 1.2.1
+================
+
+Release 1.2.1 fixes the STATUS gap of releases 1.0 to 1.2 in both revisions
+(Interface Specification, section 5.3) by a metal-only change of release
+1.2's layouts. The base layers of release 1.2 are kept: every cell, fill
+included, stands where release 1.2 placed it, and the change uses spare
+cells of group 40. Only the masks of the table below change. The outline,
+the pins and their shapes, the supply straps, the published abstract, the
+published clock latency and every port budget are those of release 1.2.
+
+=========  ==============================  ==================================
+Revision   Masks that change               Masks kept from release 1.2
+=========  ==============================  ==================================
+Base       Metal1, Via1, Metal2, Via2,     Every base layer, Via4, Metal5,
+           Metal3, Via3, Metal4            TopVia1, TopMetal1, TopVia2,
+                                           TopMetal2
+Final      Metal1, Via1, Metal2, Via2,     Every base layer, TopVia1,
+           Metal3, Via3, Metal4, Via4,     TopMetal1, TopVia2, TopMetal2
+           Metal5
+=========  ==============================  ==================================
+
+- Take the GDS, the netlist, the parasitics and the timing models of the
+  ECO builds, ``make REVISION=base_eco1 views`` and ``make
+  REVISION=final_eco1 views`` under ``build/base_eco1/views/`` and
+  ``build/final_eco1/views/``. The abstract equals the committed
+  ``views/siegenite_bte.lef`` and the constraints are unchanged.
+- The netlist differs from release 1.2's in one register's input: an AOI21
+  and an inverter of the spare group, ``spare_g40_a21oi_2_0`` and
+  ``spare_g40_inv_2_0``, now drive the D pin of ``status_b_busy``. The
+  other spare cells stay as they were and must be kept.
+- Software may take a STATUS read of 0 as idle, provided that no beat
+  completed a half in the two core cycles before the read.
+
+Timing and power stay those of release 1.2, as the table gives (run R22).
+
+===============================  ===========  ===========
+Figure                           Base         Final
+===============================  ===========  ===========
+Setup slack                      +0.577 ns    +0.234 ns
+Hold slack, fast                 +0.060 ns    +0.056 ns
+Power, sustained workload        61.3 mW      60.9 mW
+Idle power                       13.6 mW      14.1 mW
+===============================  ===========  ===========

@@ -1108,6 +1108,65 @@ fix uses stays outside the chains unless the fix also stitches it. Spare
 cells change no function: their outputs drive nothing, so equivalence,
 structure and the chains are those of the netlist without them.
 
+8.8 Metal-only ECO
+------------------
+
+Release 1.2.1 fixes the STATUS gap (section 12.1) in both revisions by a
+metal-only change of release 1.2's routed layouts. The build applies
+``eco/status_rtl.patch`` to a copy of each revision's sources
+(``REVISION=base_eco1`` and ``final_eco1``), synthesizes the copy and then
+changes the routed 1.2 database in five steps:
+
+1. ``scripts/eco_diff.py`` drives every register output, macro output and
+   input port of release 1.2's netlist and of the new netlist with the same
+   1,024 random bits, and compares every register, clock gate and macro
+   input and every output port. For each one that differs it tabulates
+   both cones over their joint support and writes the change as the old
+   input ORed with a cube, or ANDed with a clause, of at most two literals
+   taken from the support or from the old cone. It then finds, in a
+   netlist written from the routed database, the nets that carry each
+   literal, by the random bits first and by an exact truth table over the
+   support after. Any other form of change fails the step.
+2. ``flow/metal_eco.tcl`` takes the nearest spare group that holds the
+   cells (an AOI21 or OAI21, or a NAND2 or NOR2, then an inverter), wires
+   each literal to its net with the nearest pin, and moves the register's
+   input onto the inverter. The old wires of every net whose pins change
+   are removed.
+3. ``flow/eco_route.tcl`` reads that layout from DEF, makes every other net
+   special with its wires as fixed shapes, and routes the changed nets no
+   higher than the highest layer that their old wires used.
+4. ``scripts/def_splice.py`` puts their routing into the edited DEF, and the
+   finishing stage of the flow checks, extracts and reports it as it does
+   a new layout. Filler placement finds no free site.
+5. ``make eco-timing`` gives the slack at each changed input before and
+   after.
+
+No cell is added, removed, moved or resized. In both revisions one compare
+point changes, the D input of ``status_b_busy``, which becomes its old
+input ORed with ``c1_valid`` AND the core's synchronized reset. It maps onto
+the AOI21 and an inverter of spare group 40, between the scheduler and the
+traceback, and seven nets are routed: the two new ones, three signal nets
+that gain a pin and two tie nets that lose one. The table gives the figures
+of each revision:
+
+======================================  ==================  ==================
+Figure                                  Base                Final
+======================================  ==================  ==================
+Compare points                          24,861              26,892
+Spares' distance to the register        98.5 and 111.4 um   54.8 and 51.1 um
+Nearest pin of ``c1_valid``'s net       246.7 um            320.8 um
+Layers whose masks change               Metal1 to Metal4,   Metal1 to Metal5,
+                                        Via1 to Via3        Via1 to Via4
+Setup at the D pin, slow, before/after  4.852 / 4.404 ns    4.473 / 4.006 ns
+Hold at the D pin, fast, before/after   0.313 / 0.305 ns    0.391 / 0.356 ns
+======================================  ==================  ==================
+
+The masks above the table's layers are those of release 1.2, which each
+ECO's sign-off configuration holds under ``[frozen]`` together with the
+cells, the fill, the pins and the outline. The final revision changes
+Metal5 and Via4 as well, because the wire of ``c1_valid``, which gains a
+pin, ran on Metal5 in release 1.2 and is routed anew.
+
 =======================
 9 Power grid and layers
 =======================

@@ -44,6 +44,10 @@ R20    b622f6e   4      sign-off    +0.151   0        +0.150 / +0.065  0        
 R20    b622f6e   4      sign-off    +0.194   0        +0.192 / +0.060  0         0    968,204
 R21    5d63147   4      sign-off    +0.577   0        +0.218 / +0.060  0         0    916,091
 R21    5d63147   4      sign-off    +0.234   0        +0.206 / +0.056  0         0    968,204
+R22    3459491   4      sign-off    +0.577   0        +0.218 / +0.060  0         0    916,091
+R22    3459491   4      sign-off    +0.234   0        +0.206 / +0.056  0         0    968,204
+R22    3459491   4      sign-off    +0.577   0        +0.218 / +0.060  0         0    916,091
+R22    3459491   4      sign-off    +0.234   0        +0.206 / +0.056  0         0    968,204
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -83,6 +87,10 @@ final, and gave the layouts and figures of R19b.
 R21 signed off release 1.2, base row first, then final, from one ``make
 signoff`` of 5d63147. Its area is synthesis's, as for R19, since the spare
 cells join in the placement stage (22,535 um2 in either revision).
+
+R22 signed off release 1.2.1 from one ``make signoff`` of 3459491: release
+1.2's base and final revision again, then the ECO of each (rows in that
+order). The ECOs' area is that of their release, whose cells they keep.
 
 Records:
 
@@ -138,3 +146,7 @@ Records:
   overflow of six placement seeds before and after, the trials, the spare
   cells of both routed layouts, and one ``make signoff`` of both revisions
   from a clean clone with the release runs.
+- ``r22_release_1_2_1.rst``: release 1.2.1: the STATUS poll that fails on
+  release 1.2, the netlist difference, spare cells, nets, layers and timing
+  of both metal-only ECOs, and one ``make signoff`` of release 1.2 and both
+  ECOs from a clean clone with the release runs.

@@ -17,9 +17,40 @@ known-bit aiding and is built from the base's database as an ECO.
 The picture shows the routed base of release 1.2 (run R21, made by `make
 doc-pictures`): SRAM pairs face their channels, where most of the
 Metal5 wiring runs, the spine runs north to south, and the pass-through
-corridor crosses west to east between its two fenced stages.
+corridor crosses west to east between its two fenced stages. Release 1.2.1
+changes only seven nets of this layout, which the section Pictures shows.
 
 ## Status
+
+Release 1.2.1 of both revisions is signed off (run R22). It fixes the
+STATUS gap of releases 1.0 to 1.2 (interface specification, section 5.3)
+by a metal-only ECO of release 1.2's routed layouts, on release 1.2's spare
+cells, as `bte_base_eco1` and `bte_final_eco1`. One `make signoff
+FLOW_THREADS=8` of 3459491, from a clean clone beside the locked files
+with an empty build folder and an empty HOME, rebuilt both revisions of
+release 1.2 byte for byte and both ECOs, and gave **SIGNOFF PASS** for
+`bte_base`, `bte_final`, `bte_base_eco1` and `bte_final_eco1`. The release
+runs are listed under Releases. Excerpts are in `runs/r22_release_1_2_1.rst`.
+
+Each ECO keeps every cell of release 1.2, fill included, in its place, and
+sign-off's frozen check holds the base layers, the pins, their order, the
+outline and the masks above the change. The change is one AOI21 and one
+inverter of spare group 40 before the D pin of `status_b_busy`
+(specification, section 8.8).
+
+| Figure | `bte_base_eco1` | `bte_final_eco1` | Run |
+|---|---|---|---|
+| Changed compare points of the netlist | 1 of 24,861 | 1 of 26,892 | R22 `make metal-eco` |
+| Cells added, removed, moved or resized | none | none | R22 frozen |
+| Nets routed | 7 | 7 | R22 `make metal-eco` |
+| Masks that change | Metal1 to Metal4, Via1 to Via3 | Metal1 to Metal5, Via1 to Via4 | R22 frozen |
+| STATUS poll, patched RTL and routed netlist | 9 of 9 and 9 of 9 pass | 9 of 9 and 9 of 9 pass | R22 `make status-checks` |
+| STATUS poll, release 1.2's RTL and netlist | 7 and 7 of 9 reject | 6 and 6 of 9 reject | R22 `make status-checks` |
+| Setup, hold at the changed input | +4.404 ns, +0.305 ns (1.2: +4.852, +0.313) | +4.006 ns, +0.356 ns (1.2: +4.473, +0.391) | R22 `make eco-timing` |
+| Setup, hold, whole block | +0.577 ns, +0.060 ns fast (1.2: the same) | +0.234 ns, +0.056 ns fast (1.2: the same) | R22 slack |
+| Power, sustained workload | 61.315 mW (1.2: 61.314 mW) | 60.907 mW (1.2: 60.906 mW) | R22 power |
+| Abstract | equal to the published one | equal | R22 rebuilt |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | R22 |
 
 Release 1.2 of both revisions is signed off (run R21). One `make signoff
 FLOW_THREADS=8` of 5d63147, from a clean clone beside the locked files with
@@ -177,9 +208,15 @@ Known weaknesses, not fixed:
   14.07 mW in the final revision, of which the 90 spare flip-flops take
   0.54 mW; the base's is 0.327 of release 1.0's, against a limit of a
   third (R21).
-- STATUS reads zero for one cycle between stage B and C1, in both releases,
-  so software that polls STATUS for idle can take a running update for
-  idle. The idle case waits before each drain.
+- Releases 1.0 to 1.2 read STATUS as zero for one cycle between stage B
+  and C1, in both revisions, so software that polls STATUS for idle can
+  take a running update for idle. Release 1.2.1 fixes it. The STATUS poll
+  counts updates at the ports and so runs only on cases without malformed
+  blocks, resets or enable changes, and on release 1.2 two or three of its
+  nine runs a revision miss the one-cycle gap by their read phase (R22).
+- `make spare-report` on an ECO's layout still counts the AOI21 and the
+  inverter of group 40 that the ECO uses as spares, since it tells spares
+  by name (R22).
 - Placement and setup repair insert 9,294 buffers in the base, 970 more
   than in release 1.0, since the published pin places were chosen for
   release 1.0's netlist. Most are forced by Liberty's fanout limit of 8, and
@@ -241,7 +278,8 @@ bench, coverage, mutants), synthesis, floorplan, scan swap, power grid and
 placement of the base with their own checks, the floorplan check and its
 failing case, equivalence of the synthesized netlist to the RTL, the early
 sign-off on the placed design, and the spare cells' report on it with its
-failing case. Other targets:
+failing case, and the STATUS poll of both ECOs on their patched RTL and on
+release 1.2's RTL, which it must reject. Other targets:
 
 | Target | Result |
 |---|---|
@@ -251,7 +289,7 @@ failing case. Other targets:
 | `make gds` | clock trees, routing, repair on the routed database, fill and `build/base/final/final.gds` |
 | `make views` | hand-off views of a revision under `build/REVISION/views/` (GDS, LEF, SPEF and functional Liberty at three corners, shift Liberty at slow and fast, netlist, one plain SDC a mode and corner) |
 | `make check-views` | the standalone SDCs and the Liberty views against the project's constraints and budgets, each with its failing case |
-| `make signoff` | both revisions, base then final: everything to GDS, the own checks with their failing cases (scan flush of the final netlist, four-state reset runs, floorplan, clock latency and SRAM lead, spare cells), the views and their checks, the idle-power run with its pulse check, the tied-gate case and the held-enable runs, and `signoff run` on the revision's configuration |
+| `make signoff` | both revisions, base then final, then both ECOs of release 1.2.1: everything to GDS, the own checks with their failing cases (scan flush of the final netlist, four-state reset runs, floorplan, clock latency and SRAM lead, spare cells), the views and their checks, the idle-power run with its pulse check, the tied-gate case and the held-enable runs, and `signoff run` on the revision's configuration |
 | `make idle-power` | idle power, update energy and receiver averages of a revision from its views, and the pulse count of every clock gate against the specification's table, under `build/REVISION/power/` |
 | `make idle-power-ref REF_BUILD=DIR` | the same on another build of the revision, such as release 1.0's `build/REVISION` folder after its `make views` |
 | `make gate-pulses-bad` | the pulse check on a copy of the netlist with one gate's enable tied high, which it must reject |
@@ -262,6 +300,10 @@ failing case. Other targets:
 | `make mutant-cases` | the case `full_queue` from `tests/cases/gen_mutant_cases.py` |
 | `make final-src` | the final revision's sources, `rtl/` and `tb/` with the patches of `eco/`, under `build/final/src/` |
 | `make REVISION=final TARGET` | any target above for the final revision, under `build/final/` |
+| `make REVISION=base_eco1 eco-src` | release 1.2.1's sources, a revision's sources with `eco/status_rtl.patch` and `eco/status_tb.patch`, under `build/base_eco1/src/` (`final_eco1` for the final revision) |
+| `make REVISION=base_eco1 metal-eco` | the metal-only ECO on release 1.2's routed base: the changed registers of the two netlists, the spare cells they map onto and the routed change, under `build/base_eco1/metal_eco/`; `final`, `gds`, `views` and `signoff-revision` follow as for the revisions |
+| `make REVISION=base_eco1 status-checks` | the STATUS poll on the patched RTL and the ECO's routed netlist, and on release 1.2's RTL and routed netlist, which it must reject |
+| `make REVISION=base_eco1 eco-timing` | setup and hold at each changed input, in release 1.2's layout and in the ECO's |
 | `make global-route` | the route stage to the end of global route, for the congestion map (`scripts/congestion_map.py`) |
 | `make PLACE_SEED=N global-route` | placement with the placer's seed N, the clock trees and global route under `build/REVISION/seeds/N` (seed 1, the placer's default, is the released layout's) |
 | `make seed-table` | global route of seeds 1 to 3 (`SEEDS` to change them) and the table of overflowing edges; fails where a seed overflows |
@@ -284,12 +326,12 @@ their versions and the step that each runs.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the base revision, one module per file, top `siegenite_bte` |
-| `eco/` | the final revision's RTL and testbench patches and its design file |
+| `eco/` | the final revision's RTL and testbench patches, release 1.2.1's STATUS patches, and the design files of the final revision and both ECOs |
 | `tb/`, `model/`, `tests/` | testbench with its SRAM model, bit-exact reference model, generated cases |
 | `constraints/` | the SDC of both modes, `func` and `scan_shift` |
-| `flow/`, `scripts/` | layout stages, the final revision's first stage, views, and the project's own checks |
+| `flow/`, `scripts/` | layout stages, the final revision's first stage, the metal-only ECO, views, and the project's own checks |
 | `tools/` | tool command lines, synthesis script, versions |
-| `signoff/` | sign-off configuration of both revisions and the locked limits |
+| `signoff/` | sign-off configuration of both revisions and both ECOs, and the locked limits |
 | `views/` | the published LEF abstract, which both revisions must rebuild unchanged |
 | `doc/` | specification, interface specification, integration notes, review table |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -323,11 +365,23 @@ Lanes 0 and 2 take the inner parts of the window channels and the traceback
 the north of the spine, and the register group, which holds the aiding
 masks, has grown.
 
+![Routed change of the base's ECO](doc/images/bte_base_eco1.png)
+
+`make eco-pictures` draws the seven nets that release 1.2.1's ECO routed in
+each revision, over the cells around their pins, from the DEF of the ECO's
+routing session, which holds no other wire (R22). In the base, `c1_valid`'s
+net runs from the scheduler at the top left to spare group 40 at the bottom
+right, where the AOI21 and the inverter meet the reset and the old input of
+`status_b_busy`.
+
+![Routed change of the final revision's ECO](doc/images/bte_final_eco1.png)
+
 ## Releases
 
 The repository carries only its main branch, so each release is named by
 its commit and by the run that signed it off. Where a clone has the tags
-`v1.0.1`, `v1.1` and `v1.2`, they point at the release commits below.
+`v1.0.1`, `v1.1`, `v1.2` and `v1.2.1`, they point at the release commits
+below.
 
 | Release | Release commit | Signed-off sources | Sign-off run | Change |
 |---|---|---|---|---|
@@ -367,11 +421,23 @@ README's pictures, and the release commit holds `runs/signoff.csv` as the
 two `--record` runs wrote it. The specification's gate table, which the
 pulse check reads, is unchanged.
 
+For 1.2.1 one `make signoff FLOW_THREADS=8` of 3459491 ran in one piece
+from a clean clone beside the locked files, with an empty HOME, and gave
+SIGNOFF PASS for `bte_base` and `bte_final`, whose layouts are those of R21
+byte for byte, and for `bte_base_eco1` and `bte_final_eco1` (R22).
+The same clone then passed `signoff run --release` for all four
+configurations, one after the other: `bte_base_eco1` (32 checks),
+`bte_final_eco1` (32), `bte_base` (31) and `bte_final` (32). The commits
+after 3459491 change only documents and add the make target of the ECO
+pictures, and the release commit holds `runs/signoff.csv` as the four
+`--record` runs wrote it, with the rows of release 1.2 unchanged.
+
 A release holds the base's RTL in `rtl/`, the final revision's RTL and
 testbench patches in `eco/`, the testbench and reference model, the
 constraints of both modes, the scripts that build both revisions to GDS and
 to the hand-off views, the published abstract in `views/`, and both
-sign-off configurations with the locked limits. It holds no layout data:
+sign-off configurations with the locked limits; from 1.2.1 also the STATUS
+patches and the ECOs' configurations. It holds no layout data:
 chip integration builds the views with `make views` and `make
 REVISION=final views`, which write them under `build/base/views/` and
 `build/final/views/`, as the integration notes describe. The items under
