@@ -184,10 +184,11 @@ written it::
 
     SIGNOFF PASS bte_base_eco1: 32 passed; not applicable: levels, faults
     SIGNOFF PASS bte_final_eco1: 32 passed; not applicable: levels, faults
-    SIGNOFF PASS bte_base: BASE_RELEASE
-    SIGNOFF PASS bte_final: FINAL_RELEASE
+    SIGNOFF PASS bte_base: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS bte_final: 32 passed; not applicable: levels, faults
 
-The DRC check took 883 s in the base ECO's release run, against 2,272 s in
+The four runs took 14.9, 14.0, 11.5 and 13.4 minutes. The DRC check took
+883 s in the base ECO's release run, against 2,272 s in
 ``make signoff``, where the other checks ran beside it.
 
 Not done
