@@ -389,6 +389,7 @@ below.
 | 1.0.1 | b464aee | 082e5e7 | R17 | plain SDCs a mode and corner, shift-mode Liberty, SRAM model lockstep test, IR drop at the chip's feed points, equivalence record, pictures; layouts, abstract and published latency unchanged |
 | 1.1 | 3200eb0 | 1cc52d1 (base also 0b44311) | R19 | 69 clock gates for power, sustained power 62.3 and 60.7 mW, idle power 0.30 and 0.28 of 1.0's; pins, abstract, published latency and timing targets unchanged, layouts new |
 | 1.2 | 9307bd9 | 5d63147 | R21 | 90 groups of spare cells in both revisions, no global-route overflow over placement seeds 1 to 6 of the base and 1 to 5 of the final revision; pins, abstract, published latency and every target of 1.1 kept, layouts new |
+| 1.2.1 | 3f8480c | 3459491 | R22 | the STATUS gap fixed in both revisions as metal-only ECOs of 1.2's layouts on its spare cells (`bte_base_eco1`, `bte_final_eco1`); base layers, pins, abstract, upper masks and every figure of 1.2 kept |
 
 For releases 1.0 and 1.0.1 one clean `make signoff` from the signed-off
 sources gave SIGNOFF PASS for both revisions. For 1.1 its two halves ran
