@@ -12,8 +12,27 @@ if {$sdc_mode ni {func scan_shift}} {
   error "siegenite_bte.sdc: unknown mode $sdc_mode"
 }
 
-set core_period 6.982
-set axi_period  13.964
+# The speed grade comes from SDC_GRADE: 143 for 143.22 MHz (seven times the
+# 20.46 MHz sample clock), 164 for 163.68 MHz (eight times); 143 when unset.
+# The port budgets keep each neighbor's share of the core period.
+set sdc_grade 143
+if {[info exists ::env(SDC_GRADE)] && $::env(SDC_GRADE) ne ""} {
+  set sdc_grade $::env(SDC_GRADE)
+}
+switch -- $sdc_grade {
+  143 {
+    set core_period 6.982
+    array set budget {corr 2.8 est 3.5 axi 6.3 pt 3.1}
+  }
+  164 {
+    set core_period 6.109
+    array set budget {corr 2.45 est 3.06 axi 5.51 pt 2.71}
+  }
+  default {
+    error "siegenite_bte.sdc: unknown speed grade $sdc_grade"
+  }
+}
+set axi_period  [expr {2 * $core_period}]
 set scan_period 40.0
 
 # ------------------------------------------------------------------------------
@@ -90,37 +109,37 @@ set axi_scan_out   [get_ports {scan_out[7]}]
 
 if {$sdc_mode eq "func"} {
   # Correlation link
-  set_input_delay  {*}$core_outside -max 2.8 $corr_inputs
+  set_input_delay  {*}$core_outside -max $budget(corr) $corr_inputs
   set_input_delay  {*}$core_outside -min 0.0 $corr_inputs
-  set_output_delay {*}$core_outside -max 2.8 $corr_outputs
+  set_output_delay {*}$core_outside -max $budget(corr) $corr_outputs
   set_output_delay {*}$core_outside -min 0.0 $corr_outputs
 
   # Estimate link
-  set_input_delay  {*}$core_outside -max 3.5 $est_inputs
+  set_input_delay  {*}$core_outside -max $budget(est) $est_inputs
   set_input_delay  {*}$core_outside -min 0.0 $est_inputs
-  set_output_delay {*}$core_outside -max 3.5 $est_outputs
+  set_output_delay {*}$core_outside -max $budget(est) $est_outputs
   set_output_delay {*}$core_outside -min 0.0 $est_outputs
 
   # AXI4-Lite
-  set_input_delay  {*}$axi_outside -max 6.3 $axi_inputs
+  set_input_delay  {*}$axi_outside -max $budget(axi) $axi_inputs
   set_input_delay  {*}$axi_outside -min 0.0 $axi_inputs
-  set_output_delay {*}$axi_outside -max 6.3 $axi_outputs
+  set_output_delay {*}$axi_outside -max $budget(axi) $axi_outputs
   set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 
   # Pass-through bus
-  set_input_delay  {*}$core_outside -max 3.1 $pt_inputs
+  set_input_delay  {*}$core_outside -max $budget(pt) $pt_inputs
   set_input_delay  {*}$core_outside -min 0.0 $pt_inputs
-  set_output_delay {*}$core_outside -max 3.1 $pt_outputs
+  set_output_delay {*}$core_outside -max $budget(pt) $pt_outputs
   set_output_delay {*}$core_outside -min 0.0 $pt_outputs
 
   # Scan ports, held to the estimate link's budget of the south edge
-  set_input_delay  {*}$core_outside -max 3.5 $core_scan_in
+  set_input_delay  {*}$core_outside -max $budget(est) $core_scan_in
   set_input_delay  {*}$core_outside -min 0.0 $core_scan_in
-  set_output_delay {*}$core_outside -max 3.5 $core_scan_out
+  set_output_delay {*}$core_outside -max $budget(est) $core_scan_out
   set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-  set_input_delay  {*}$axi_outside  -max 3.5 $axi_scan_in
+  set_input_delay  {*}$axi_outside  -max $budget(est) $axi_scan_in
   set_input_delay  {*}$axi_outside  -min 0.0 $axi_scan_in
-  set_output_delay {*}$axi_outside  -max 3.5 $axi_scan_out
+  set_output_delay {*}$axi_outside  -max $budget(est) $axi_scan_out
   set_output_delay {*}$axi_outside  -min 0.0 $axi_scan_out
 } else {
   # Scan chains, 0 to 6 on the core clock and 7 on the AXI clock
