@@ -22,6 +22,9 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set ::env(SDC_MODE) func
 read_sdc $sdc_file
+if {$repair_test_bypass} {
+  unset_case_analysis [get_ports test_mode]
+}
 set_corner_rc
 set_dont_use $dont_use_cells
 
@@ -245,6 +248,9 @@ detailed_placement
 
 # Port budgets now count from the mean arrival at the registers
 read_sdc $sdc_file
+if {$repair_test_bypass} {
+  unset_case_analysis [get_ports test_mode]
+}
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

@@ -117,6 +117,9 @@ if {$macro_faults > 0} {
 # The flow leaves scan_en free, so that its net gets a buffer tree and the
 # shift paths are timed; each sign-off mode holds it by case analysis.
 unset_case_analysis [get_ports scan_en]
+if {$repair_test_bypass} {
+  unset_case_analysis [get_ports test_mode]
+}
 
 # Synthesis buffers go, tie trees included, and each tied pin gets its own
 # tie cell next to it

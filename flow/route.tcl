@@ -27,6 +27,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 set ::env(SDC_MODE) func
 read_sdc $sdc_file
+if {$repair_test_bypass} {
+  unset_case_analysis [get_ports test_mode]
+}
 set_propagated_clock [all_clocks]
 set_corner_rc
 set_dont_use $dont_use_cells

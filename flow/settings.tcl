@@ -159,6 +159,22 @@ set setup_margin 0.0
 set hold_margin  0.05
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# 143 or 164, from SDC_GRADE as the constraints take it
+set speed_grade 143
+if {[info exists ::env(SDC_GRADE)] && $::env(SDC_GRADE) ne ""} {
+  set speed_grade $::env(SDC_GRADE)
+}
+
+# In shift mode the reset pins reach every clear through the synchronizers'
+# test bypass, bounded to one core period. At 163.68 MHz that bound is no
+# longer met without repair, so every repair step leaves test_mode free and
+# times those paths, where release 1.2 freed it only on the routed design.
+set repair_test_bypass [expr {$speed_grade == 164}]
+
+# ------------------------------------------------------------------------------
 # Corners and threads
 # ------------------------------------------------------------------------------
 
