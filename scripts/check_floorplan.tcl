@@ -48,6 +48,13 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
   set base_required      1
 }
 
+# The 163.68 MHz netlists are about 0.8% larger in the same outline, so the
+# speed grade keeps each revision's target with a band of 3 points
+if {[info exists ::env(SDC_GRADE)] && $::env(SDC_GRADE) eq "164"} {
+  set utilization_slack 3.0
+  set base_required     1
+}
+
 # Planned stack from north to south: group, west index, east index and
 # orientation. R0 has the pins on the bottom edge, MX on the top edge.
 set planned_stack {
