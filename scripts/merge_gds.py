@@ -58,7 +58,10 @@ def main():
 
     instances = sum(1 for _ in top.each_inst())
     shapes = sum(top.shapes(layer).size() for layer in layout.layer_indexes())
-    layout.write(args.out)
+    # Dates stay out of the stream, so that the same layout gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"merge_gds: {args.out}: {instances} instances, {shapes} shapes in {args.top}, "
           f"{len(list(top.called_cells()))} cells below it")
 
