@@ -12,15 +12,24 @@ SYNTH_THREADS ?= 8
 # Release 1.2.1's metal-only ECOs, base_eco1 and final_eco1, build from a
 # copy of their revision's sources with the status patches (make eco-src),
 # and start from that revision's routed database.
+# Release 1.3's speed grade, base_164 and final_164, builds from a copy of
+# its revision's sources with the STATUS fix and the speed patches, as a new
+# layout at the 163.68 MHz clocks (SDC_GRADE 164) inside the base's frozen
+# floorplan.
 REVISION      ?= base
 BUILD         := build/$(REVISION)
 FINAL_SRC     := build/final/src
 ECO_REVISIONS := base_eco1 final_eco1
 ECO_OF        := $(if $(filter $(REVISION),$(ECO_REVISIONS)),$(REVISION:_eco1=))
+GRADE_REVISIONS := base_164 final_164
+GRADE_OF      := $(if $(filter $(REVISION),$(GRADE_REVISIONS)),$(REVISION:_164=))
+VARIANT_OF    := $(ECO_OF)$(GRADE_OF)
+FAMILY        := $(if $(VARIANT_OF),$(VARIANT_OF),$(REVISION))
+SDC_GRADE     := $(if $(GRADE_OF),164,143)
 ECO_SRC       := $(BUILD)/src
 bench_runs     = $(shell python3 -c 'import json; print(" ".join(r.replace(" +", ",").lstrip("+") \
                    for r in json.load(open("$(1)"))["bench"]["plusargs"]))')
-ifneq ($(ECO_OF),)
+ifneq ($(VARIANT_OF),)
 SRC_DIR       := $(ECO_SRC)/
 SIGNOFF       := signoff/bte_$(REVISION).toml
 BENCH_RUNS     = $(call bench_runs,eco/bte_$(REVISION).json)
@@ -42,10 +51,13 @@ RTL_FILES := $(shell sed -e 's/\#.*//' -e 's://.*::' $(RTL_LIST) 2>/dev/null)
 SLOW_LIBS := $(shell printf 'source $(SETTINGS)\nputs $$lib_files\n' | tclsh)
 
 BENCH_RTL := $(RTL_LIST)
+ifneq ($(GRADE_OF),)
+BENCH_PERIOD := 6.109
+endif
 BENCH_TB  := $(SRC_DIR)tb/files.f
 BENCH_DIR := build/$(REVISION)/tb
 
-export FLOW_THREADS
+export FLOW_THREADS SDC_GRADE
 
 include tools/tools.mk
 
@@ -97,29 +109,33 @@ $(FINAL_SRC)/patched: $(FINAL_SRC)/inputs.sha
 	touch $@
 
 # ------------------------------------------------------------------------------
-# Metal-only ECO sources
+# Metal-only ECO and speed grade sources
 # ------------------------------------------------------------------------------
 
-# The STATUS fix of release 1.2.1, on the base's sources for base_eco1 and on
-# the final revision's patched copy for final_eco1
-STATUS_PATCHES := eco/status_rtl.patch eco/status_tb.patch
-ECO_START_SRC   = $(if $(filter final,$(ECO_OF)),$(FINAL_SRC)/)
+# The STATUS fix of release 1.2.1, on the base's sources for base_eco1 and
+# base_164, and on the final revision's patched copy for final_eco1 and
+# final_164; the speed grade's RTL changes after it (specification, change
+# record). Each revision's speed patch is made against its own sources.
+STATUS_PATCHES  := eco/status_rtl.patch eco/status_tb.patch
+SPEED_PATCHES   := $(if $(GRADE_OF),eco/speed_$(GRADE_OF).patch)
+VARIANT_PATCHES := $(STATUS_PATCHES) $(SPEED_PATCHES)
+ECO_START_SRC    = $(if $(filter final,$(VARIANT_OF)),$(FINAL_SRC)/)
 
-.PHONY: eco-src
+.PHONY: eco-src variant-src
 
-eco-src: $(ECO_SRC)/patched
+eco-src variant-src: $(ECO_SRC)/patched
 
-ifneq ($(ECO_OF),)
-$(ECO_SRC)/inputs.sha: $(if $(filter final,$(ECO_OF)),$(FINAL_SRC)/patched) rtl/files.f \
+ifneq ($(VARIANT_OF),)
+$(ECO_SRC)/inputs.sha: $(if $(filter final,$(VARIANT_OF)),$(FINAL_SRC)/patched) rtl/files.f \
                        $(shell sed -e 's/\#.*//' -e 's://.*::' rtl/files.f) tb/files.f $(wildcard tb/*) \
-                       $(STATUS_PATCHES) FORCE
+                       $(VARIANT_PATCHES) FORCE
 	$(call hash,$(REVISION) sources)
 
 $(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $@
 	mkdir -p $(ECO_SRC)
 	cp -r $(ECO_START_SRC)rtl $(ECO_START_SRC)tb $(ECO_SRC)/
-	for patch in $(STATUS_PATCHES); do \
+	for patch in $(VARIANT_PATCHES); do \
 	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	sed -i -e 's|^\($(FINAL_SRC)/\)\{0,1\}rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f
@@ -156,26 +172,38 @@ $(BUILD)/scan/units.rpt: $(BUILD)/scan/scan.odb flow/report_units.tcl
 # the base's floorplan and grid (pdn.odb) with the final netlist, the scan
 # swap follows, and placement starts from there; the later stages are the
 # base's. BASE_BUILD may name another build of the base with the same outline.
-ifeq ($(REVISION),final)
-BASE_BUILD     ?= build/base
+# The speed grade's final revision takes its own base's floorplan and grid.
+# Both speed grade revisions hold their macros to release 1.2's base layout.
+ifneq ($(filter $(REVISION),final final_164),)
+BASE_REVISION  := base$(if $(GRADE_OF),_164)
+BASE_BUILD     ?= build/$(BASE_REVISION)
 BASE_DB        := $(BASE_BUILD)/pdn/pdn.odb
-BASE_DEF       := $(BASE_BUILD)/final/final.def
+BASE_DEF       := $(if $(GRADE_OF),build/base/final/final.def,$(BASE_BUILD)/final/final.def)
 FLOORPLAN_FLOW := flow/final_floorplan.tcl
 PLACE_IN       := $(BUILD)/scan/scan.odb
-VIEW_LIMITS    := signoff/bte_final.limits.toml
+VIEW_LIMITS    := signoff/bte_$(REVISION).limits.toml
 else
+BASE_REVISION  :=
 BASE_DB        :=
-BASE_DEF       :=
+BASE_DEF       := $(if $(GRADE_OF),build/base/final/final.def)
 FLOORPLAN_FLOW := flow/floorplan.tcl
 FLOORPLAN_PINS := views/siegenite_bte.lef
 PLACE_IN       := $(BUILD)/pdn/pdn.odb
+ifneq ($(GRADE_OF),)
+VIEW_LIMITS    := signoff/bte_$(REVISION).limits.toml
+endif
 endif
 
-ifeq ($(REVISION)-$(BASE_BUILD),final-build/base)
+ifneq ($(BASE_REVISION),)
+ifeq ($(BASE_BUILD),build/$(BASE_REVISION))
 $(BASE_DB): FORCE
-	$(MAKE) --no-print-directory REVISION=base pdn
+	$(if $(GRADE_OF),$(MAKE) --no-print-directory REVISION=$(BASE_REVISION) variant-src)
+	$(MAKE) --no-print-directory REVISION=$(BASE_REVISION) pdn
+endif
+endif
 
-$(BASE_DEF): FORCE
+ifneq ($(BASE_DEF),)
+build/base/final/final.def: FORCE
 	$(MAKE) --no-print-directory REVISION=base final
 endif
 
@@ -351,7 +379,27 @@ else
 FINAL_IN       := $(BUILD)/eco/eco.odb
 endif
 
+# The speed grade has the STATUS fix in its RTL: its polls must pass on the
+# RTL and on the routed netlist
+ifneq ($(GRADE_OF),)
+STATUS_RTL      := $(RTL_LIST)
+STATUS_TB       := $(BENCH_TB)
+STATUS_NETLIST  := $(BUILD)/views/$(TOP).v
+endif
+
 include tests/status/status.mk
+
+# The speed grade's function is compared with release 1.2.1's RTL of its
+# revision, on the bench's runs and the full-queue case. No register stage
+# was added, so the traces must match cycle for cycle.
+ifneq ($(GRADE_OF),)
+SAME_MODE ?= cycles
+SAME_RUNS ?= $(BENCH_RUNS) test=full_queue
+build/$(GRADE_OF)_eco1/src/rtl/files.f: FORCE
+	$(MAKE) --no-print-directory REVISION=$(GRADE_OF)_eco1 eco-src
+endif
+
+include tests/grade/grade.mk
 
 ifeq ($(ECO_OF),final)
 VIEW_LIMITS    := signoff/bte_final.limits.toml
@@ -426,11 +474,29 @@ spare-report-bad: $(BUILD)/$(SPARE_STAGE)/$(SPARE_STAGE).odb scripts/spare_repor
 	    echo "a DEF without group $(SPARE_BAD_GROUP) rejected, as it must be"; \
 	fi
 
+# Spares that a metal-only ECO used, told by their connections
+include tests/spares/spares.mk
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
 timing: $(BUILD)/timing/timing_summary.rpt
+
+# Paths of a routed layout by class, at this revision's speed grade, in both
+# modes. CLASS_SOURCE names the final folder of another build, such as
+# release 1.2's layout timed at the speed grade's clocks.
+CLASS_SOURCE ?= $(BUILD)/final
+CLASS_DIR    ?= $(BUILD)/classes/$(subst /,_,$(CLASS_SOURCE))
+
+.PHONY: class-report
+
+class-report: $(CLASS_SOURCE)/final.odb flow/report_classes.tcl $(SDC)
+	@mkdir -p $(CLASS_DIR)
+	for mode in func scan_shift; do \
+	  IN_DB=$< SPEF_DIR=$(CLASS_SOURCE)/spef SDC_MODE=$$mode REPORT=$(CLASS_DIR)/$$mode.rpt \
+	    $(call layout,flow/report_classes.tcl,$(CLASS_DIR)/$$mode.log) || exit 1; \
+	done
 
 $(BUILD)/timing/timing_summary.rpt: $(BUILD)/place/place.odb flow/report_timing.tcl $(SDC)
 	@mkdir -p $(@D)
@@ -439,7 +505,7 @@ $(BUILD)/timing/timing_summary.rpt: $(BUILD)/place/place.odb flow/report_timing.
 # Utilization counts the scan-inserted netlist, before placement buffering.
 # The final revision's macros are also compared with the base's.
 check-floorplan: $(BUILD)/place/place.odb $(BASE_DEF)
-	REVISION=$(REVISION) BASE_DEF=$(BASE_DEF) IN_DB=$< NETLIST_DEF=$(BUILD)/scan/scan.def \
+	REVISION=$(FAMILY) BASE_DEF=$(BASE_DEF) IN_DB=$< NETLIST_DEF=$(BUILD)/scan/scan.def \
 	  $(call layout,scripts/check_floorplan.tcl,$(BUILD)/place/check_floorplan.log) \
 	  || { cat $(BUILD)/place/check_floorplan.log; exit 1; }
 	cat $(BUILD)/place/check_floorplan.log
@@ -447,7 +513,7 @@ check-floorplan: $(BUILD)/place/place.odb $(BASE_DEF)
 # The same check must fail on a placement with a turned macro, moved pins and
 # a changed outline
 check-floorplan-bad: $(BUILD)/place/place.odb $(BASE_DEF)
-	REVISION=$(REVISION) BASE_DEF=$(BASE_DEF) NETLIST_DEF=$(BUILD)/scan/scan.def \
+	REVISION=$(FAMILY) BASE_DEF=$(BASE_DEF) NETLIST_DEF=$(BUILD)/scan/scan.def \
 	  tests/cases/floorplan_bad/run.sh $(BUILD)/place/place.def $(BUILD)/floorplan_bad
 
 picture: $(BUILD)/place/place.png $(BUILD)/final/final.png
@@ -678,7 +744,7 @@ include scripts/mutant.mk
 # the hand-off views and the sign-off command's whole run, for one revision.
 # The own checks run first and stop the target if one fails; the sign-off
 # command's verdict is its last line.
-.PHONY: signoff signoff-revision signoff-function-final own-checks
+.PHONY: signoff signoff-revision signoff-function-final signoff-function-grade own-checks
 
 # A metal-only ECO has no placement of its own: sign-off's frozen check holds
 # its cells to the start's, in place of the floorplan check.
@@ -686,24 +752,31 @@ own-checks: gds
 	$(MAKE) --no-print-directory SCAN_STAGE=final scan-flush scan-flush-bad
 	$(MAKE) --no-print-directory reset-x reset-x-bad $(if $(ECO_OF),,check-floorplan check-floorplan-bad)
 	$(if $(ECO_OF),$(MAKE) --no-print-directory status-checks eco-timing)
+	$(if $(GRADE_OF),$(MAKE) --no-print-directory status-poll status-poll-netlist class-report)
 	$(MAKE) --no-print-directory check-latency check-latency-bad
 	$(MAKE) --no-print-directory SPARE_STAGE=final spare-report spare-report-bad
+	$(if $(ECO_OF),$(MAKE) --no-print-directory spare-report-used spare-report-used-bad)
+	$(if $(GRADE_OF),$(MAKE) --no-print-directory same-function same-function-bad)
 	cat $(BUILD)/final/checks.rpt $(BUILD)/final/timing_summary.rpt
 	sed -n '1,/^$$/p' $(BUILD)/final/clock.rpt
 
 signoff-revision: own-checks views check-views idle-power gate-pulses-bad gate-mutants
 	signoff run $(SIGNOFF) --record -j $(FLOW_THREADS) --out build/signoff/bte_$(REVISION)
 
-# Both revisions, base then final, then release 1.2.1's ECO of each. Every
-# one is signed off even when an earlier one is not, and the target fails if
-# any does.
+# Every level, or those that SIGNOFF_LEVELS names: both revisions of release
+# 1.2, base then final, release 1.2.1's ECO of each, then the speed grade of
+# each. Every one is signed off even when an earlier one is not, and the
+# target fails if any does.
+SIGNOFF_LEVELS ?= base final $(ECO_REVISIONS) $(GRADE_REVISIONS)
+
+# The revision's patched copy of the sources, where it has one
+.PHONY: sources
+sources: $(if $(VARIANT_OF),$(ECO_SRC)/patched,$(if $(filter final,$(REVISION)),$(FINAL_SRC)/patched))
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory REVISION=base signoff-revision || status=1; \
-	$(MAKE) --no-print-directory final-src && \
-	  $(MAKE) --no-print-directory REVISION=final signoff-revision || status=1; \
-	for revision in $(ECO_REVISIONS); do \
-	  $(MAKE) --no-print-directory REVISION=$$revision eco-src && \
+	for revision in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision sources && \
 	    $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; \
 	done; \
 	exit $$status
@@ -730,15 +803,28 @@ signoff-function-final:
 model-test:
 	python3 tests/test_model.py
 
+# The speed grade's RTL and bench are its revision's with the STATUS fix and
+# the speed patches
+signoff-function-grade:
+	for revision in $(GRADE_REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision sources && \
+	    $(MAKE) --no-print-directory REVISION=$$revision signoff-function || exit 1; \
+	done
+
 # The STATUS polls of release 1.2.1's ECOs on their patched RTL, and on
-# release 1.2's RTL, which they must reject
+# release 1.2's RTL, which they must reject, and of the speed grade's RTL
 ci-status:
 	for revision in $(ECO_REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision eco-src && \
 	    $(MAKE) --no-print-directory REVISION=$$revision status-poll status-poll-bad || exit 1; \
 	done
+	for revision in $(GRADE_REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision sources && \
+	    $(MAKE) --no-print-directory REVISION=$$revision status-poll || exit 1; \
+	done
 
 ci: model-test sram-lockstep sram-lockstep-bad gate-mutants intake-case intake-mutant signoff-function signoff-function-final \
+    signoff-function-grade \
     ci-status ci-flow
 
 clean:

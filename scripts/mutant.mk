@@ -17,7 +17,7 @@ INTAKE_JOBS  ?= 8
 ifeq ($(REVISION),final)
 INTAKE_SOURCES := $(FINAL_SRC)/patched
 endif
-ifneq ($(ECO_OF),)
+ifneq ($(VARIANT_OF),)
 INTAKE_SOURCES := $(ECO_SRC)/patched
 endif
 

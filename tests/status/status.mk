@@ -26,8 +26,8 @@ STATUS_BAD_DB     ?= $(BUILD)/final/final.odb
 # others on GPS L1, so every revision polls both systems with and without
 # stalls. The random runs are left out, because their malformed blocks upset
 # the count of halves.
-# The ECOs of release 1.2.1 take their revision's runs
-ifeq ($(REVISION:_eco1=),final)
+# The ECOs of release 1.2.1 and the speed grade take their revision's runs
+ifeq ($(FAMILY),final)
 STATUS_RUNS ?= test=aid_workload \
                test=aid_axi \
                test=aid_step \

@@ -1,0 +1,87 @@
+{
+  "top": "siegenite_bte",
+  "files": [
+    "build/base_164/src/rtl/bte_reset_sync.sv",
+    "build/base_164/src/rtl/bte_clock_gate.sv",
+    "build/base_164/src/rtl/bte_sram.sv",
+    "build/base_164/src/rtl/bte_passthru.sv",
+    "build/base_164/src/rtl/bte_intake.sv",
+    "build/base_164/src/rtl/bte_lag.sv",
+    "build/base_164/src/rtl/bte_acs_lane.sv",
+    "build/base_164/src/rtl/bte_sched.sv",
+    "build/base_164/src/rtl/bte_traceback.sv",
+    "build/base_164/src/rtl/bte_estimator.sv",
+    "build/base_164/src/rtl/bte_regs.sv",
+    "build/base_164/src/rtl/siegenite_bte.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.109,
+      "target_ns": 6.109
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 12.218,
+      "target_ns": 12.218
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bte_tb",
+    "files": [
+      "build/base_164/src/tb/bte_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=first",
+      "+test=malformed",
+      "+test=disable",
+      "+test=axi",
+      "+test=long +status_poll",
+      "+test=step +status_poll +est_stall",
+      "+test=toggle"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/bte_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/siegenite_bte.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "update_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
