@@ -32,10 +32,10 @@ place_options = -random_seed $(1)
 # Equivalence
 # ------------------------------------------------------------------------------
 
-# $(call reference,OUT_FILE): the RTL as the checker's reference, without the
+# $(call reference,OUT_FILE[,FILES]): the RTL, or FILES, as the checker's reference, without the
 # scan outputs that the netlist of a later stage rewires
 reference = gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G LANES=$(LANES) \
-              --remove-port scan_out --hierarchical --findings $(1).findings -o $(1) $(RTL_FILES)
+              --remove-port scan_out --hierarchical --findings $(1).findings -o $(1) $(if $(2),$(2),$(RTL_FILES))
 
 # $(call equivalence,WORK_DIR): the checker refuses links and inputs in its
 # own folder, so it runs in the real folder with its inputs in in/
