@@ -556,21 +556,45 @@ $(BUILD)/equiv/inputs.sha: $(BUILD)/synth/$(TOP).v $(RTL_LIST) $(RTL_FILES) $(EQ
                               $(TOOLS) FORCE
 	$(call hash,lanes $(LANES) $(SYNTH_VERSION) $(EQUIV_VERSION))
 
-# The netlist's copy loses the scan outputs, as the reference does
-$(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha
-	rm -rf $(@D)/in $@
-	mkdir -p $(@D)/in
-	$(call reference,$(@D)/in/ref.v)
-	cp -r $(BUILD)/synth/stages $(@D)/in/st
+# $(call equiv_run,DIR[,FILES]): the synthesized netlist against the RTL, or
+# FILES. The netlist's copy loses the scan outputs, as the reference does.
+define equiv_run
+	rm -rf $(1)/in $(1)/pass
+	mkdir -p $(1)/in
+	$(call reference,$(1)/in/ref.v,$(2))
+	cp -r $(BUILD)/synth/stages $(1)/in/st
 	sed -e 's/\bscan_out, //' -e 's/^  output \[7:0\] scan_out;/  wire [7:0] scan_out;/' \
-	  $(BUILD)/synth/$(TOP).v > $(@D)/in/net.v
-	grep -E '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.v.findings || true
-	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/in/ref.v.findings \
+	  $(BUILD)/synth/$(TOP).v > $(1)/in/net.v
+	grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.v.findings || true
+	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.v.findings \
 	  && echo dont_care || echo free); \
 	sed -e "s|@LIBS@|$(JOB_LIBS)|" -e "s|@THREADS@|$(FLOW_THREADS)|" -e "s|@GOLDEN_X@|$$golden_x|" \
-	  $(EQUIV_JOB) > $(@D)/job.yaml
-	$(call equivalence,$(@D))
-	touch $@
+	  $(EQUIV_JOB) > $(1)/job.yaml
+	$(call equivalence,$(1))
+	touch $(1)/pass
+endef
+
+$(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha
+	$(call equiv_run,$(@D))
+
+# The speed grade's netlist against release 1.2.1's RTL of its revision. The
+# speed patches change no register, so the registers pair as they do with
+# the grade's own RTL.
+ifneq ($(GRADE_OF),)
+RELEASE_RTL_LIST  := build/$(GRADE_OF)_eco1/src/rtl/files.f
+RELEASE_RTL_FILES  = $(shell sed -e 's/\#.*//' -e 's://.*::' $(RELEASE_RTL_LIST) 2>/dev/null)
+
+.PHONY: equiv-release
+
+equiv-release: $(BUILD)/equiv_release/pass
+
+$(BUILD)/equiv_release/inputs.sha: $(BUILD)/synth/$(TOP).v $(RELEASE_RTL_LIST) $(EQUIV_JOB) $(TOOLS) FORCE
+	$(call hash,lanes $(LANES) $(SYNTH_VERSION) $(EQUIV_VERSION) $(RELEASE_RTL_FILES) \
+	  $$(cat $(RELEASE_RTL_FILES) | sha256sum))
+
+$(BUILD)/equiv_release/pass: $(BUILD)/equiv_release/inputs.sha
+	$(call equiv_run,$(@D),$(RELEASE_RTL_FILES))
+endif
 
 JOB_LIBS = $(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')
 
@@ -756,7 +780,7 @@ own-checks: gds
 	$(MAKE) --no-print-directory check-latency check-latency-bad
 	$(MAKE) --no-print-directory SPARE_STAGE=final spare-report spare-report-bad
 	$(if $(ECO_OF),$(MAKE) --no-print-directory spare-report-used spare-report-used-bad)
-	$(if $(GRADE_OF),$(MAKE) --no-print-directory same-function same-function-bad)
+	$(if $(GRADE_OF),$(MAKE) --no-print-directory same-function same-function-bad equiv-release)
 	cat $(BUILD)/final/checks.rpt $(BUILD)/final/timing_summary.rpt
 	sed -n '1,/^$$/p' $(BUILD)/final/clock.rpt
 
