@@ -28,7 +28,7 @@ set_corner_rc
 read_corner_spefs $::env(SPEF_DIR)
 
 # Worst slack of every class, passing ones too, within this window in ns
-set slack_window 2.0
+set slack_window 4.0
 
 set class_names {resets pass-through ports {SRAM reads} {SRAM writes} {ACS loop} others}
 

@@ -51,6 +51,26 @@ $(PICTURE_IMAGES)/bte_final_units.png: $(PICTURE_FINAL)/final.def scripts/unit_p
 	python3 scripts/unit_picture.py $< --lef $(PICTURE_LEFS) --title 'bte_final placement' -o $@
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# The 163.68 MHz layouts of both revisions, from make REVISION=base_164 gds
+# and make REVISION=final_164 gds
+GRADE_PICTURES := $(foreach revision,base final,$(PICTURE_IMAGES)/bte_$(revision)_164_routed.png \
+                                                  $(PICTURE_IMAGES)/bte_$(revision)_164_units.png)
+
+.PHONY: grade-pictures
+
+grade-pictures: $(GRADE_PICTURES)
+
+$(PICTURE_IMAGES)/bte_%_164_routed.png: build/%_164/final/final.def scripts/layout_picture.tcl
+	$(routed_picture)
+
+$(PICTURE_IMAGES)/bte_%_164_units.png: build/%_164/final/final.def scripts/unit_picture.py
+	@mkdir -p $(@D)
+	python3 scripts/unit_picture.py $< --lef $(PICTURE_LEFS) --title 'bte_$*_164 units' -o $@
+
+# ------------------------------------------------------------------------------
 # Metal-only ECO
 # ------------------------------------------------------------------------------
 
