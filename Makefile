@@ -70,6 +70,7 @@ all: place
 
 include tools/sim.mk
 include tests/sram/sram.mk
+include tests/acs/acs.mk
 
 # ------------------------------------------------------------------------------
 # Content hashes
@@ -781,6 +782,7 @@ own-checks: gds
 	$(MAKE) --no-print-directory SPARE_STAGE=final spare-report spare-report-bad
 	$(if $(ECO_OF),$(MAKE) --no-print-directory spare-report-used spare-report-used-bad)
 	$(if $(GRADE_OF),$(MAKE) --no-print-directory same-function same-function-bad equiv-release)
+	$(if $(GRADE_OF),$(MAKE) --no-print-directory acs-compare acs-compare-mutant)
 	cat $(BUILD)/final/checks.rpt $(BUILD)/final/timing_summary.rpt
 	sed -n '1,/^$$/p' $(BUILD)/final/clock.rpt
 
@@ -836,7 +838,8 @@ signoff-function-grade:
 	done
 
 # The STATUS polls of release 1.2.1's ECOs on their patched RTL, and on
-# release 1.2's RTL, which they must reject, and of the speed grade's RTL
+# release 1.2's RTL, which they must reject, and the speed grade's STATUS
+# polls and ACS compare with its mutants
 ci-status:
 	for revision in $(ECO_REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision eco-src && \
@@ -844,7 +847,7 @@ ci-status:
 	done
 	for revision in $(GRADE_REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision sources && \
-	    $(MAKE) --no-print-directory REVISION=$$revision status-poll || exit 1; \
+	    $(MAKE) --no-print-directory REVISION=$$revision status-poll acs-compare acs-compare-mutant || exit 1; \
 	done
 
 ci: model-test sram-lockstep sram-lockstep-bad gate-mutants intake-case intake-mutant signoff-function signoff-function-final \
