@@ -17,6 +17,13 @@ set sdc_file   [file join [file dirname [info script]] .. constraints siegenite_
 set eco_rounds_max    3
 set eco_setup_margin  0.03
 
+# The speed grade's routed layouts came out of the tree and global route
+# with single paths near zero, such as a traceback product bit whose last
+# gate drove a long wire at 1 ns of slew, so repair aims for 0.1 ns there
+if {$speed_grade == 164} {
+  set eco_setup_margin 0.10
+}
+
 set_thread_count $flow_threads
 
 # ------------------------------------------------------------------------------

@@ -276,6 +276,31 @@ foreach {side lower upper} {west u_corr_sram_1 u_corr_sram_0 east u_corr_sram_3 
     [expr {$x0 / double([$block getDbUnitsPerMicron])}] [expr {$x1 / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Lane channel corners are kept clear at the speed grade. The lane nets
+# between a channel and the rest of the spine turn there, and spine cells
+# at the corner left too few vertical tracks for them.
+if {$lane_corner_reach > 0} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr {round($lane_corner_reach * $dbu)}]
+  set rise  [expr {round($lane_corner_rise * $dbu)}]
+  foreach {side upper lower} {west u_pm_sram_0 u_sv_sram_0 west u_pm_sram_1 u_sv_sram_1
+                              east u_pm_sram_2 u_sv_sram_2 east u_pm_sram_3 u_sv_sram_3} {
+    set upper_box [[$block findInst $upper.u_macro] getBBox]
+    set lower_box [[$block findInst $lower.u_macro] getBBox]
+    if {$side eq "west"} {
+      set x0 [$upper_box xMax]
+      set x1 [expr {$x0 + $reach}]
+    } else {
+      set x1 [$upper_box xMin]
+      set x0 [expr {$x1 - $reach}]
+    }
+    foreach y [list [$upper_box yMin] [$lower_box yMax]] {
+      set corner [odb::dbBlockage_create $block $x0 [expr {$y - $rise}] $x1 [expr {$y + $rise}]]
+      $corner setSoft
+    }
+  }
+}
+
 # Routability passes estimate congestion with the router's own layers and
 # adjustments
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max

@@ -174,6 +174,14 @@ if {[info exists ::env(SDC_GRADE)] && $::env(SDC_GRADE) ne ""} {
 # times those paths, where release 1.2 freed it only on the routed design.
 set repair_test_bypass [expr {$speed_grade == 164}]
 
+# Soft blockages in the spine beside each lane channel's four corners, in
+# um from the macro edge across and from the corner up and down; zero for
+# none. At 163.68 MHz the lane nets that turn round these corners and the
+# spine logic placed beside them overflowed the vertical edges there by one
+# track on 3 of 12 placement seeds of the final revision.
+set lane_corner_reach [expr {$speed_grade == 164 ? 36.0 : 0.0}]
+set lane_corner_rise  21.6
+
 # ------------------------------------------------------------------------------
 # Corners and threads
 # ------------------------------------------------------------------------------
