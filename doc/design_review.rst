@@ -575,3 +575,100 @@ test that covers it.
      - Kept: every net whose pins change is routed anew, since the router
        can't extend a held wire.
      - Sign-off ``frozen``, R22
+
+Review of the 163.68 MHz speed grade
+====================================
+
+Release 1.3 builds both revisions at 163.68 MHz. G-1 is the starting
+finding, release 1.2's layouts timed at the new clocks; G-2 to G-8 are
+findings of the work on the speed grade, and G-9 and G-10 answer the
+review of release 1.2.1. Each row names the run or test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G-1
+     - Release 1.2's layouts, timed at 6.109 ns, fail setup in 363 (base)
+       and 440 (final) endpoints, to -0.389 and -0.700 ns, all in the
+       lanes, lag products, traceback and scheduler.
+     - Major
+     - Both revisions are synthesized and laid out again for the new
+       clocks, with the changes of G-2 to G-4 (specification, section 14).
+     - ``make class-report``, sign-off ``slack``, R23
+   * - G-2
+     - The ACS compare of each state was a 16-bit ripple carry, and
+       synthesis shared the two candidate sums as one adder behind the
+       select, so the loop ran compare, select and add in series.
+     - Major
+     - The speed patches take the sign from a carry-save layer and a
+       parallel-prefix carry and select between both complete sums. No
+       register changes.
+     - ``make equiv-release``, ``make same-function``, ``make
+       acs-compare``, R23
+   * - G-3
+     - In shift mode the reset pins reach every clear through the
+       synchronizers' bypass within one core period. The flow timed the
+       bypass only on the routed design, and the final revision missed the
+       bound by 0.094 ns.
+     - Major
+     - At the speed grade every repair step from placement on leaves
+       ``test_mode`` free, so the bypass paths are repaired early.
+     - Sign-off ``slack`` in ``scan_shift``, ``make class-report``, R23
+   * - G-4
+     - The final revision overflowed global routing by one track at a lane
+       channel's corner on placement seeds 2 and 9 and at the west window's
+       mouth on seed 3.
+     - Major
+     - Soft blockages keep global placement out of the spine beside the
+       eight lane channel corners at the speed grade.
+     - ``make seed-table``, R23
+   * - G-5
+     - The high synthesis effort put the clock out of reach by its own
+       estimate, and synthesis then relaxed every path; the base closed at
+       +0.031 ns and the final revision missed by 0.199 ns.
+     - Minor
+     - Not kept: the speed grade synthesizes at the default effort.
+     - R23
+   * - G-6
+     - Sign-off's mutant run left a survivor in the new compare, a group
+       propagate stuck at 1 in one state of one lane, which no estimate
+       word of the locked testbench shows.
+     - Minor
+     - A testbench of the lane alone compares every decision with the
+       specification's difference and catches it.
+     - ``make acs-compare-mutant``, R23
+   * - G-7
+     - The speed grade's netlists are 0.8% larger, so the base fills 52.40%
+       of the frozen core with spares, above the base's band of 50 +- 2%.
+     - Minor
+     - The speed grade keeps each revision's target with a band of 3
+       points (specification, section 14.4).
+     - ``make check-floorplan``, R23
+   * - G-8
+     - The GDS held the date of its writing, so a rebuilt layout never
+       equalled an earlier one byte for byte.
+     - Minor
+     - The GDS is written without dates. Earlier GDS files are compared
+       with their dates cleared (``scripts/gds_hash.py``).
+     - R23
+   * - G-9
+     - ``make spare-report`` told spares by name, so on an ECO's layout it
+       counted the AOI21 and inverter that the ECO used as free.
+     - Minor
+     - A spare is used when an input has left the tie nets or its output
+       drives a load; the report lists used and free spares and measures
+       distances to free ones.
+     - ``make spare-report-used``, ``make spare-report-used-bad``, R23
+   * - G-10
+     - The ECO pictures hatched the cells over the 1-pixel nets, so the
+       change could not be followed by eye.
+     - Minor
+     - The pictures draw the cells as faint outlines and the ECO's nets
+       4 pixels wide in each layer's colour.
+     - ``make eco-pictures``

@@ -1463,6 +1463,19 @@ the rule of the Interface Specification, section 5.3. It is the patch
 revision's sources. Release 1.2's RTL stays as it is, and the change is made
 on release 1.2's layouts by metal and via masks alone (section 8.8).
 
+Release 1.3's speed grade changes the RTL of both revisions for timing
+alone. Its reason is the path report of release 1.2's layouts at 6.109 ns,
+in which the ACS loop failed by up to 0.354 ns and the compare of each
+state was a 16-bit ripple carry, with the two candidate sums shared as one
+adder behind the select. The patches ``eco/speed_base.patch`` and
+``eco/speed_final.patch``, which the build applies after the STATUS fix to
+a copy of each revision's sources, rewrite that compare as a carry-save
+layer and a parallel-prefix carry and select between both complete sums
+(section 14.3). They change no register, so every port and every SRAM pin
+behaves as in release 1.2.1 in every cycle, and the equivalence checker
+proves each speed grade netlist equal to release 1.2.1's RTL. Release
+1.2.1's RTL stays as it is.
+
 13 Power
 ========
 
@@ -1536,3 +1549,139 @@ and 0.278 (final) of release 1.0's. About 5 mW of it is the pass-through's
 flip-flops, ports and repeaters under the testbench's random words, and
 about 4.7 mW the clock tree from the root to the gates and to the 583
 flip-flops that run on the free clock (R18).
+
+=================================
+14 Speed grade at 163.68 MHz
+=================================
+
+The faster receiver runs the front end's sample clock of 20.46 MHz times
+eight. Both revisions are built for it as two further levels,
+``bte_base_164`` and ``bte_final_164``, with the function, outline, pins,
+pin order, macro placement, power grid, published abstract and published
+clock latency of release 1.2.1. The levels of releases 1.2 and 1.2.1 stay
+as they are.
+
+14.1 Clocks and budgets
+-----------------------
+
+The constraints take the grade from ``SDC_GRADE`` (143 or 164), which make
+sets for each level. Each neighbour keeps its share of the core period, so
+every port budget is scaled by 7/8, as the table gives.
+
+=======================  ============  ============
+Item                     143.22 MHz    163.68 MHz
+=======================  ============  ============
+core_clk period          6.982 ns      6.109 ns
+axi_clk period           13.964 ns     12.218 ns
+Correlation link         2.8 ns        2.45 ns
+Estimate link            3.5 ns        3.06 ns
+AXI4-Lite                6.3 ns        5.51 ns
+Pass-through, each way   3.1 ns        2.71 ns
+Scan ports in func       3.5 ns        3.06 ns
+Reset bound              6.982 ns      6.109 ns
+Scan shift               40 ns         40 ns
+=======================  ============  ============
+
+Uncertainty, derates, corners and the scan shift budget of 16 ns are those
+of section 10. The AXI clock is still the core clock divided by two with
+aligned rising edges, so the paths between the domains are one core period.
+
+14.2 SRAM clock lead
+--------------------
+
+The lead of section 8.5 moves the SRAM clock pin ahead of its own
+flip-flops. It adds to every read path and takes from every path into an
+SRAM input. At 6.109 ns the bounds are these, with the slow corner's 5.15
+to 5.46 ns access time and 5% OCV.
+
+- Hold into the SRAM inputs needs at least 0.75 ns at the slow corner, as
+  before. It does not depend on the period.
+- A read needs 5.46 x 1.05 = 5.73 ns of access, a short wire and about
+  0.3 ns of setup and uncertainty, against 6.109 ns plus the lead. On the
+  routed ``bte_base_164`` the worst read (``u_corr_sram_3``, mean lead
+  1.14 ns) has 0.774 ns of slack, so a read needs about 0.4 ns of lead.
+  At 6.982 ns a read needed none.
+- Address, enable and data setup are at most 0.97 ns (A_MEN and A_WEN at
+  the slowest slew) and come from flip-flops beside the SRAM. The worst
+  such path has 3.663 ns of slack, so the lead could grow by that much.
+- At the fast corner the earliest A_DOUT change comes about 1.85 ns after
+  the SRAM clock, so the lead stays below about 1.5 ns for hold at the
+  capture flip-flop.
+
+The window is therefore 0.75 to 1.5 ns, and hold still sets its lower end.
+The flow keeps release 1.2's target and check: a lead of 1.05 ns at the
+tree, and at least 0.75 ns at the slow corner on the final database
+(``make check-latency``).
+
+14.3 Changes
+------------
+
+Release 1.2's routed layouts, timed at 6.109 ns with their own extraction
+(``make REVISION=base_164 class-report CLASS_SOURCE=build/base/final``),
+fail setup in 363 endpoints (base) and 440 (final). Every one lies in the
+ACS lanes, the lag products, the traceback or the scheduler's fan-out into
+the lanes. The SRAM, port, pass-through and reset paths still pass.
+
+=================  =================  =================
+Class              Base, worst        Final, worst
+=================  =================  =================
+ACS loop           -0.354 ns (79)     -0.253 ns (44)
+Others             -0.389 ns (284)    -0.700 ns (396)
+SRAM reads         passes             passes
+SRAM writes        passes             passes
+Ports              passes             passes
+Pass-through       passes             passes
+Resets             passes             passes
+=================  =================  =================
+
+Their netlists were synthesized for 6.982 ns. The speed grade's changes,
+each with the path that gave its reason, are these.
+
+1. Synthesis for the new clock. The same RTL synthesized and laid out at
+   6.109 ns closed the base (+0.165 ns) and took the ACS loop from 5.853
+   to 5.083 ns register to register. The final revision missed by 0.112 ns
+   on the lag products and by 0.094 ns on the shift mode's reset bound.
+2. The shift mode's reset paths. In ``scan_shift`` the reset pins reach
+   every clear through the synchronizers' bypass, bounded to one core
+   period. The flow had timed the bypass only on the routed design, where
+   repair could no longer rebuild the buffer chains. At the speed grade
+   placement, the tree and global route leave ``test_mode`` free, and the
+   bound then had 0.94 and 1.34 ns of slack.
+3. The ACS compare. The compare of each state was a 16-bit ripple carry
+   (2.9 ns of the loop in the final revision), and synthesis had shared the
+   two candidate sums as one adder behind the select. The speed patches
+   (``eco/speed_base.patch`` and ``eco/speed_final.patch``) take the sign
+   of the three-operand difference from a carry-save layer and a
+   parallel-prefix carry, and select between both complete sums. Against
+   the same flow without them, the final revision's ACS loop went from
+   5.337 to 5.009 ns; the base's stayed near 5.24 ns.
+4. Routing margin and the last paths. Soft blockages at the lane
+   channels' corners (section 14.4) keep global routing free of overflow,
+   and repair on the routed database aims for 0.1 ns of setup slack at the
+   speed grade, where release 1.2 aims for 0.03 ns. In the base it changed
+   three cells on the path of one traceback product bit, whose last gate
+   drove a long wire at 1 ns of slew, and the worst path went from +0.038
+   to +0.134 ns.
+
+No register was added or removed, and no cycle changed. The released
+layouts have ACS loops of 5.045 ns (base) and 5.074 ns (final) register to
+register, still above the 4.9 ns of section 10.
+
+14.4 Floorplan
+--------------
+
+The speed grade's netlists are larger than release 1.2's: the base fills
+51.30% of the frozen core (52.40% with spares) against 51.61% with spares
+in release 1.2, and the final 54.85% (55.95%). The floorplan check keeps
+each revision's target of section 8.1 with a band of 3 points for the
+speed grade. Spares follow the plan of section 8.7.
+
+The lane channels' corners at the spine are the tightest vertical edges of
+the speed grade. Lane 3's cells grew from 59,119 to 62,947 um2, and the lane
+nets that turn round the SRAM corners met spine logic packed beside them:
+the final revision overflowed one vertical Metal2 edge there by one track on
+placement seeds 2 and 9 of 1 to 12 (and the west window's mouth on seed 3).
+At the speed grade a soft blockage of 36 x 43.2 um stands in the spine at
+each of the eight corners where a lane channel opens, 12,400 um2 in all,
+which global placement leaves to the routing; legal placement may still
+put a few cells there. Release 1.2's levels are placed as before.
