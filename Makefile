@@ -452,7 +452,8 @@ SPARE_DISTANCE_MAX := 200
 SPARE_STAGE        ?= final
 SPARE_DEF          := $(BUILD)/$(SPARE_STAGE)/$(SPARE_STAGE).def
 SPARE_REPORT        = python3 scripts/spare_report.py --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-                        --groups $(SPARE_GROUPS) --mix $(SPARE_MIX) --max-distance $(SPARE_DISTANCE_MAX)
+                        --groups $(SPARE_GROUPS) --mix $(SPARE_MIX) --max-distance $(SPARE_DISTANCE_MAX) \
+                        --clock-port clk --clock-port axi_clk
 
 .PHONY: spare-report spare-report-bad
 

@@ -94,7 +94,7 @@ def read_nets(text, def_file):
     return members, uses
 
 
-def uses_of(name, cell_pins, pin_net, members, uses, tie_nets):
+def uses_of(name, cell_pins, pin_net, members, clock_nets, tie_nets):
     reasons = []
     for pin, direction in sorted(cell_pins.items()):
         net = pin_net.get((name, pin))
@@ -103,7 +103,7 @@ def uses_of(name, cell_pins, pin_net, members, uses, tie_nets):
         if direction == "INPUT":
             if net is None:
                 reasons.append("{} open".format(pin))
-            elif net in tie_nets or (pin in CLOCK_PINS and uses[net] == "CLOCK"):
+            elif net in tie_nets or (pin in CLOCK_PINS and net in clock_nets):
                 continue
             else:
                 reasons.append("{} on {}".format(pin, net))
@@ -130,6 +130,8 @@ def main():
     parser.add_argument("--max-distance", type=float, required=True,
                         help="largest distance in um from a unit's cell to a free spare of each type")
     parser.add_argument("--all-free", action="store_true", help="fail where any spare gate is used")
+    parser.add_argument("--clock-port", action="append", default=[],
+                        help="a clock port, whose net a spare flip-flop's clock pin may hang on")
     args = parser.parse_args()
 
     mix = parse_mix(args.mix)
@@ -182,6 +184,12 @@ def main():
 
     # Spare gates in use
     members, uses = read_nets(text, args.def_file)
+
+    # Before the trees are built the flip-flops hang on the clock ports' own
+    # nets, which the DEF marks as signals
+    clock_nets = {net for net, pins_on_net in members.items()
+                  if uses[net] == "CLOCK"
+                  or any(inst == "PIN" and pin in args.clock_port for inst, pin in pins_on_net)}
     pin_net = {}
     tie_nets = set()
     for net, connections in members.items():
@@ -194,7 +202,7 @@ def main():
     free = defaultdict(list)            # type -> [(x, y)]
     for kind, entries in spares.items():
         for x, y, name, master in entries:
-            reasons = uses_of(name, pins[master], pin_net, members, uses, tie_nets)
+            reasons = uses_of(name, pins[master], pin_net, members, clock_nets, tie_nets)
             if reasons:
                 used[name] = reasons
             else:
