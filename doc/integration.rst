@@ -476,3 +476,54 @@ Hold slack, fast                 +0.060 ns    +0.056 ns
 Power, sustained workload        61.3 mW      60.9 mW
 Idle power                       13.6 mW      14.1 mW
 ===============================  ===========  ===========
+
+==============
+12 Release 1.3
+==============
+
+Release 1.3 adds a speed grade of both revisions at 163.68 MHz,
+``bte_base_164`` and ``bte_final_164``, for the receiver whose front end
+runs its 20.46 MHz sample clock times eight. The grade is a block of its
+own layout with the outline, the pins and their shapes, the pin order, the
+macro placement, the supply straps and the published abstract of release
+1.2.1; both speed grade revisions write the committed
+``views/siegenite_bte.lef`` unchanged. The levels of releases 1.2 and 1.2.1
+are unchanged, and a chip at 143.22 MHz keeps their views.
+
+- ``clk`` runs at 163.68 MHz (6.109 ns) and ``axi_clk`` at 81.84 MHz
+  (12.218 ns), divided by two outside the block with its rising edges
+  aligned to every other ``clk`` edge, as before. Scan shift stays at
+  25 MHz.
+- Each neighbour keeps its share of the period, so the budgets outside the
+  block are 2.45 ns on the correlation link, 3.06 ns on the estimate link
+  and the scan ports, 5.51 ns on AXI4-Lite and 2.71 ns on each side of the
+  pass-through bus, all in ``func``. The pass-through keeps exactly two
+  register stages.
+- The published clock latency is that of section 4, 1.90 ns at the slow
+  corner and 0.80 ns at the fast one; both trees of both speed grade
+  revisions keep within 0.1 ns of it (table below).
+- The function is release 1.2.1's, with its STATUS fix, cycle for cycle:
+  the speed grade's netlists are proved equal to release 1.2.1's RTL.
+- Take the views of ``make REVISION=base_164 views`` and ``make
+  REVISION=final_164 views`` under ``build/base_164/views/`` and
+  ``build/final_164/views/``: the GDS, the netlist, parasitics at three
+  corners, the functional Liberty models at the slow, typical and fast
+  corners, the shift models at slow and fast, and the plain SDCs of each
+  mode at the slow and fast corners, all with the 163.68 MHz clocks and
+  budgets. The file names are those of section 6.
+
+The table gives the speed grade's figures for the chip's budgets (run
+R23).
+
+=================================  ==============  ==============
+Figure                             Base            Final
+=================================  ==============  ==============
+Setup slack, sign-off's timing     +0.106 ns       +0.143 ns
+Hold slack, fast                   +0.047 ns       +0.038 ns
+Mean latency core / AXI, slow      1.842 / 1.934   1.919 / 1.975
+Mean latency core / AXI, fast      0.779 / 0.811   0.790 / 0.823
+=================================  ==============  ==============
+
+Release 1.3 is not signed off: the speed grade's whole sign-off did not
+finish in R23, so these views are for trial integration only until it
+does.

@@ -1598,12 +1598,13 @@ to 5.46 ns access time and 5% OCV.
   before. It does not depend on the period.
 - A read needs 5.46 x 1.05 = 5.73 ns of access, a short wire and about
   0.3 ns of setup and uncertainty, against 6.109 ns plus the lead. On the
-  routed ``bte_base_164`` the worst read (``u_corr_sram_3``, mean lead
-  1.14 ns) has 0.774 ns of slack, so a read needs about 0.4 ns of lead.
+  routed ``bte_base_164`` the worst read (``u_corr_sram_0``, mean lead
+  0.98 ns) has 0.625 ns of slack, so a read needs about 0.4 ns of lead.
   At 6.982 ns a read needed none.
 - Address, enable and data setup are at most 0.97 ns (A_MEN and A_WEN at
   the slowest slew) and come from flip-flops beside the SRAM. The worst
-  such path has 3.663 ns of slack, so the lead could grow by that much.
+  such path has 3.809 ns of slack (3.594 ns in the final revision), so
+  the lead could grow by that much.
 - At the fast corner the earliest A_DOUT change comes about 1.85 ns after
   the SRAM clock, so the lead stays below about 1.5 ns for hold at the
   capture flip-flop.

@@ -48,6 +48,18 @@ R22    3459491   4      sign-off    +0.577   0        +0.218 / +0.060  0        
 R22    3459491   4      sign-off    +0.234   0        +0.206 / +0.056  0         0    968,204
 R22    3459491   4      sign-off    +0.577   0        +0.218 / +0.060  0         0    916,091
 R22    3459491   4      sign-off    +0.234   0        +0.206 / +0.056  0         0    968,204
+R23-1  (tree)    4      GDS         +0.165   0        +0.169 / +0.062  0         \-   928,356
+R23-1  (tree)    4      GDS         -0.112   -0.801   +0.193 / +0.055  0         \-   989,695
+R23-2  (tree)    4      GDS         +0.031   0        +0.251 / +0.065  0         \-   910,966
+R23-2  (tree)    4      GDS         -0.199   -4.642   \-               0         \-   984,048
+R23-3  (tree)    4      GDS         +0.048   0        \-               0         \-   932,217
+R23-3  (tree)    4      GDS         +0.129   0        \-               0         \-   995,098
+R23    68b450a   4      sign-off    +0.577   0        +0.218 / +0.060  0         0    916,091
+R23    68b450a   4      sign-off    +0.234   0        +0.206 / +0.056  0         0    968,204
+R23    68b450a   4      sign-off    +0.577   0        +0.218 / +0.060  0         0    916,091
+R23    68b450a   4      sign-off    +0.234   0        +0.206 / +0.056  0         0    968,204
+R23    68b450a   4      slack       +0.106   0        \-/ +0.047       0         \-   932,217
+R23    68b450a   4      slack       +0.143   0        \-/ +0.038       0         \-   995,098
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -91,6 +103,16 @@ cells join in the placement stage (22,535 um2 in either revision).
 R22 signed off release 1.2.1 from one ``make signoff`` of 3459491: release
 1.2's base and final revision again, then the ECO of each (rows in that
 order). The ECOs' area is that of their release, whose cells they keep.
+
+R23 is release 1.3's speed grade at 6.109 ns, base row first, then
+final. R23-1 to R23-3 are the attempts of its record, run to the final
+stage from scratch copies of the tree ("(tree)"), with the flow's WNS and TNS of
+the final stage and the hold of the routed database where it was kept; the area is
+synthesis's chip area less the twelve SRAMs. The sign-off rows are the six
+levels of one commit in three clean clones: release 1.2's base and final
+revision and release 1.2.1's two ECOs, signed off, and the two speed grade
+revisions, whose sign-off did not finish, with sign-off's slack check
+alone (fast-corner hold only).
 
 Records:
 
@@ -150,3 +172,8 @@ Records:
   release 1.2, the netlist difference, spare cells, nets, layers and timing
   of both metal-only ECOs, and one ``make signoff`` of release 1.2 and both
   ECOs from a clean clone with the release runs.
+- ``r23_release_1_3.rst``: release 1.3: release 1.2's layouts timed at
+  163.68 MHz by class of path, the attempts at the speed grade with each
+  fix's gain, the lane corner blockages over twelve placement seeds, the
+  function checks against release 1.2.1, and the sign-off of all six
+  levels from three clean clones of one commit with the release runs.

@@ -10,7 +10,9 @@ pass-through bus crosses the block in exactly two register stages. The block
 is built flat in IHP SG13G2 at 143.22 MHz with twelve 256x64 SRAMs, in two
 revisions with one outline, one pin placement and one macro placement: the
 base revision `bte_base`, and the final revision `bte_final`, which adds
-known-bit aiding and is built from the base's database as an ECO.
+known-bit aiding and is built from the base's database as an ECO. Release
+1.3 adds a 163.68 MHz speed grade of both revisions, `bte_base_164` and
+`bte_final_164`, in the same outline, pins and macro placement.
 
 ![Routed base revision, four lanes](doc/images/bte_base_routed.png)
 
@@ -21,6 +23,65 @@ corridor crosses west to east between its two fenced stages. Release 1.2.1
 changes only seven nets of this layout, which the section Pictures shows.
 
 ## Status
+
+Release 1.3 adds the 163.68 MHz speed grade, eight times the front end's
+sample clock of 20.46 MHz: core clock 6.109 ns, AXI4-Lite 12.218 ns,
+every port budget scaled by 7/8 (specification, section 14). Both
+revisions are synthesized and laid out anew for it as `bte_base_164` and
+`bte_final_164`, with release 1.2.1's function, outline, pins, pin order,
+macro placement, power grid, published abstract and published clock
+latency. The released levels of 1.2 and 1.2.1 are unchanged.
+Release 1.3 is **not signed off** in this round. One commit, 68b450a, was
+taken through `make signoff` in three clean clones at once (run R23). The
+parts of release 1.2 and 1.2.1 gave **SIGNOFF PASS** for `bte_base`,
+`bte_final`, `bte_base_eco1` and `bte_final_eco1`, with release 1.2's
+DEFs and release 1.2.1's DEFs byte for byte those of R21 and R22 and their
+GDS equal to R22's once the dates are cleared. The speed grade's part passed
+its own checks, but its two sign-off runs were stopped by the kernel for
+lack of memory, with three sign-offs side by side; its rerun did not end
+within the session. `signoff/pending` lists both speed grade levels. An
+earlier whole sign-off of `bte_base_164`, on its layout before the lane
+corner blockages, passed every check but `record`, and sign-off's slack
+and electrical checks pass on both released speed grade layouts (below).
+
+The speed grade's sources are release 1.2.1's RTL of each revision with one
+patch of the ACS lane (`eco/speed_base.patch`, `eco/speed_final.patch`),
+which changes no register. `make REVISION=base_164 equiv-release` proves
+each synthesized netlist equal to release 1.2.1's RTL, and `make
+same-function` runs both RTLs on every bench run and the full-queue case
+and finds the same estimate words and register reads in the same cycles.
+
+Release 1.2's routed layouts timed at the new clocks, and the speed grade's
+layouts, by class of path (`make class-report`, worst setup slack at the
+slow corner, failing endpoints in brackets; R23):
+
+| Class | `bte_base`, 1.2 | `bte_base_164` | `bte_final`, 1.2 | `bte_final_164` |
+|---|---|---|---|---|
+| Resets | +0.653 | +1.111 | +0.496 | +0.482 |
+| Pass-through | +1.810 | +1.711 | +1.482 | +1.487 |
+| Ports | +0.323 | +0.454 | +0.179 | +0.408 |
+| SRAM reads | +0.453 | +0.625 | +0.666 | +0.816 |
+| SRAM writes | +3.710 | +3.809 | +3.684 | +3.594 |
+| ACS loop | -0.354 (79) | +0.461 | -0.253 (44) | +0.491 |
+| Others | -0.389 (284) | +0.134 | -0.700 (396) | +0.106 |
+| Resets in `scan_shift` | +0.438 | +1.305 | +0.310 | +0.432 |
+
+The speed grade's targets, beside release 1.2's (below), from R23:
+
+| Target | Specification | `bte_base_164` | `bte_final_164` | Run |
+|---|---|---|---|---|
+| Setup, sign-off's slack check, both modes | no violation | +0.106 ns | +0.143 ns | R23 `--only slack,electrical` |
+| Hold, sign-off's slack check | no violation | +0.047 ns | +0.038 ns | R23 `--only slack,electrical` |
+| Slew, capacitance, fanout | within the limits | pass | pass | R23 `--only slack,electrical` |
+| ACS loop, register to register, slow | closes at 6.109 ns (plan 4.9 ns) | 5.045 ns | 5.074 ns | R23 final stage |
+| SRAM clock lead, slow | at least 0.75 ns | 0.801 ns | 0.932 ns | R23 final stage |
+| Mean clock latency, core / AXI | within 0.1 ns of 1.90 ns slow, 0.80 ns fast | 1.842 / 1.934 slow, 0.779 / 0.811 fast | 1.919 / 1.975 slow, 0.790 / 0.823 fast | R23 final stage |
+| Standard cells, synthesis | planned 60,000 and 67,500 (locked) | 65,686 | 69,429 | R23 synthesis |
+| Utilization with spares | each revision's target, band of 3 points | 52.40% | 55.95% | R23 floorplan check |
+| Global route overflow, seeds 1 to 3 | none | 0, 0, 0 | 0, 0, 0 | R23 `make seed-table` |
+| Same function as release 1.2.1 | every run, cycle for cycle | 13 of 13 runs | 13 of 13 runs | R23 `make same-function` |
+| Netlist against release 1.2.1's RTL | equivalent | equivalent | equivalent | R23 `make equiv-release` |
+| Sign-off | SIGNOFF PASS | not finished | not finished | R23 |
 
 Release 1.2.1 of both revisions is signed off (run R22). It fixes the
 STATUS gap of releases 1.0 to 1.2 (interface specification, section 5.3)
@@ -129,8 +190,9 @@ run that made it, with those of release 1.2's layouts:
 | Energy of one update, 1.2 | | 37.2 nJ | 36.7 nJ | R21 |
 | Clock-gate pulses, held enables caught, 1.2 | as the specification's table, every one | 91 of 91, 91 of 91 | 91 of 91, 91 of 91 | R21 |
 
-Open: the items under "Known weaknesses" below. None of them fails a sign-off
-check, and `signoff/` holds no pending list.
+Open: the items under "Known weaknesses" below, and the sign-off of the
+speed grade, which `signoff/pending` lists. None of the weaknesses fails a
+sign-off check.
 
 The RTL of the base was frozen at commit 57be84c (four lanes) and changed
 after the freeze for power alone, at release 1.1 (specification, section
@@ -264,6 +326,25 @@ Known weaknesses, not fixed:
   so the Liberty port check would pass a functional model given as a shift
   model. Shift hold at the fast corner has 142 ps of margin in the base
   (`scan_in[7]`) and 132 ps in the final revision (`scan_in[1]`) (R21).
+- Speed grade: sign-off's mutant run leaves a survivor in the new ACS
+  compare in both revisions, a group propagate stuck at 1 in state 5 of
+  lane 1, which changes no estimate word of the locked testbench. The
+  project's `make acs-compare-mutant` catches it (R23).
+- Speed grade: the ACS loop runs 5.045 ns (base) and 5.074 ns (final)
+  register to register, above the plan's 4.9 ns, with +0.46 and +0.49 ns of
+  slack. The worst paths are elsewhere, a traceback product bit in the base
+  and the scheduler's `phase` into a lane's search in the final revision.
+- Speed grade: the base fills 52.40% of the frozen core with spares, above
+  the base's band of 50 +- 2%, and the floorplan check gives the speed grade
+  a band of 3 points. Lane channels 1 and 3 of `bte_base_164` stand at
+  64.7% and 64.9% of their 65% budget (R23).
+- Speed grade: `make same-function` compares what leaves the block, the
+  estimate words and the register reads with their cycles, and no internal
+  state; `make equiv-release` covers the registers, which the speed patches
+  leave as they were.
+- Speed grade: the lane corner blockages were judged on global routes of
+  placement seeds 1 to 12 of the final revision and 1 to 3 of the base; only
+  seed 1 was routed in detail and signed off.
 
 ## Building and testing
 
@@ -278,8 +359,10 @@ bench, coverage, mutants), synthesis, floorplan, scan swap, power grid and
 placement of the base with their own checks, the floorplan check and its
 failing case, equivalence of the synthesized netlist to the RTL, the early
 sign-off on the placed design, and the spare cells' report on it with its
-failing case, and the STATUS poll of both ECOs on their patched RTL and on
-release 1.2's RTL, which it must reject. Other targets:
+failing case, the STATUS poll of both ECOs on their patched RTL and on
+release 1.2's RTL, which it must reject, and for both speed grade revisions
+the sign-off command's function checks, the STATUS poll and the ACS compare
+with its mutants. Other targets:
 
 | Target | Result |
 |---|---|
@@ -289,7 +372,7 @@ release 1.2's RTL, which it must reject. Other targets:
 | `make gds` | clock trees, routing, repair on the routed database, fill and `build/base/final/final.gds` |
 | `make views` | hand-off views of a revision under `build/REVISION/views/` (GDS, LEF, SPEF and functional Liberty at three corners, shift Liberty at slow and fast, netlist, one plain SDC a mode and corner) |
 | `make check-views` | the standalone SDCs and the Liberty views against the project's constraints and budgets, each with its failing case |
-| `make signoff` | both revisions, base then final, then both ECOs of release 1.2.1: everything to GDS, the own checks with their failing cases (scan flush of the final netlist, four-state reset runs, floorplan, clock latency and SRAM lead, spare cells), the views and their checks, the idle-power run with its pulse check, the tied-gate case and the held-enable runs, and `signoff run` on the revision's configuration |
+| `make signoff` | every level of `SIGNOFF_LEVELS`, by default both revisions, base then final, both ECOs of release 1.2.1 and both speed grade revisions: everything to GDS, the own checks with their failing cases (scan flush of the final netlist, four-state reset runs, floorplan, clock latency and SRAM lead, spare cells), the views and their checks, the idle-power run with its pulse check, the tied-gate case and the held-enable runs, and `signoff run` on the revision's configuration |
 | `make idle-power` | idle power, update energy and receiver averages of a revision from its views, and the pulse count of every clock gate against the specification's table, under `build/REVISION/power/` |
 | `make idle-power-ref REF_BUILD=DIR` | the same on another build of the revision, such as release 1.0's `build/REVISION` folder after its `make views` |
 | `make gate-pulses-bad` | the pulse check on a copy of the netlist with one gate's enable tied high, which it must reject |
@@ -304,10 +387,16 @@ release 1.2's RTL, which it must reject. Other targets:
 | `make REVISION=base_eco1 metal-eco` | the metal-only ECO on release 1.2's routed base: the changed registers of the two netlists, the spare cells they map onto and the routed change, under `build/base_eco1/metal_eco/`; `final`, `gds`, `views` and `signoff-revision` follow as for the revisions |
 | `make REVISION=base_eco1 status-checks` | the STATUS poll on the patched RTL and the ECO's routed netlist, and on release 1.2's RTL and routed netlist, which it must reject |
 | `make REVISION=base_eco1 eco-timing` | setup and hold at each changed input, in release 1.2's layout and in the ECO's |
+| `make REVISION=base_164 sources` | the speed grade's sources, a revision's sources with the STATUS patches and `eco/speed_base.patch`, under `build/base_164/src/` (`final_164` for the final revision); every target above then runs for the speed grade under `build/base_164/` |
+| `make REVISION=base_164 class-report` | the routed layout's paths by class (resets, pass-through, ports, SRAM reads and writes, ACS loop, others) at the revision's speed grade in both modes; `CLASS_SOURCE=build/base/final` times release 1.2's layout instead |
+| `make REVISION=base_164 same-function` | release 1.2.1's RTL and the speed grade's on every bench run and the full-queue case, estimate words and register reads compared cycle for cycle; `same-function-bad` must reject a copy with one fault |
+| `make REVISION=base_164 equiv-release` | equivalence of the speed grade's synthesized netlist and release 1.2.1's RTL |
+| `make REVISION=base_164 acs-compare` | the lane alone, every state's decision against the specification's difference; `acs-compare-mutant` must catch two mutants of the compare |
+| `make REVISION=base_eco1 spare-report-used` | the spares that the ECO used, told by their connections, against the ECO's record; `spare-report-used-bad` must reject the ECO's DEF when every spare is claimed free |
 | `make global-route` | the route stage to the end of global route, for the congestion map (`scripts/congestion_map.py`) |
 | `make PLACE_SEED=N global-route` | placement with the placer's seed N, the clock trees and global route under `build/REVISION/seeds/N` (seed 1, the placer's default, is the released layout's) |
 | `make seed-table` | global route of seeds 1 to 3 (`SEEDS` to change them) and the table of overflowing edges; fails where a seed overflows |
-| `make spare-report` | the spare cells of the routed DEF by type, their area, and for each type the largest distance from a unit's cell to the nearest spare; fails on a missing or incomplete group or a distance over 200 um (`SPARE_STAGE=place` for the placed DEF) |
+| `make spare-report` | the spare cells of the routed DEF by type, used and free by their connections, their area, and for each type the largest distance from a unit's cell to the nearest free spare; fails on a missing or incomplete group or a distance over 200 um (`SPARE_STAGE=place` for the placed DEF) |
 | `make spare-report-bad` | the same report on a copy of the DEF without one group, which it must reject |
 | `make bus-report` | where the lag broadcast and the pass-through run in the final layout |
 | `make check-floorplan` | the placed design held to the floorplan plan |
@@ -315,6 +404,8 @@ release 1.2's RTL, which it must reject. Other targets:
 | `make early` | sign-off of constraints on the placed design |
 | `make doc-picture` | the README's picture, with ImageMagick's `convert` |
 | `make doc-pictures` | the pictures of both revisions under `doc/images/`, routed and placed by unit, from `build/base/final/final.def` and `build/final/final/final.def` |
+| `make grade-pictures` | the same pictures of both speed grade revisions |
+| `make eco-pictures` | the nets that each ECO routed, from its routing session's DEF, with KLayout |
 
 The project needs the installed sign-off command `signoff`, which alone signs
 the design off, the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, Verilator,
@@ -326,12 +417,12 @@ their versions and the step that each runs.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the base revision, one module per file, top `siegenite_bte` |
-| `eco/` | the final revision's RTL and testbench patches, release 1.2.1's STATUS patches, and the design files of the final revision and both ECOs |
+| `eco/` | the final revision's RTL and testbench patches, release 1.2.1's STATUS patches, the speed grade's patches, and the design files of the final revision, both ECOs and both speed grade revisions |
 | `tb/`, `model/`, `tests/` | testbench with its SRAM model, bit-exact reference model, generated cases |
-| `constraints/` | the SDC of both modes, `func` and `scan_shift` |
+| `constraints/` | the SDC of both modes, `func` and `scan_shift`, at both speed grades |
 | `flow/`, `scripts/` | layout stages, the final revision's first stage, the metal-only ECO, views, and the project's own checks |
 | `tools/` | tool command lines, synthesis script, versions |
-| `signoff/` | sign-off configuration of both revisions and both ECOs, and the locked limits |
+| `signoff/` | sign-off configuration of both revisions, both ECOs and both speed grade revisions, and the locked limits |
 | `views/` | the published LEF abstract, which both revisions must rebuild unchanged |
 | `doc/` | specification, interface specification, integration notes, review table |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -368,13 +459,28 @@ masks, has grown.
 ![Routed change of the base's ECO](doc/images/bte_base_eco1.png)
 
 `make eco-pictures` draws the seven nets that release 1.2.1's ECO routed in
-each revision, over the cells around their pins, from the DEF of the ECO's
-routing session, which holds no other wire (R22). In the base, `c1_valid`'s
+each revision, 4 pixels wide in each layer's colour with their vias, over
+the cells around their pins as faint outlines, from the DEF of the ECO's
+routing session, which holds no other wire (R22's ECOs, redrawn in R23). In the base, `c1_valid`'s
 net runs from the scheduler at the top left to spare group 40 at the bottom
 right, where the AOI21 and the inverter meet the reset and the old input of
 `status_b_busy`.
 
 ![Routed change of the final revision's ECO](doc/images/bte_final_eco1.png)
+
+![Routed base revision at 163.68 MHz](doc/images/bte_base_164_routed.png)
+
+`make grade-pictures` draws the speed grade's layouts that R23 signed off,
+like those of release 1.2. The floorplan, the macros and the grid are the
+base's; the notches in the spine beside the lane channels' corners are the
+soft blockages that the speed grade keeps free of cells at global
+placement (specification, section 14.4).
+
+![Routed final revision at 163.68 MHz](doc/images/bte_final_164_routed.png)
+
+![Placement of the base revision at 163.68 MHz by unit](doc/images/bte_base_164_units.png)
+
+![Placement of the final revision at 163.68 MHz by unit](doc/images/bte_final_164_units.png)
 
 ## Releases
 
@@ -390,6 +496,10 @@ below.
 | 1.1 | 3200eb0 | 1cc52d1 (base also 0b44311) | R19 | 69 clock gates for power, sustained power 62.3 and 60.7 mW, idle power 0.30 and 0.28 of 1.0's; pins, abstract, published latency and timing targets unchanged, layouts new |
 | 1.2 | 9307bd9 | 5d63147 | R21 | 90 groups of spare cells in both revisions, no global-route overflow over placement seeds 1 to 6 of the base and 1 to 5 of the final revision; pins, abstract, published latency and every target of 1.1 kept, layouts new |
 | 1.2.1 | 3f8480c | 3459491 | R22 | the STATUS gap fixed in both revisions as metal-only ECOs of 1.2's layouts on its spare cells (`bte_base_eco1`, `bte_final_eco1`); base layers, pins, abstract, upper masks and every figure of 1.2 kept |
+
+Release 1.3, the 163.68 MHz speed grade, has no row yet: its sources are
+68b450a, whose sign-off of the four levels above passed again in R23, but
+the speed grade's own sign-off did not finish (Status).
 
 For releases 1.0 and 1.0.1 one clean `make signoff` from the signed-off
 sources gave SIGNOFF PASS for both revisions. For 1.1 its two halves ran
