@@ -236,9 +236,11 @@ module bte_intake (
 
   assign store_empty = (store_count == 5'd0);
   assign queue_full  = queue_valid & (store_count == 5'(STORE_DEPTH));
-  assign queue_pend  = pend[queue_chan][queue_half];
+  assign queue_pend  = pend[queue_chan][queue_half] & enable[queue_chan];
 
-  // Offer the head, or drop it when its half was cancelled
+  // Offer the head, or drop it when its half was cancelled. A half counts as
+  // cancelled from the first cycle in which its channel's ENABLE reads 0, so
+  // that no update starts on the edge at which the core first sees it low.
   assign upd_valid     = queue_valid & queue_pend;
   assign upd_chan      = queue_chan;
   assign upd_half      = queue_half;
