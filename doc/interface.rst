@@ -145,7 +145,7 @@ stored, and its channel's update is then queued (section 3.3).
 
 Only the beat at the head of the skid buffer is written, so a waiting head
 holds back every beat behind it, of any channel. Once two beats wait,
-``corr_ready`` falls. The head waits in three cases.
+``corr_ready`` falls. The head waits in four cases.
 
 - The half it would write is held. After a half completes, the channel's
   next blocks go into the other half, which is the older half of the update
@@ -154,6 +154,9 @@ holds back every beat behind it, of any channel. Once two beats wait,
 - Its channel is protected after a disable (section 2.5).
 - Its window SRAM is read in that cycle. The head then waits one cycle
   (section 7).
+- The beat completes a half while the update queue is full. The queue holds
+  32 updates, and a cancelled update keeps its entry until it reaches the
+  head.
 
 The sustained channel-by-channel workload stalls the link in the first way.
 Every such stall ends when the update releases the half, unless ``est_ready``
@@ -163,7 +166,9 @@ is held low (section 3.1).
 ---------------------
 
 A beat of a channel whose ENABLE is 0 is accepted and discarded, so a disabled
-channel never stalls the link. ENABLE is read in every core cycle. Clearing it
+channel never stalls the link. ENABLE is read in every core cycle. A beat is
+written or discarded while it is at the head of the skid buffer, by its
+channel's ENABLE as the core sees it in that cycle. Clearing it
 clears the channel in the following way.
 
 - The beat counter returns to 0, the window position to block 0 of half 0,
@@ -171,8 +176,8 @@ clears the channel in the following way.
 - A queued update of the channel is cancelled. It never starts, takes no
   update number and sends no estimate.
 - The next half that completes starts a first update (section 3.3).
-- An update of the channel that has already started runs to completion and
-  sends its estimate, unless it is a first update. Until it releases its
+- An update of the channel that has already started runs to completion,
+  and sends its estimate unless it is a first update. Until it releases its
   older half, or ends if it is a first update, the channel's halves stay
   protected, so beats of a channel enabled again in that time wait at the
   head of the link.
@@ -189,12 +194,16 @@ reset, except that COUNT keeps counting.
 
 An estimate transfers at a rising edge of ``clk`` at which ``est_valid`` and
 ``est_ready`` are both high. ``est_valid`` and ``est_data`` are flip-flops.
-While ``est_valid`` is high and ``est_ready`` low, both hold unchanged. A new estimate can follow in the
-next cycle. Estimates leave in the order in which their updates started.
+While ``est_valid`` is high and ``est_ready`` low, both hold unchanged. C2
+starts only once the estimate register is free or taken in the same cycle, so
+after a handshake the next estimate is offered at the 30th ``clk`` edge at the
+earliest, and two estimates never transfer in consecutive cycles. Estimates
+leave in the order in which their updates started.
 
 ``est_ready`` may stay low for any time. C2 then stalls, then C1, then stage
 B, and finally the correlation link, once a channel needs a half that is not
-yet released. No estimate is lost or reordered, and the block resumes when
+yet released or a half completes while the update queue is full (section
+2.4). No estimate is lost or reordered, and the block resumes when
 ``est_ready`` rises.
 
 3.2 Word format
@@ -228,8 +237,15 @@ Without aiding the phase is defined modulo half a turn.
 -----------------------------
 
 Every completed half starts one update, in the order in which halves
-complete, unless its channel is disabled before the update starts. An update takes the channel's COUNT as its number when it starts,
-and COUNT then increments modulo 256.
+complete, unless its channel is disabled before the update starts. An update
+takes the channel's COUNT as its number when it starts, and COUNT then
+increments modulo 256.
+
+An update starts no earlier than the second ``clk`` edge after the handshake
+edge of the beat that completes its half. Starts are at least
+8 ceil(32/LANES) cycles apart, and an estimate leaves at least
+8 ceil(32/LANES) + 48 cycles after its update starts. Within these bounds the
+start edge is free.
 
 A first update sends no estimate. It runs from equal metrics with zero
 predecessors and leaves metrics and survivors for the next update. The first
@@ -404,8 +420,9 @@ link goes on accepting beats and discards them, updates already started finish
 and send their estimates with the values they sampled, and COUNT and STATUS
 keep following the datapath.
 
-After ``axi_rst_n`` rises, the ready flip-flops rise at the third ``axi_clk``
-edge at the earliest, so the first handshake comes at the fourth edge. The
+After ``axi_rst_n`` rises, ``s_axi_arready`` rises at the third ``axi_clk``
+edge, and ``s_axi_awready`` and ``s_axi_wready`` no earlier, so the first
+handshake comes at the fourth edge. The
 registers then read their defaults. Every channel stays disabled until it is
 written, and its first update after enabling is a first update.
 
@@ -480,6 +497,8 @@ of every case in which requests meet on one address or resource.
      - Accepted and discarded. The link does not stall.
    * - Channel disabled while its update is queued
      - The update is cancelled. It takes no number and sends no estimate.
+       This holds also for an update that would start at the first ``clk``
+       edge at which the core sees ENABLE at 0.
    * - Channel disabled while its update is in flight
      - The update finishes and sends its estimate unless it is a first
        update. The channel's halves stay protected until it releases its
@@ -490,11 +509,12 @@ of every case in which requests meet on one address or resource.
        protection.
    * - ``est_ready`` held low
      - The estimate is held. C2, C1 and stage B stall in turn, and the link
-       stalls once a channel needs an unreleased half. Nothing is lost or
+       stalls once a channel needs an unreleased half or a half completes
+       while the update queue is full. Nothing is lost or
        reordered.
    * - Core reset during an AXI transfer
      - The transfer completes. A read of COUNT or STATUS returns 0 from the
-       third ``clk`` edge after assertion.
+       fourth ``clk`` edge after assertion.
    * - AXI reset during correlation or estimate traffic
      - Section 6.2. Beats are discarded from the core edge after the
        registers reset, and estimates of started updates still leave.

@@ -19,9 +19,9 @@ bin and fit results.
 
 A block lasts 20 ms on GPS L1 and 4 ms on Galileo E1, so a channel updates
 every 160 ms or 32 ms. The top module is ``siegenite_bte``. Its one parameter,
-``LANES``, sets the number of ACS lanes. It is 4 by default, may be 3 to 6, and
-is fixed after the first synthesis at the value whose cell count lies nearest
-30,000. The block is built in IHP SG13G2 with twelve
+``LANES``, sets the number of ACS lanes. It is 4 by default, may be 3 or 4,
+which meet the update rate (section 6.2), and is fixed after the first
+synthesis at the value whose cell count lies nearest 30,000. The block is built in IHP SG13G2 with twelve
 RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs and closed flat at 143.22 MHz.
 
 Two revisions share one outline, one pin placement and one macro placement.
@@ -531,7 +531,8 @@ about 30 cycles for the magnitudes, the sums, 16 divider steps and the output,
 with the 15 CORDIC cycles alongside. Stages L, C1 and C2 do not depend on
 LANES.
 
-The sustained workload sends blocks channel by channel, and each update then
+The sustained workload enables all 16 channels and sends one block of each in
+turn at full link rate, with ``est_ready`` high. Each update then
 loses about 32 cycles while its channel's next blocks wait for a released half.
 The mean interval between estimates is therefore about the longest stage plus
 32 cycles. Requirement 2 allows 160 cycles an update with four lanes, in
@@ -542,25 +543,27 @@ of 640/LANES - 32 cycles per stage.
 
     update_cycles x LANES <= 640
 
-The table gives the counts for every permitted lane count. Every figure in it
-is a design estimate that the sustained workload's measured figures replace.
+The table gives the estimated stage counts for three to six lanes beside the
+bench's measured figures: stage B of the first-update case and the mean
+interval of the sustained workload (bench runs of R24 at three, five and six
+lanes, R21 at four).
 
-=====  ======  ==========  ========  ====  ====  =========  ========  ========
-LANES  Groups  Groups on   Stage B   C1    C2    Stage      Interval  Interval
-               one bank                          budget               x LANES
-=====  ======  ==========  ========  ====  ====  =========  ========  ========
-3      11      0           102       56    31    181        134       402
-4      8       0           76        56    31    128        108       432
-5      7       6           82        56    31    96         114       570
-6      6       5           72        56    31    74         104       624
-=====  ======  ==========  ========  ====  ====  =========  ========  ========
+=====  ======  ========  =========  ========  =========  ========  ========
+LANES  Groups  Groups    Stage B,   Stage B,  Stage      Interval  Interval
+               on one    estimate   measured  budget     measured  x LANES
+               bank
+=====  ======  ========  =========  ========  =========  ========  ========
+3      11      0         102        108       181        137.94    413.8
+4      8       0         76         84        128        114.94    459.8
+5      7       6         82         108       96         135.94    679.7
+6      6       5         72         96        74         124.94    749.6
+=====  ======  ========  =========  ========  =========  ========  ========
 
-Stage B is 11 x 8 + 14 for three lanes, 8 x 8 + 12 for four, 6 x 10 + 8 + 14
-for five and 5 x 10 + 8 + 14 for six. Three consecutive bins always fall in
-three banks, while every full group of five or six lanes puts two lanes on one
-bank. Six lanes leave the least margin, 104 cycles against a bound of 106.7.
-Four lanes take 76 cycles for stage B, well inside the 160 cycles of
-requirement 2.
+The stage B estimate is 11 x 8 + 14 for three lanes, 8 x 8 + 12 for four,
+6 x 10 + 8 + 14 for five and 5 x 10 + 8 + 14 for six. Three consecutive bins
+always fall in three banks, while every full group of five or six lanes puts
+two lanes on one bank. Five and six lanes miss the bound on the sustained
+workload, so LANES is limited to 3 and 4.
 
 At the built lane count the sustained workload measured stage B at 84 cycles,
 C1 at 56 and C2 at 32, and a mean of 114.94 cycles an update over whole
@@ -893,8 +896,9 @@ The correlation link (71 pins) enters on the north edge. The estimate link,
 AXI4-Lite, clocks, resets and test pins (264 pins) leave on the south edge.
 The pass-through enters on the west edge and leaves on the east edge, and bit
 i leaves at the height at which it enters. Its 136 pins per side lie within
-the corridor on Metal3 and Metal5, where 68 pins per layer at one track pitch
-(0.42 um) take about 29 um of the 60 um corridor. The pass-through pin heights
+the corridor, one track (0.42 um) apart and alternating between Metal3 and
+Metal5, so each layer's 68 pins are 0.84 um apart, and the 136 pins span
+941.64 to 998.34 um (56.7 um) of the 85.76 um corridor. The pass-through pin heights
 were published at the RTL freeze (section 12), both neighbours adopt them,
 and the floorplan places every pin at its published height.
 
