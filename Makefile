@@ -9,21 +9,15 @@ SYNTH_THREADS ?= 8
 
 # The base revision builds from rtl/ and tb/. The final revision builds from
 # a copy of both with the aiding patches of eco/ applied (make final-src).
-# Release 1.2.1's metal-only ECOs, base_eco1 and final_eco1, build from a
-# copy of their revision's sources with the status patches (make eco-src),
-# and start from that revision's routed database.
-# Release 1.3's speed grade, base_164 and final_164, builds from a copy of
-# its revision's sources with the STATUS fix and the speed patches, as a new
-# layout at the 163.68 MHz clocks (SDC_GRADE 164) inside the base's frozen
-# floorplan.
+# The speed grade, base_164 and final_164, builds from a copy of its
+# revision's sources with the speed patches, as a new layout at the
+# 163.68 MHz clocks (SDC_GRADE 164) inside the base's frozen floorplan.
 REVISION      ?= base
 BUILD         := build/$(REVISION)
 FINAL_SRC     := build/final/src
-ECO_REVISIONS := base_eco1 final_eco1
-ECO_OF        := $(if $(filter $(REVISION),$(ECO_REVISIONS)),$(REVISION:_eco1=))
 GRADE_REVISIONS := base_164 final_164
 GRADE_OF      := $(if $(filter $(REVISION),$(GRADE_REVISIONS)),$(REVISION:_164=))
-VARIANT_OF    := $(ECO_OF)$(GRADE_OF)
+VARIANT_OF    := $(GRADE_OF)
 FAMILY        := $(if $(VARIANT_OF),$(VARIANT_OF),$(REVISION))
 SDC_GRADE     := $(if $(GRADE_OF),164,143)
 ECO_SRC       := $(BUILD)/src
@@ -110,21 +104,20 @@ $(FINAL_SRC)/patched: $(FINAL_SRC)/inputs.sha
 	touch $@
 
 # ------------------------------------------------------------------------------
-# Metal-only ECO and speed grade sources
+# Speed grade sources
 # ------------------------------------------------------------------------------
 
-# The STATUS fix of release 1.2.1, on the base's sources for base_eco1 and
-# base_164, and on the final revision's patched copy for final_eco1 and
-# final_164; the speed grade's RTL changes after it (specification, change
-# record). Each revision's speed patch is made against its own sources.
-STATUS_PATCHES  := eco/status_rtl.patch eco/status_tb.patch
+# The STATUS poll of the bench, on the base's sources for base_164 and on the
+# final revision's patched copy for final_164, then the speed grade's RTL
+# changes (specification, change record). Each revision's speed patch is made
+# against its own sources.
 SPEED_PATCHES   := $(if $(GRADE_OF),eco/speed_$(GRADE_OF).patch)
-VARIANT_PATCHES := $(STATUS_PATCHES) $(SPEED_PATCHES)
+VARIANT_PATCHES := eco/status_tb.patch $(SPEED_PATCHES)
 ECO_START_SRC    = $(if $(filter final,$(VARIANT_OF)),$(FINAL_SRC)/)
 
-.PHONY: eco-src variant-src
+.PHONY: variant-src
 
-eco-src variant-src: $(ECO_SRC)/patched
+variant-src: $(ECO_SRC)/patched
 
 ifneq ($(VARIANT_OF),)
 $(ECO_SRC)/inputs.sha: $(if $(filter final,$(VARIANT_OF)),$(FINAL_SRC)/patched) rtl/files.f \
@@ -313,98 +306,60 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb flow/eco.tcl flow/spef.tcl flo
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	IN_DB=$(BUILD)/route/route.odb OUT_DB=$@ $(call layout,flow/eco.tcl,$(@D)/eco.log)
 
+FINAL_IN := $(BUILD)/eco/eco.odb
+
 # ------------------------------------------------------------------------------
-# Metal-only ECO
+# STATUS poll
 # ------------------------------------------------------------------------------
 
-# The changed registers of the patched RTL's netlist against the start's,
-# mapped onto the start's spare cells, routed with every other wire held and
-# spliced into the start's layout. No cell is added, moved or resized.
-ifneq ($(ECO_OF),)
-START_BUILD    ?= build/$(ECO_OF)
-START_DB       := $(START_BUILD)/final/final.odb
-START_NETLIST  := $(START_BUILD)/synth/$(TOP).v
-FINAL_IN       := $(BUILD)/metal_eco/eco.odb
+# STATUS polls through updates on the RTL and on the routed netlist, with the
+# bench's poll of eco/status_tb.patch, and on a copy of the RTL with the
+# STATUS fix of eco/status_rtl.patch taken back, which must fail. The speed
+# grade's bench has the poll already.
+STATUS_RTL      := $(RTL_LIST)
+STATUS_NETLIST  := $(BUILD)/views/$(TOP).v
+STATUS_BAD_DIR  := $(BUILD)/status/bad
+STATUS_BAD_RTL  := $(STATUS_BAD_DIR)/rtl/files.f
+ifneq ($(GRADE_OF),)
+STATUS_TB       := $(BENCH_TB)
+else
+STATUS_SRC      := $(BUILD)/status/src
+STATUS_TB       := $(STATUS_SRC)/tb/files.f
 
-ifeq ($(START_BUILD),build/$(ECO_OF))
-$(START_DB): FORCE
-	$(if $(filter final,$(ECO_OF)),$(MAKE) --no-print-directory final-src)
-	$(MAKE) --no-print-directory REVISION=$(ECO_OF) final
+$(STATUS_TB): $(BENCH_TB) $(wildcard tb/*) eco/status_tb.patch $(if $(filter final,$(REVISION)),$(FINAL_SRC)/patched)
+	rm -rf $(STATUS_SRC)
+	mkdir -p $(STATUS_SRC)
+	cp -r $(SRC_DIR)tb $(STATUS_SRC)/
+	patch -d $(STATUS_SRC) -p1 --no-backup-if-mismatch --quiet < eco/status_tb.patch
+	sed -i -e 's|^\($(SRC_DIR)\)\{0,1\}tb/|$(STATUS_SRC)/tb/|' $@
 endif
 
-.PHONY: metal-eco
+$(STATUS_BAD_RTL): $(RTL_LIST) $(RTL_FILES) eco/status_rtl.patch
+	rm -rf $(STATUS_BAD_DIR)
+	mkdir -p $(STATUS_BAD_DIR)
+	cp -r $(SRC_DIR)rtl $(STATUS_BAD_DIR)/
+	patch -R -d $(STATUS_BAD_DIR) -p1 --no-backup-if-mismatch --quiet < eco/status_rtl.patch
+	sed -i -e 's|^\($(SRC_DIR)\)\{0,1\}rtl/|$(STATUS_BAD_DIR)/rtl/|' $@
 
-metal-eco: $(FINAL_IN)
-
-$(BUILD)/metal_eco/inputs.sha: $(START_DB) $(START_NETLIST) $(BUILD)/synth/$(TOP).v scripts/write_netlist.tcl \
-                               scripts/eco_diff.py flow/metal_eco.tcl flow/eco_route.tcl scripts/def_splice.py \
-                               flow/def_to_db.tcl $(SETTINGS) $(TOOLS) FORCE
-	$(call hash,$(LAYOUT_VERSION))
-
-$(FINAL_IN): $(BUILD)/metal_eco/inputs.sha
-	IN_DB=$(START_DB) OUT_NETLIST=$(@D)/start.v $(call layout,scripts/write_netlist.tcl,$(@D)/netlist.log)
-	python3 scripts/eco_diff.py $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --routed $(@D)/start.v \
-	  --json $(@D)/changes.json --tcl $(@D)/changes.tcl $(START_NETLIST) $(BUILD)/synth/$(TOP).v \
-	  > $(@D)/diff.rpt; status=$$?; cat $(@D)/diff.rpt; exit $$status
-	IN_DB=$(START_DB) ECO_CHANGES=$(@D)/changes.tcl ECO_NETS=$(@D)/nets.txt ECO_LAYER=$(@D)/layer.txt \
-	  ECO_REPORT=$(@D)/eco.rpt OUT_DEF=$(@D)/edit.def $(call layout,flow/metal_eco.tcl,$(@D)/edit.log)
-	IN_DEF=$(@D)/edit.def ECO_NETS=$(@D)/nets.txt ECO_LAYER=$(@D)/layer.txt OUT_DEF=$(@D)/routed.def \
-	  $(call layout,flow/eco_route.tcl,$(@D)/route.log)
-	python3 scripts/def_splice.py --nets $(@D)/nets.txt --out $(@D)/eco.def $(@D)/edit.def $(@D)/routed.def
-	IN_DEF=$(@D)/eco.def OUT_DB=$@ $(call layout,flow/def_to_db.tcl,$(@D)/db.log)
-	cat $(@D)/eco.rpt
-
-# STATUS polls through updates on the patched RTL and the ECO's routed
-# netlist, and on release 1.2's RTL and routed netlist, which must fail
-STATUS_RTL      := $(RTL_LIST)
-STATUS_TB       := $(BENCH_TB)
-STATUS_NETLIST  := $(BUILD)/views/$(TOP).v
-STATUS_BAD_RTL  := $(if $(filter final,$(ECO_OF)),$(FINAL_SRC)/)rtl/files.f
-STATUS_BAD_DB   := $(START_DB)
-
-.PHONY: status-checks eco-timing
+.PHONY: status-checks
 
 status-checks: $(STATUS_NETLIST)
-	$(MAKE) --no-print-directory status-poll status-poll-bad status-poll-netlist status-poll-netlist-bad
-
-# Slack at each changed register's input in the start's layout and in the ECO's
-eco-timing: $(BUILD)/final/final.odb flow/report_eco.tcl
-	IN_DB=$(START_DB) SPEF_DIR=$(START_BUILD)/final/spef ECO_CHANGES=$(BUILD)/metal_eco/changes.tcl \
-	  REPORT=$(BUILD)/final/eco_timing_start.rpt REPORT_LABEL="release 1.2" \
-	  $(call layout,flow/report_eco.tcl,$(BUILD)/final/eco_timing_start.log)
-	IN_DB=$< SPEF_DIR=$(BUILD)/final/spef ECO_CHANGES=$(BUILD)/metal_eco/changes.tcl \
-	  REPORT=$(BUILD)/final/eco_timing.rpt REPORT_LABEL="ECO" \
-	  $(call layout,flow/report_eco.tcl,$(BUILD)/final/eco_timing.log)
-	cat $(BUILD)/final/eco_timing_start.rpt $(BUILD)/final/eco_timing.rpt
-else
-FINAL_IN       := $(BUILD)/eco/eco.odb
-endif
-
-# The speed grade has the STATUS fix in its RTL: its polls must pass on the
-# RTL and on the routed netlist
-ifneq ($(GRADE_OF),)
-STATUS_RTL      := $(RTL_LIST)
-STATUS_TB       := $(BENCH_TB)
-STATUS_NETLIST  := $(BUILD)/views/$(TOP).v
-endif
+	$(MAKE) --no-print-directory status-poll status-poll-bad status-poll-netlist
 
 include tests/status/status.mk
 
-# The speed grade's function is compared with release 1.2.1's RTL of its
-# revision, on the bench's runs and the full-queue case. No register stage
-# was added, so the traces must match cycle for cycle.
+# The speed grade's function is compared with its revision's RTL, on the
+# bench's runs and the full-queue case. No register stage was added, so the
+# traces must match cycle for cycle.
 ifneq ($(GRADE_OF),)
-SAME_MODE ?= cycles
-SAME_RUNS ?= $(BENCH_RUNS) test=full_queue
-build/$(GRADE_OF)_eco1/src/rtl/files.f: FORCE
-	$(MAKE) --no-print-directory REVISION=$(GRADE_OF)_eco1 eco-src
+SAME_MODE    ?= cycles
+SAME_RUNS    ?= $(BENCH_RUNS) test=full_queue
+SAME_REF_RTL := $(if $(filter final,$(GRADE_OF)),$(FINAL_SRC)/)rtl/files.f
+
+$(FINAL_SRC)/rtl/files.f: $(FINAL_SRC)/patched
 endif
 
 include tests/grade/grade.mk
-
-ifeq ($(ECO_OF),final)
-VIEW_LIMITS    := signoff/bte_final.limits.toml
-endif
 
 final: $(BUILD)/final/final.odb
 
@@ -476,8 +431,6 @@ spare-report-bad: $(BUILD)/$(SPARE_STAGE)/$(SPARE_STAGE).odb scripts/spare_repor
 	    echo "a DEF without group $(SPARE_BAD_GROUP) rejected, as it must be"; \
 	fi
 
-# Spares that a metal-only ECO used, told by their connections
-include tests/spares/spares.mk
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -579,23 +532,23 @@ endef
 $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha
 	$(call equiv_run,$(@D))
 
-# The speed grade's netlist against release 1.2.1's RTL of its revision. The
-# speed patches change no register, so the registers pair as they do with
-# the grade's own RTL.
+# The speed grade's netlist against its revision's RTL. The speed patches
+# change no register, so the registers pair as they do with the grade's own
+# RTL.
 ifneq ($(GRADE_OF),)
-RELEASE_RTL_LIST  := build/$(GRADE_OF)_eco1/src/rtl/files.f
-RELEASE_RTL_FILES  = $(shell sed -e 's/\#.*//' -e 's://.*::' $(RELEASE_RTL_LIST) 2>/dev/null)
+REVISION_RTL_LIST  := $(SAME_REF_RTL)
+REVISION_RTL_FILES  = $(shell sed -e 's/\#.*//' -e 's://.*::' $(REVISION_RTL_LIST) 2>/dev/null)
 
-.PHONY: equiv-release
+.PHONY: equiv-revision
 
-equiv-release: $(BUILD)/equiv_release/pass
+equiv-revision: $(BUILD)/equiv_revision/pass
 
-$(BUILD)/equiv_release/inputs.sha: $(BUILD)/synth/$(TOP).v $(RELEASE_RTL_LIST) $(EQUIV_JOB) $(TOOLS) FORCE
-	$(call hash,lanes $(LANES) $(SYNTH_VERSION) $(EQUIV_VERSION) $(RELEASE_RTL_FILES) \
-	  $$(cat $(RELEASE_RTL_FILES) | sha256sum))
+$(BUILD)/equiv_revision/inputs.sha: $(BUILD)/synth/$(TOP).v $(REVISION_RTL_LIST) $(EQUIV_JOB) $(TOOLS) FORCE
+	$(call hash,lanes $(LANES) $(SYNTH_VERSION) $(EQUIV_VERSION) $(REVISION_RTL_FILES) \
+	  $$(cat $(REVISION_RTL_FILES) | sha256sum))
 
-$(BUILD)/equiv_release/pass: $(BUILD)/equiv_release/inputs.sha
-	$(call equiv_run,$(@D),$(RELEASE_RTL_FILES))
+$(BUILD)/equiv_revision/pass: $(BUILD)/equiv_revision/inputs.sha
+	$(call equiv_run,$(@D),$(REVISION_RTL_FILES))
 endif
 
 JOB_LIBS = $(shell printf "'%s', " $(SLOW_LIBS) | sed 's/, $$//')
@@ -623,7 +576,7 @@ SCAN_STAGE   ?= place
 SCAN_DB      ?= $(BUILD)/$(SCAN_STAGE)/$(SCAN_STAGE).odb
 SCAN_DIR     := $(BUILD)/scan_flush/$(SCAN_STAGE)
 SCAN_NETLIST ?= $(SCAN_DIR)/$(SCAN_STAGE).v
-SCAN_CHAINS  ?= $(if $(ECO_OF),$(START_BUILD),$(BUILD))/place/scan_chains.txt
+SCAN_CHAINS  ?= $(BUILD)/place/scan_chains.txt
 SCAN_BENCH   := tests/scan/scan_flush_tb.sv
 SCAN_LENGTHS := awk '{count[$$1]++} END {for (chain in count) printf "+length_%d=%d ", chain, count[chain]}'
 
@@ -772,17 +725,14 @@ include scripts/mutant.mk
 # command's verdict is its last line.
 .PHONY: signoff signoff-revision signoff-function-final signoff-function-grade own-checks
 
-# A metal-only ECO has no placement of its own: sign-off's frozen check holds
-# its cells to the start's, in place of the floorplan check.
 own-checks: gds
 	$(MAKE) --no-print-directory SCAN_STAGE=final scan-flush scan-flush-bad
-	$(MAKE) --no-print-directory reset-x reset-x-bad $(if $(ECO_OF),,check-floorplan check-floorplan-bad)
-	$(if $(ECO_OF),$(MAKE) --no-print-directory status-checks eco-timing)
-	$(if $(GRADE_OF),$(MAKE) --no-print-directory status-poll status-poll-netlist class-report)
+	$(MAKE) --no-print-directory reset-x reset-x-bad check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory status-checks
+	$(if $(GRADE_OF),$(MAKE) --no-print-directory class-report)
 	$(MAKE) --no-print-directory check-latency check-latency-bad
 	$(MAKE) --no-print-directory SPARE_STAGE=final spare-report spare-report-bad
-	$(if $(ECO_OF),$(MAKE) --no-print-directory spare-report-used spare-report-used-bad)
-	$(if $(GRADE_OF),$(MAKE) --no-print-directory same-function same-function-bad equiv-release)
+	$(if $(GRADE_OF),$(MAKE) --no-print-directory same-function same-function-bad equiv-revision)
 	$(if $(GRADE_OF),$(MAKE) --no-print-directory acs-compare acs-compare-mutant)
 	cat $(BUILD)/final/checks.rpt $(BUILD)/final/timing_summary.rpt
 	sed -n '1,/^$$/p' $(BUILD)/final/clock.rpt
@@ -790,11 +740,10 @@ own-checks: gds
 signoff-revision: own-checks views check-views idle-power gate-pulses-bad gate-mutants
 	signoff run $(SIGNOFF) --record -j $(FLOW_THREADS) --out build/signoff/bte_$(REVISION)
 
-# Every level, or those that SIGNOFF_LEVELS names: both revisions of release
-# 1.2, base then final, release 1.2.1's ECO of each, then the speed grade of
-# each. Every one is signed off even when an earlier one is not, and the
-# target fails if any does.
-SIGNOFF_LEVELS ?= base final $(ECO_REVISIONS) $(GRADE_REVISIONS)
+# Both revisions, base then final, or the levels that SIGNOFF_LEVELS names,
+# such as the speed grade's (base_164 final_164). Every one is signed off
+# even when an earlier one is not, and the target fails if any does.
+SIGNOFF_LEVELS ?= base final
 
 # The revision's patched copy of the sources, where it has one
 .PHONY: sources
@@ -830,22 +779,21 @@ signoff-function-final:
 model-test:
 	python3 tests/test_model.py
 
-# The speed grade's RTL and bench are its revision's with the STATUS fix and
-# the speed patches
+# The speed grade's RTL and bench are its revision's with the speed patches
+# and the bench's STATUS poll
 signoff-function-grade:
 	for revision in $(GRADE_REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision sources && \
 	    $(MAKE) --no-print-directory REVISION=$$revision signoff-function || exit 1; \
 	done
 
-# The STATUS polls of release 1.2.1's ECOs on their patched RTL, and on
-# release 1.2's RTL, which they must reject, and the speed grade's STATUS
-# polls and ACS compare with its mutants
+# The STATUS polls of both revisions on their RTL, and on a copy without
+# the STATUS fix, which they must reject, and the speed grade's STATUS polls
+# and ACS compare with its mutants
 ci-status:
-	for revision in $(ECO_REVISIONS); do \
-	  $(MAKE) --no-print-directory REVISION=$$revision eco-src && \
-	    $(MAKE) --no-print-directory REVISION=$$revision status-poll status-poll-bad || exit 1; \
-	done
+	$(MAKE) --no-print-directory status-poll status-poll-bad
+	$(MAKE) --no-print-directory final-src
+	$(MAKE) --no-print-directory REVISION=final status-poll status-poll-bad
 	for revision in $(GRADE_REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision sources && \
 	    $(MAKE) --no-print-directory REVISION=$$revision status-poll acs-compare acs-compare-mutant || exit 1; \

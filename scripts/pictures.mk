@@ -69,24 +69,3 @@ $(PICTURE_IMAGES)/bte_%_164_routed.png: build/%_164/final/final.def scripts/layo
 $(PICTURE_IMAGES)/bte_%_164_units.png: build/%_164/final/final.def scripts/unit_picture.py
 	@mkdir -p $(@D)
 	python3 scripts/unit_picture.py $< --lef $(PICTURE_LEFS) --title 'bte_$*_164 units' -o $@
-
-# ------------------------------------------------------------------------------
-# Metal-only ECO
-# ------------------------------------------------------------------------------
-
-# The nets that release 1.2.1's ECO routed, bold and coloured by layer over
-# the faint outlines of the cells around them, from the DEF of the ECO's
-# routing session, which holds no other wire
-ECO_PICTURES := $(foreach revision,base final,$(PICTURE_IMAGES)/bte_$(revision)_eco1.png)
-
-.PHONY: eco-pictures
-
-eco-pictures: $(ECO_PICTURES)
-
-$(PICTURE_IMAGES)/bte_%_eco1.png: build/%_eco1/metal_eco/routed.def scripts/eco_picture.py scripts/unit_picture.py
-	@mkdir -p $(PICTURE_WORK) $(@D)
-	$(PYTHON_EXE) scripts/eco_picture.py $< --lef $(PICTURE_LEFS) --nets $(<D)/nets.txt --title 'bte_$* ECO 1' \
-	  -o $(PICTURE_WORK)/$(@F) > $(PICTURE_WORK)/$(@F:.png=.log) 2>&1 \
-	  || { cat $(PICTURE_WORK)/$(@F:.png=.log); exit 1; }
-	tail -1 $(PICTURE_WORK)/$(@F:.png=.log)
-	convert $(PICTURE_WORK)/$(@F) -colors 24 -define png:exclude-chunk=date,time PNG8:$@

@@ -7,9 +7,8 @@
 # Settings
 # -----------------------------------------------------------------------------
 
-# File lists of the reference and candidate RTL. The speed grade's reference
-# is release 1.2.1's RTL of its revision.
-SAME_REF_RTL  ?= $(if $(GRADE_OF),build/$(GRADE_OF)_eco1/src/rtl/files.f)
+# File lists of the reference and candidate RTL
+SAME_REF_RTL  ?=
 SAME_RTL      ?= $(RTL_LIST)
 SAME_TB       ?= $(BENCH_TB)
 SAME_RUNS     ?= $(BENCH_RUNS)

@@ -16,9 +16,8 @@ STATUS_DIR        ?= $(BUILD)/status
 STATUS_TIMEOUT    ?= 300
 STATUS_SRAM_MODEL := tb/bte_sram_model.sv
 
-# Release 1.2's RTL and routed database of the revision, which must fail
-STATUS_BAD_RTL    ?= $(RTL_LIST)
-STATUS_BAD_DB     ?= $(BUILD)/final/final.odb
+# A copy of the RTL without the STATUS fix, which must fail
+STATUS_BAD_RTL    ?=
 
 # One run a word, commas between plusargs, and +status_poll added to each.
 # est_stall holds est_ready low at random, which stalls the pipeline and the
@@ -26,7 +25,7 @@ STATUS_BAD_DB     ?= $(BUILD)/final/final.odb
 # others on GPS L1, so every revision polls both systems with and without
 # stalls. The random runs are left out, because their malformed blocks upset
 # the count of halves.
-# The ECOs of release 1.2.1 and the speed grade take their revision's runs
+# The speed grade takes its revision's runs
 ifeq ($(FAMILY),final)
 STATUS_RUNS ?= test=aid_workload \
                test=aid_axi \
@@ -91,7 +90,7 @@ status_reject = if [ $$rejected -gt 0 ] && [ $$other -eq 0 ]; then \
     echo "$(1) not rejected: $$rejected runs fail by the STATUS check, $$other otherwise"; exit 1; \
   fi
 
-.PHONY: status-poll status-poll-bad status-poll-netlist status-poll-netlist-bad
+.PHONY: status-poll status-poll-bad status-poll-netlist
 
 status-poll: $(STATUS_RTL) $(STATUS_TB)
 	@[ -n "$(STATUS_RTL)" ] && [ -n "$(STATUS_TB)" ] \
@@ -100,9 +99,10 @@ status-poll: $(STATUS_RTL) $(STATUS_TB)
 	$(status_pass)
 
 status-poll-bad: $(STATUS_BAD_RTL) $(STATUS_TB)
-	@[ -n "$(STATUS_TB)" ] || { echo "STATUS_TB must name a file list"; exit 1; }
+	@[ -n "$(STATUS_BAD_RTL)" ] && [ -n "$(STATUS_TB)" ] \
+	  || { echo "STATUS_BAD_RTL and STATUS_TB must name file lists"; exit 1; }
 	@$(call status_runs,simulate,-f $(STATUS_BAD_RTL) -f $(STATUS_TB) $(BENCH_MODELS),$(STATUS_DIR)/bad_rtl); \
-	$(call status_reject,release RTL $(STATUS_BAD_RTL))
+	$(call status_reject,RTL without the STATUS fix $(STATUS_BAD_RTL))
 
 # -----------------------------------------------------------------------------
 # Netlist runs
@@ -116,11 +116,3 @@ status-poll-netlist: $(STATUS_NETLIST) $(STATUS_TB)
 	@$(call status_runs,simulate_netlist,-f $(STATUS_TB) $(STATUS_NETLIST) $(STATUS_SRAM_MODEL),$(STATUS_DIR)/netlist); \
 	$(status_pass)
 
-$(STATUS_DIR)/bad_netlist/$(TOP).v: $(STATUS_BAD_DB) scripts/write_netlist.tcl
-	@mkdir -p $(@D)
-	IN_DB=$< OUT_NETLIST=$@ $(call layout,scripts/write_netlist.tcl,$(@D)/netlist.log)
-
-status-poll-netlist-bad: $(STATUS_DIR)/bad_netlist/$(TOP).v $(STATUS_TB)
-	@[ -n "$(STATUS_TB)" ] || { echo "STATUS_TB must name a file list"; exit 1; }
-	@$(call status_runs,simulate_netlist,-f $(STATUS_TB) $< $(STATUS_SRAM_MODEL),$(STATUS_DIR)/bad_netlist); \
-	$(call status_reject,release netlist $<)
