@@ -713,6 +713,7 @@ ir-feed: $(BUILD)/final/final.gds
 include flow/views.mk
 include scripts/power.mk
 include scripts/mutant.mk
+include tests/enable/enable.mk
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
@@ -799,7 +800,8 @@ ci-status:
 	    $(MAKE) --no-print-directory REVISION=$$revision status-poll acs-compare acs-compare-mutant || exit 1; \
 	done
 
-ci: model-test sram-lockstep sram-lockstep-bad gate-mutants intake-case intake-mutant signoff-function signoff-function-final \
+ci: model-test sram-lockstep sram-lockstep-bad gate-mutants intake-case intake-mutant enable-case enable-case-bad enable-case-final \
+    signoff-function signoff-function-final \
     signoff-function-grade \
     ci-status ci-flow
 
