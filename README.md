@@ -353,8 +353,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's self-test, the held-enable runs of the clock
-gates, the case `full_queue` on the RTL and on the intake mutants, the
-sign-off command on the RTL and the bench of both revisions (lock, design,
+gates, the case `full_queue` on the RTL and on the intake mutants, the case
+`disable_edge` on the RTL of both revisions and on copies without the update
+queue's ENABLE gate, which it must reject, the sign-off command on the RTL and the bench of both revisions (lock, design,
 bench, coverage, mutants), synthesis, floorplan, scan swap, power grid and
 placement of the base with their own checks, the floorplan check and its
 failing case, equivalence of the synthesized netlist to the RTL, the early
@@ -381,6 +382,11 @@ with its mutants. Other targets:
 | `make intake-case` | the unchanged testbench on the RTL with the case `full_queue` |
 | `make intake-mutant` | the same case on two copies of the RTL with channel 4's beat-stored condition held at 1; each must fail the bench |
 | `make mutant-cases` | the case `full_queue` from `tests/cases/gen_mutant_cases.py` |
+| `make enable-case` | the unchanged testbench on the RTL with the case `disable_edge`, in which channels are disabled one `clk` edge before their update would leave the queue, by a write of CTRL or by an AXI reset |
+| `make enable-case-bad` | the same case on a copy of the RTL without the update queue's ENABLE gate, as in release 1.2.1, which must fail the bench's estimate or register check |
+| `make enable-case-netlist` | the same case on the netlist `ENABLE_NETLIST`, by default `build/REVISION/views/siegenite_bte.v`, with the kit's cell models |
+| `make enable-case-final` | `enable-case` and `enable-case-bad` on the final revision's sources |
+| `make enable-cases` | the case `disable_edge` from `tests/cases/gen_enable_cases.py` |
 | `make final-src` | the final revision's sources, `rtl/` and `tb/` with the patches of `eco/`, under `build/final/src/` |
 | `make REVISION=final TARGET` | any target above for the final revision, under `build/final/` |
 | `make REVISION=base_eco1 eco-src` | release 1.2.1's sources, a revision's sources with `eco/status_rtl.patch` and `eco/status_tb.patch`, under `build/base_eco1/src/` (`final_eco1` for the final revision) |
