@@ -729,7 +729,7 @@ include tests/enable/enable.mk
 own-checks: gds
 	$(MAKE) --no-print-directory SCAN_STAGE=final scan-flush scan-flush-bad
 	$(MAKE) --no-print-directory reset-x reset-x-bad check-floorplan check-floorplan-bad
-	$(MAKE) --no-print-directory status-checks
+	$(MAKE) --no-print-directory status-checks enable-case enable-case-bad enable-case-netlist
 	$(if $(GRADE_OF),$(MAKE) --no-print-directory class-report)
 	$(MAKE) --no-print-directory check-latency check-latency-bad
 	$(MAKE) --no-print-directory SPARE_STAGE=final spare-report spare-report-bad

@@ -17,6 +17,9 @@ ENABLE_TIMEOUT ?= 300
 ifeq ($(REVISION),final)
 ENABLE_SOURCES := $(FINAL_SRC)/patched
 endif
+ifneq ($(VARIANT_OF),)
+ENABLE_SOURCES := $(ECO_SRC)/patched
+endif
 
 # A rejection is a failed estimate or register check of the bench
 ENABLE_CHECKS := ^BENCH FAIL $(ENABLE_CASE): (estimate [0-9]+ .*(mismatches|arrives after the last expected one)|[0-9]+ estimate\(s\) never arrived|read of [0-9a-f]+ gives )
