@@ -678,6 +678,53 @@ check-latency-bad: $(BUILD)/final/final.odb scripts/check_clock_latency.py
 	fi
 
 # ------------------------------------------------------------------------------
+# Reset assertion
+# ------------------------------------------------------------------------------
+
+# Each reset pin to every clear of the routed layout, against the core period
+RESET_REPORT   := $(BUILD)/final/reset_assert.rpt
+RESET_BAD_DIR  := $(BUILD)/final/reset_assert_bad
+RESET_CHECK    := python3 scripts/check_reset_assert.py
+
+.PHONY: reset-assert reset-assert-bad
+
+$(RESET_REPORT): $(BUILD)/final/final.odb flow/report_reset.tcl $(SDC) $(SETTINGS)
+	IN_DB=$< SPEF_DIR=$(BUILD)/final/spef REPORT=$@ \
+	  $(call layout,flow/report_reset.tcl,$(BUILD)/final/reset_assert.log)
+
+reset-assert: $(RESET_REPORT) scripts/check_reset_assert.py
+	$(RESET_CHECK) $(RESET_REPORT)
+
+# A bound 50 ps below the worst arrival must fail, so must a clear moved onto
+# a data flip-flop's output, and a layout without its parasitics
+reset-assert-bad: $(RESET_REPORT) scripts/check_reset_assert.py tests/cases/reset_assert_bad/break_clear.tcl
+	@bound=$$(awk '($$1 == "rst_n" || $$1 == "axi_rst_n") && NF == 5 && $$3 > worst {worst = $$3} \
+	  END {printf "%.3f", worst - 0.05}' $(RESET_REPORT)); \
+	if $(RESET_CHECK) $(RESET_REPORT) --bound $$bound; then \
+	    echo "reset check passed a bound of $$bound ns"; exit 1; \
+	else \
+	    echo "a bound of $$bound ns rejected, as it must be"; \
+	fi
+	@mkdir -p $(RESET_BAD_DIR)
+	IN_DB=$(BUILD)/final/final.odb OUT_DB=$(RESET_BAD_DIR)/broken.odb OUT_NAME=$(RESET_BAD_DIR)/broken.txt \
+	  $(call layout,tests/cases/reset_assert_bad/break_clear.tcl,$(RESET_BAD_DIR)/break.log)
+	@IN_DB=$(RESET_BAD_DIR)/broken.odb SPEF_DIR=$(BUILD)/final/spef REPORT=$(RESET_BAD_DIR)/broken.rpt \
+	  $(call layout,flow/report_reset.tcl,$(RESET_BAD_DIR)/broken.log)
+	@if $(RESET_CHECK) $(RESET_BAD_DIR)/broken.rpt > $(RESET_BAD_DIR)/broken.check; then \
+	    cat $(RESET_BAD_DIR)/broken.check; echo "reset check passed a clear on a data net"; exit 1; \
+	elif grep -qF "$$(cat $(RESET_BAD_DIR)/broken.txt) is neither" $(RESET_BAD_DIR)/broken.check; then \
+	    grep '^FAIL' $(RESET_BAD_DIR)/broken.check; echo "a clear on a data net rejected, as it must be"; \
+	else \
+	    cat $(RESET_BAD_DIR)/broken.check; echo "reset check failed, but not on the moved clear"; exit 1; \
+	fi
+	@if (IN_DB=$(BUILD)/final/final.odb SPEF_DIR=$(RESET_BAD_DIR)/no_spef REPORT=$(RESET_BAD_DIR)/no_spef.rpt \
+	  $(call layout,flow/report_reset.tcl,$(RESET_BAD_DIR)/no_spef.log)); then \
+	    echo "reset report made without parasitics"; exit 1; \
+	else \
+	    echo "a layout without parasitics rejected, as it must be"; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Static IR drop at the chip's feed points
 # ------------------------------------------------------------------------------
 
@@ -732,6 +779,7 @@ own-checks: gds
 	$(MAKE) --no-print-directory status-checks enable-case enable-case-bad enable-case-netlist
 	$(if $(GRADE_OF),$(MAKE) --no-print-directory class-report)
 	$(MAKE) --no-print-directory check-latency check-latency-bad
+	$(MAKE) --no-print-directory reset-assert reset-assert-bad
 	$(MAKE) --no-print-directory SPARE_STAGE=final spare-report spare-report-bad
 	$(if $(GRADE_OF),$(MAKE) --no-print-directory same-function same-function-bad equiv-revision)
 	$(if $(GRADE_OF),$(MAKE) --no-print-directory acs-compare acs-compare-mutant)
