@@ -142,9 +142,13 @@ inside the block through its own synchronizer. The rules below bind the chip.
   After ``rst_n`` rises, ``corr_ready`` rises at the third ``clk`` edge.
   After ``axi_rst_n`` rises, the first AXI4-Lite handshake comes at the fourth
   ``axi_clk`` edge at the earliest.
-- Assertion reaches the flip-flops' clears within one core period (6.982 ns)
-  from the pin. Release has no timing relation to the pins, because each
-  synchronizer takes it.
+- Assertion reaches every asynchronous clear within one core period
+  (6.982 ns) from the pin, through the synchronizer's clear, its test-mode
+  multiplexer and the reset tree (``make reset-assert``). The registers that
+  the other clock domain reads, the channel registers, COUNT and STATUS, have
+  no asynchronous clear and take the reset at the third rising edge of their
+  own clock after assertion. Release has no timing relation to the pins,
+  because each synchronizer takes it.
 - The pass-through bus has no reset and keeps flowing through either reset.
 - In test mode (``test_mode`` high) both synchronizers are bypassed, and the
   tester drives every clear straight from the pin.
