@@ -273,7 +273,8 @@ $(SEED_BUILD)/route/global.odb: $(SEED_BUILD)/route/inputs.sha
 	  $(call layout,flow/route.tcl,$(@D)/global.log)
 
 # Global route on each of SEEDS, one after the other at the flow's threads,
-# and the table of overflowing edges; fails where any seed overflows
+# and the table of overflowing edges; fails where any seed overflows. Seed 1's
+# global route is read from the whole route's log where it ran as part of it.
 SEEDS ?= 1 2 3
 SEED_LOG = $(if $(filter 1,$(1)),$(BUILD),$(BUILD)/seeds/$(1))/route/global.log
 
@@ -286,8 +287,12 @@ seed-table:
 	    grep -q 'flow/route.tcl' $(BUILD)/seed_$$seed.log || rm -f $$log; \
 	  fi; \
 	done
-	@python3 scripts/seed_overflow.py --label "$(REVISION)" \
-	  $(foreach seed,$(SEEDS),$(seed)=$(call SEED_LOG,$(seed))) > $(BUILD)/seed_table.rpt; \
+	@logs=""; \
+	for entry in $(foreach seed,$(SEEDS),$(seed)=$(call SEED_LOG,$(seed))); do \
+	  [ -f $${entry#*=} ] || [ $${entry%%=*} != 1 ] || entry=1=$(BUILD)/route/route.log; \
+	  logs="$$logs $$entry"; \
+	done; \
+	python3 scripts/seed_overflow.py --label "$(REVISION)" $$logs > $(BUILD)/seed_table.rpt; \
 	status=$$?; cat $(BUILD)/seed_table.rpt; exit $$status
 
 route: $(BUILD)/route/route.odb
