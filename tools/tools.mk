@@ -42,4 +42,15 @@ reference = gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G
 equivalence = cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
                 status=$$?; tail -5 eqcheck.log; exit $$status
 
+# $(call equivalence_differs,WORK_DIR): passes only where the checker proves
+# a difference (exit 1 with its verdict line). No answer (2) or a refused
+# input (3 to 5) fails, as does a proof of equivalence.
+equivalence_differs = cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+                        status=$$?; grep -E 'Found difference|Verdict:' eqcheck.log; \
+                        if [ $$status -eq 1 ] && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' eqcheck.log; then \
+                          echo "the changed netlist was proved different, as it must be"; \
+                        else \
+                          tail -5 eqcheck.log; echo "the changed netlist was not proved different (exit $$status)"; exit 1; \
+                        fi
+
 EQUIV_JOB = tools/eqcheck_job.yaml
