@@ -516,26 +516,65 @@ $(BUILD)/equiv/inputs.sha: $(BUILD)/synth/$(TOP).v $(RTL_LIST) $(RTL_FILES) $(EQ
                               $(TOOLS) FORCE
 	$(call hash,lanes $(LANES) $(SYNTH_VERSION) $(EQUIV_VERSION))
 
-# $(call equiv_run,DIR[,FILES]): the synthesized netlist against the RTL, or
-# FILES. The netlist's copy loses the scan outputs, as the reference does.
-define equiv_run
+# $(call equiv_inputs,DIR[,FILES[,NETLIST]]): the reference of the RTL, or
+# FILES, the job, and a copy of the synthesized netlist, or NETLIST. The copy
+# loses the scan outputs, as the reference does. The placed netlist lists
+# scan_out last in its port list, the synthesized one in the middle.
+define equiv_inputs
 	rm -rf $(1)/in $(1)/pass
 	mkdir -p $(1)/in
 	$(call reference,$(1)/in/ref.v,$(2))
 	cp -r $(BUILD)/synth/stages $(1)/in/st
-	sed -e 's/\bscan_out, //' -e 's/^  output \[7:0\] scan_out;/  wire [7:0] scan_out;/' \
-	  $(BUILD)/synth/$(TOP).v > $(1)/in/net.v
+	perl -0pe 's/,(\s*)scan_out\s*\)/$$1)/; s/\bscan_out,\s*//; s/^(\s*)output \[7:0\] scan_out;/$$1wire [7:0] scan_out;/m' \
+	  $(if $(3),$(3),$(BUILD)/synth/$(TOP).v) > $(1)/in/net.v
 	grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.v.findings || true
 	golden_x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.v.findings \
 	  && echo dont_care || echo free); \
 	sed -e "s|@LIBS@|$(JOB_LIBS)|" -e "s|@THREADS@|$(FLOW_THREADS)|" -e "s|@GOLDEN_X@|$$golden_x|" \
 	  $(EQUIV_JOB) > $(1)/job.yaml
+endef
+
+# $(call equiv_run,DIR[,FILES[,NETLIST]]): the synthesized netlist, or
+# NETLIST, against the RTL, or FILES
+define equiv_run
+$(call equiv_inputs,$(1),$(2),$(3))
 	$(call equivalence,$(1))
 	touch $(1)/pass
 endef
 
 $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha
 	$(call equiv_run,$(@D))
+
+# The last netlist of the CI flow, after scan swap, stitching, spare cells
+# and placement repair, against the RTL
+.PHONY: equiv-place equiv-place-bad
+
+PLACE_NETLIST := $(BUILD)/equiv_place/place.v
+
+equiv-place: $(BUILD)/equiv_place/pass
+
+$(PLACE_NETLIST): $(BUILD)/place/place.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	IN_DB=$< OUT_NETLIST=$@ $(call layout,scripts/write_netlist.tcl,$(@D)/netlist.log)
+
+$(BUILD)/equiv_place/inputs.sha: $(PLACE_NETLIST) $(BUILD)/synth/$(TOP).v $(RTL_LIST) $(RTL_FILES) \
+                                 $(EQUIV_JOB) $(TOOLS) FORCE
+	$(call hash,lanes $(LANES) $(SYNTH_VERSION) $(LAYOUT_VERSION) $(EQUIV_VERSION))
+
+$(BUILD)/equiv_place/pass: $(BUILD)/equiv_place/inputs.sha
+	$(call equiv_run,$(@D),,$(PLACE_NETLIST))
+
+# A copy of the placed netlist in which two Doppler bits of channel 3 trade
+# their D inputs must be proved different, not refused
+EQUIV_BAD_FIRST  := u_regs.g_chan[3].doppler_value[4]$$_DFFE_PP_
+EQUIV_BAD_SECOND := u_regs.g_chan[3].doppler_value[5]$$_DFFE_PP_
+
+equiv-place-bad: $(PLACE_NETLIST) tests/equiv/swap_inputs.py
+	@mkdir -p $(BUILD)/equiv_place_bad
+	python3 tests/equiv/swap_inputs.py --first '$(EQUIV_BAD_FIRST)' --second '$(EQUIV_BAD_SECOND)' \
+	  $(PLACE_NETLIST) $(BUILD)/equiv_place_bad/swapped.v
+	$(call equiv_inputs,$(BUILD)/equiv_place_bad,,$(BUILD)/equiv_place_bad/swapped.v)
+	$(call equivalence_differs,$(BUILD)/equiv_place_bad)
 
 # The speed grade's netlist against its revision's RTL. The speed patches
 # change no register, so the registers pair as they do with the grade's own
@@ -815,9 +854,11 @@ signoff:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Synthesis to legal placement, with the stages' own checks, then equivalence,
-# the early sign-off and the spare cells of the placed design
-ci-flow: place check-floorplan check-floorplan-bad equiv early
+# Synthesis to legal placement, with the stages' own checks, then
+# equivalence of the placed netlist, the early sign-off and the spare cells
+# of the placed design. The failing case of the equivalence takes about two
+# minutes and stays out.
+ci-flow: place check-floorplan check-floorplan-bad equiv-place early
 	$(MAKE) --no-print-directory SPARE_STAGE=place spare-report spare-report-bad
 
 # Function checks of the sign-off command on the RTL and the bench

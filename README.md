@@ -358,7 +358,7 @@ gates, the case `full_queue` on the RTL and on the intake mutants, the case
 queue's ENABLE gate, which it must reject, the sign-off command on the RTL and the bench of both revisions (lock, design,
 bench, coverage, mutants), synthesis, floorplan, scan swap, power grid and
 placement of the base with their own checks, the floorplan check and its
-failing case, equivalence of the synthesized netlist to the RTL, the early
+failing case, equivalence of the placed netlist to the RTL, the early
 sign-off on the placed design, and the spare cells' report on it with its
 failing case, the STATUS poll of both ECOs on their patched RTL and on
 release 1.2's RTL, which it must reject, and for both speed grade revisions
@@ -408,6 +408,8 @@ with its mutants. Other targets:
 | `make check-floorplan` | the placed design held to the floorplan plan |
 | `make reset-assert` | reset assertion on the routed layout in func mode at the slow corner: for `rst_n` and `axi_rst_n`, the worst arrival at a clear through the synchronizer and the reset tree and the number of clears reached, against the core period from the pin; every other clear counted as tied off or driven by a synchronous chain, and any clear that is neither fails; `reset-assert-bad` must reject a bound 50 ps below the worst arrival, a clear moved onto a data flip-flop's output and a layout without parasitics |
 | `make equiv` | equivalence of the synthesized netlist and the RTL |
+| `make equiv-place` | equivalence of the placed netlist, with scan chains, spare cells and repair buffers, and the RTL |
+| `make equiv-place-bad` | the same proof on a copy of the placed netlist in which two register bits trade their D inputs, which must be proved different |
 | `make early` | sign-off of constraints on the placed design |
 | `make doc-picture` | the README's picture, with ImageMagick's `convert` |
 | `make doc-pictures` | the pictures of both revisions under `doc/images/`, routed and placed by unit, from `build/base/final/final.def` and `build/final/final/final.def` |
