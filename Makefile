@@ -471,7 +471,7 @@ check-floorplan: $(BUILD)/place/place.odb $(BASE_DEF)
 	cat $(BUILD)/place/check_floorplan.log
 
 # The same check must fail on a placement with a turned macro, moved pins and
-# a changed outline
+# a changed outline, and on one with traded and shortened scan chains
 check-floorplan-bad: $(BUILD)/place/place.odb $(BASE_DEF)
 	REVISION=$(FAMILY) BASE_DEF=$(BASE_DEF) NETLIST_DEF=$(BUILD)/scan/scan.def \
 	  tests/cases/floorplan_bad/run.sh $(BUILD)/place/place.def $(BUILD)/floorplan_bad

@@ -681,6 +681,17 @@ flip-flops and each core chain 1,023 or 1,024 (R09), and one load takes about
 chain 7 is then the longest and one load takes about 51 us. In the RTL ``scan_in`` is
 unused and ``scan_out`` is tied to 0.
 
+The floorplan check traces the chains of the placed design from each
+``scan_in`` pin along the SCD and Q pins of the flip-flops, through the
+buffers and inverter pairs of placement repair, to a ``scan_out`` pin. It
+requires eight chains, chain i from ``scan_in[i]`` to ``scan_out[i]``, chains
+0 to 6 clocked from ``clk`` and chain 7 from ``axi_clk``, each chain within
+two flip-flops of its domain's flip-flop count divided by the domain's chains,
+every scan flip-flop other than the spares in a chain, and every SCE pin
+driven from ``scan_en``. The placed base gives 1,026 or 1,027 flip-flops in
+each core chain and 864 in chain 7, and the final revision 1,066 or 1,067
+and 1,264.
+
 In test mode the reset synchronizers are bypassed and the SRAM enables are
 held off, so shifting never writes an SRAM. ``scan_en`` drives the test enable
 of every clock gate.

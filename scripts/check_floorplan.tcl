@@ -697,6 +697,268 @@ verdict [expr {$corridor ne "" && $pt_low ne "" && $pt_low >= [lindex $corridor 
     [microns [lindex $corridor 1]] [microns [lindex $corridor 3]]]}]
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Chain i runs from scan_in[i] to scan_out[i]. Chains 0 to 6 shift in the
+# core domain and chain 7 in the AXI domain, and the chains of one domain
+# share its flops evenly. Spare flops stay outside every chain.
+set chain_domains {clk clk clk clk clk clk clk axi_clk}
+set chain_balance 2
+
+# Placement repair puts buffers and inverter pairs on the scan paths
+proc repeater_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+    return buffer
+  }
+  if {[string match sg13g2_inv_* $master]} {
+    return inverter
+  }
+  return ""
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Input port behind a pin through repeaters, with an even count of
+# inverters, and for clocks also through clock gates; empty where other
+# logic drives it
+proc source_port {iterm {clock 0}} {
+  set net    [$iterm getNet]
+  set invert 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$invert && !$clock ? "" : [$bterm getName]}]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set kind [repeater_kind $inst]
+    if {$kind ne ""} {
+      set invert [expr {$invert ^ ($kind eq "inverter")}]
+      set net [[$inst findITerm A] getNet]
+    } elseif {$clock && [string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Scan flops and scan outputs that a net reaches through repeaters, each
+# with the parity of the inverters on the way
+proc scan_loads {start} {
+  set flops {}
+  set ports {}
+  set queue [list $start 0]
+  set seen  [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net invert]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out\[*\]} [$bterm getName]]} {
+        lappend ports [list [$bterm getName] $invert]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kind [repeater_kind $inst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend flops [list $inst $invert]
+      } elseif {$kind ne ""} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet] [expr {$invert ^ ($kind eq "inverter")}]
+          }
+        }
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
+set scan_flops  {}
+set spare_flops {}
+set plain_flops {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    if {[string match spare_g* [$inst getName]]} {
+      lappend spare_flops $inst
+    } else {
+      lappend scan_flops $inst
+    }
+  } elseif {[string match sg13g2_df* $master]} {
+    lappend plain_flops $inst
+  }
+}
+
+array set domain_count {}
+array set flop_domain  {}
+foreach inst [concat $scan_flops $spare_flops] {
+  set flop_domain([$inst getName]) [source_port [$inst findITerm CLK] 1]
+}
+foreach inst $scan_flops {
+  incr domain_count($flop_domain([$inst getName]))
+}
+
+# Each chain from its scan input, flop by flop along Q to the next SCD
+set scan_in_ports  [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]
+set scan_out_ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_out\[*\]}]]
+set chain_faults   {}
+set chains_found   0
+array set chain_of {}
+array set members  {}
+for {set index 0} {$index < [llength $chain_domains]} {incr index} {
+  set members($index) {}
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_faults "no scan_in\[$index\]"
+    continue
+  }
+  set net [$bterm getNet]
+  while {1} {
+    lassign [scan_loads $net] next ports
+    set length [llength $members($index)]
+    foreach entry [concat $next $ports] {
+      if {[lindex $entry 1]} {
+        set name [lindex $entry 0]
+        lappend chain_faults "chain $index inverts into [expr {[string match scan_out* $name] ? $name : [$name getName]}]"
+      }
+    }
+    set ports [lmap entry $ports {lindex $entry 0}]
+    if {[llength $next] == 0} {
+      if {$ports eq [list "scan_out\[$index\]"]} {
+        incr chains_found
+      } elseif {[llength $ports] == 0} {
+        lappend chain_faults "chain $index stops after $length flops"
+      } else {
+        incr chains_found
+        lappend chain_faults "chain $index ends at [join $ports {, }] after $length flops"
+      }
+      break
+    }
+    if {[llength $next] > 1} {
+      lappend chain_faults "chain $index forks after $length flops"
+      break
+    }
+    if {[llength $ports] > 0} {
+      lappend chain_faults "chain $index passes [join $ports {, }] after $length flops"
+    }
+    set inst [lindex $next 0 0]
+    if {[info exists chain_of([$inst getName])]} {
+      lappend chain_faults "chain $index returns to [$inst getName]"
+      break
+    }
+    set chain_of([$inst getName]) $index
+    lappend members($index) $inst
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      lappend chain_faults "chain $index stops at [$inst getName], whose Q is open"
+      break
+    }
+  }
+}
+
+set chain_count [llength $chain_domains]
+verdict [expr {$scan_in_ports == $chain_count && $scan_out_ports == $chain_count && $chains_found == $chain_count}] \
+  scan_chain_count "$chains_found chains reach a scan output, $scan_in_ports scan_in and $scan_out_ports scan_out ports (target $chain_count)"
+verdict [expr {[llength $chain_faults] == 0}] scan_chain_ports \
+  [expr {[llength $chain_faults] ? "[llength $chain_faults] faults: [join [lrange $chain_faults 0 2] {, }]" : \
+    "chain i from scan_in\[i\] to scan_out\[i\], no fork or loop"}]
+
+set foreign {}
+foreach index [array names members] {
+  set want [lindex $chain_domains $index]
+  set wrong 0
+  foreach inst $members($index) {
+    if {$flop_domain([$inst getName]) ne $want} {
+      incr wrong
+    }
+  }
+  if {$wrong} {
+    lappend foreign "chain $index has $wrong flops off $want"
+  }
+}
+verdict [expr {[llength $foreign] == 0}] scan_chain_domains \
+  [expr {[llength $foreign] ? [join [lsort $foreign] {, }] : "chains 0 to 6 on clk, chain 7 on axi_clk"}]
+
+# Each domain's flops, spares aside, shared out over its chains
+set uneven  {}
+set figures {}
+foreach domain [lsort -unique $chain_domains] {
+  set indices [lsearch -all $chain_domains $domain]
+  set flops   [expr {[info exists domain_count($domain)] ? $domain_count($domain) : 0}]
+  set share   [expr {double($flops) / [llength $indices]}]
+  set lengths {}
+  foreach index $indices {
+    set length [llength $members($index)]
+    lappend lengths $length
+    if {abs($length - $share) > $chain_balance} {
+      lappend uneven "chain $index $length"
+    }
+  }
+  lappend figures [format "%s %d flops, %.1f a chain, chains %s" $domain $flops $share \
+    [join [lsort -integer -unique $lengths] /]]
+}
+foreach domain [array names domain_count] {
+  if {$domain ni $chain_domains} {
+    lappend uneven "[set domain_count($domain)] flops clocked from '$domain'"
+  }
+}
+verdict [expr {[llength $uneven] == 0}] scan_chain_lengths \
+  "[join $figures {; }] (within $chain_balance)[expr {[llength $uneven] ? ", off: [join $uneven {, }]" : ""}]"
+
+set unchained {}
+foreach inst $scan_flops {
+  if {![info exists chain_of([$inst getName])]} {
+    lappend unchained [$inst getName]
+  }
+}
+set spares_in [lmap inst $spare_flops {
+  expr {[info exists chain_of([$inst getName])] ? [$inst getName] : [continue]}
+}]
+verdict [expr {[llength $scan_flops] > 0 && [llength $unchained] == 0 && [llength $spares_in] == 0 && [llength $plain_flops] == 0}] \
+  scan_chain_membership \
+  [format "%d of %d scan flops in a chain, %d spare flops outside%s%s%s" \
+    [expr {[llength $scan_flops] - [llength $unchained]}] [llength $scan_flops] \
+    [expr {[llength $spare_flops] - [llength $spares_in]}] \
+    [expr {[llength $unchained] ? ", outside: [join [lrange $unchained 0 2] {, }]" : ""}] \
+    [expr {[llength $spares_in] ? ", spares in a chain: [join [lrange $spares_in 0 2] {, }]" : ""}] \
+    [expr {[llength $plain_flops] ? ", [llength $plain_flops] flops without scan" : ""}]]
+
+set unshifted 0
+set first_unshifted ""
+foreach inst $scan_flops {
+  if {[source_port [$inst findITerm SCE]] ne "scan_en"} {
+    incr unshifted
+    if {$first_unshifted eq ""} {
+      set first_unshifted [$inst getName]
+    }
+  }
+}
+verdict [expr {$unshifted == 0}] scan_enable \
+  [expr {$unshifted ? "$unshifted scan flops off scan_en, first $first_unshifted" : "every scan flop's SCE from scan_en"}]
+
+# ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
 

@@ -405,7 +405,7 @@ with its mutants. Other targets:
 | `make spare-report` | the spare cells of the routed DEF by type, used and free by their connections, their area, and for each type the largest distance from a unit's cell to the nearest free spare; fails on a missing or incomplete group or a distance over 200 um (`SPARE_STAGE=place` for the placed DEF) |
 | `make spare-report-bad` | the same report on a copy of the DEF without one group, which it must reject |
 | `make bus-report` | where the lag broadcast and the pass-through run in the final layout |
-| `make check-floorplan` | the placed design held to the floorplan plan |
+| `make check-floorplan` | the placed design held to the floorplan plan and the scan chains traced from each `scan_in` to its `scan_out` |
 | `make reset-assert` | reset assertion on the routed layout in func mode at the slow corner: for `rst_n` and `axi_rst_n`, the worst arrival at a clear through the synchronizer and the reset tree and the number of clears reached, against the core period from the pin; every other clear counted as tied off or driven by a synchronous chain, and any clear that is neither fails; `reset-assert-bad` must reject a bound 50 ps below the worst arrival, a clear moved onto a data flip-flop's output and a layout without parasitics |
 | `make equiv` | equivalence of the synthesized netlist and the RTL |
 | `make equiv-place` | equivalence of the placed netlist, with scan chains, spare cells and repair buffers, and the RTL |
