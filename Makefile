@@ -862,8 +862,10 @@ ci-flow: place check-floorplan check-floorplan-bad equiv-place early
 	$(MAKE) --no-print-directory SPARE_STAGE=place spare-report spare-report-bad
 
 # Function checks of the sign-off command on the RTL and the bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
 signoff-function:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants \
+	signoff run $(SIGNOFF) --only $(FUNCTION_CHECKS) \
 	  --out build/signoff/function_$(REVISION) -j $(FLOW_THREADS)
 
 # The final revision's RTL and bench are the base's with the aiding patches
@@ -875,11 +877,14 @@ model-test:
 	python3 tests/test_model.py
 
 # The speed grade's RTL and bench are its revision's with the speed patches
-# and the bench's STATUS poll
+# and the bench's STATUS poll. Its mutant runs take about three minutes each
+# and stay out of CI, which keeps CI within 20 minutes; the grade's own ACS
+# compare and its mutants run there instead.
 signoff-function-grade:
 	for revision in $(GRADE_REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision sources && \
-	    $(MAKE) --no-print-directory REVISION=$$revision signoff-function || exit 1; \
+	    $(MAKE) --no-print-directory REVISION=$$revision FUNCTION_CHECKS=lock,design,bench,coverage \
+	      signoff-function || exit 1; \
 	done
 
 # The STATUS polls of both revisions on their RTL, and on a copy without
