@@ -67,17 +67,18 @@ Sign-off feeds every strap along its whole length, where the base drops
 The chip's TopVia2 land only where its TopMetal2 straps cross these pins, so
 the drop was also measured with feed points at those crossings alone, for
 horizontal TopMetal2 straps of each net at three pitches, on release 1.0's
-layouts (R16) and again on release 1.2's (R21). The table gives the worst
+layouts (R16), on release 1.2's (R21) and on release 1.2.2's (R24). The
+table gives the worst
 drop of either rail at the typical corner with the sustained workload's
 power.
 
-===========================  ==============  ==============  ==============  ==============
-TopVia2 spacing on a strap   Base, 1.0       Final, 1.0      Base, 1.2       Final, 1.2
-===========================  ==============  ==============  ==============  ==============
-200 um (7 a strap)           0.095% (VDD)    0.091% (VDD)    0.099% (VDD)    0.084% (VDD)
-600 um (2 a strap)           0.205% (VSS)    0.215% (VSS)    0.183% (VSS)    0.176% (VSS)
-One via a strap              0.565% (VDD)    0.585% (VDD)    0.453% (VDD)    0.446% (VDD)
-===========================  ==============  ==============  ==============  ==============
+===========================  ==============  ==============  ==============  ==============  ==============  ==============
+TopVia2 spacing on a strap   Base, 1.0       Final, 1.0      Base, 1.2       Final, 1.2      Base, 1.2.2     Final, 1.2.2
+===========================  ==============  ==============  ==============  ==============  ==============  ==============
+200 um (7 a strap)           0.095% (VDD)    0.091% (VDD)    0.099% (VDD)    0.084% (VDD)    0.082% (VDD)    0.118% (VSS)
+600 um (2 a strap)           0.205% (VSS)    0.215% (VSS)    0.183% (VSS)    0.176% (VSS)    0.188% (VSS)    0.164% (VSS)
+One via a strap              0.565% (VDD)    0.585% (VDD)    0.453% (VDD)    0.446% (VDD)    0.446% (VDD)    0.428% (VDD)
+===========================  ==============  ==============  ==============  ==============  ==============  ==============
 
 The block stays within its 3% at any TopVia2 spacing up to the strap's
 length, so one via on each strap is enough. The chip must still land a via
@@ -471,6 +472,7 @@ Final      Metal1, Via1, Metal2, Via2,     Every base layer, TopVia1,
   completed a half in the two core cycles before the read.
 
 Timing and power stay those of release 1.2, as the table gives (run R22).
+Release 1.2.2 replaces these layouts (section 12).
 
 ===============================  ===========  ===========
 Figure                           Base         Final
@@ -481,18 +483,56 @@ Power, sustained workload        61.3 mW      60.9 mW
 Idle power                       13.6 mW      14.1 mW
 ===============================  ===========  ===========
 
+================
+12 Release 1.2.2
+================
+
+Release 1.2.2 fixes, in both revisions, an update that started on the
+first ``clk`` edge at which the core saw ENABLE at 0 and sent an estimate
+with the disabling write's SYSTEM (Interface Specification, sections 2.5
+and 3.3). Both revisions are laid out anew with this fix and the STATUS fix
+of release 1.2.1 in their RTL. The outline, the pins and their shapes, the
+pin order, the macro placement, the supply straps, the published abstract,
+the published clock latency and every port budget are those of release
+1.2, and both revisions write the committed ``views/siegenite_bte.lef``
+unchanged. Every mask below TopMetal1 changes.
+
+- Take the views of ``make views`` and ``make REVISION=final views`` under
+  ``build/base/views/`` and ``build/final/views/``. The chip is timed again
+  with them.
+- Software may take a STATUS read of 0 as idle, provided that no beat
+  completed a half in the two core cycles before the read.
+- A write of CTRL that clears ENABLE cancels every update of the channel
+  that has not started by the first ``clk`` edge after its handshake edge.
+  Software that disables a channel to give it to another satellite receives
+  no estimate of the old signal after that edge.
+
+The table gives the figures for the chip's budgets (run R24).
+
+=================================  ==============  ==============
+Figure                             Base            Final
+=================================  ==============  ==============
+Setup slack                        +0.172 ns       +0.167 ns
+Hold slack, fast                   +0.047 ns       +0.063 ns
+Mean latency core / AXI, slow      1.995 / 1.936   1.945 / 1.914
+Mean latency core / AXI, fast      0.838 / 0.813   0.830 / 0.805
+Reset assertion, ``rst_n``         6.513 ns        6.474 ns
+Power, sustained workload          61.0 mW         60.4 mW
+Idle power                         13.8 mW         13.8 mW
+=================================  ==============  ==============
+
 ==============
-12 Release 1.3
+13 Speed grade
 ==============
 
-Release 1.3 adds a speed grade of both revisions at 163.68 MHz,
+The speed grade of both revisions runs at 163.68 MHz,
 ``bte_base_164`` and ``bte_final_164``, for the receiver whose front end
 runs its 20.46 MHz sample clock times eight. The grade is a block of its
 own layout with the outline, the pins and their shapes, the pin order, the
 macro placement, the supply straps and the published abstract of release
 1.2.1; both speed grade revisions write the committed
-``views/siegenite_bte.lef`` unchanged. The levels of releases 1.2 and 1.2.1
-are unchanged, and a chip at 143.22 MHz keeps their views.
+``views/siegenite_bte.lef`` unchanged. A chip at 143.22 MHz keeps the views
+of section 12.
 
 - ``clk`` runs at 163.68 MHz (6.109 ns) and ``axi_clk`` at 81.84 MHz
   (12.218 ns), divided by two outside the block with its rising edges
@@ -506,8 +546,11 @@ are unchanged, and a chip at 143.22 MHz keeps their views.
 - The published clock latency is that of section 4, 1.90 ns at the slow
   corner and 0.80 ns at the fast one; both trees of both speed grade
   revisions keep within 0.1 ns of it (table below).
-- The function is release 1.2.1's, with its STATUS fix, cycle for cycle:
-  the speed grade's netlists are proved equal to release 1.2.1's RTL.
+- The function is that of the revision at 143.22 MHz, cycle for cycle: the
+  speed grade's netlists are proved equal to their revision's RTL. The
+  layouts and figures of this section are those of run R23, built from
+  release 1.2.1's RTL, which lacks the ENABLE fix of release 1.2.2, and
+  the grade has not been laid out or signed off from release 1.2.2's RTL.
 - Take the views of ``make REVISION=base_164 views`` and ``make
   REVISION=final_164 views`` under ``build/base_164/views/`` and
   ``build/final_164/views/``: the GDS, the netlist, parasitics at three
@@ -528,6 +571,6 @@ Mean latency core / AXI, slow      1.842 / 1.934   1.919 / 1.975
 Mean latency core / AXI, fast      0.779 / 0.811   0.790 / 0.823
 =================================  ==============  ==============
 
-Release 1.3 is not signed off: the speed grade's whole sign-off did not
-finish in R23, so these views are for trial integration only until it
-does.
+The speed grade is not signed off, and its reset assertion at 6.109 ns
+was not timed (section 5 gives the bound at 143.22 MHz), so its views are
+for trial integration only.

@@ -1126,11 +1126,13 @@ structure and the chains are those of the netlist without them.
 8.8 Metal-only ECO
 ------------------
 
-Release 1.2.1 fixes the STATUS gap (section 12.1) in both revisions by a
-metal-only change of release 1.2's routed layouts. The build applies
-``eco/status_rtl.patch`` to a copy of each revision's sources
-(``REVISION=base_eco1`` and ``final_eco1``), synthesizes the copy and then
-changes the routed 1.2 database in five steps:
+Release 1.2.1 fixed the STATUS gap (section 12.1) in both revisions by a
+metal-only change of release 1.2's routed layouts. From release 1.2.2 both
+revisions are laid out anew with the fix in their RTL, so the ECO is no
+longer built. Its scripts stay in the tree and run at commit 68b450a, where
+the build applies ``eco/status_rtl.patch`` to a copy of each revision's
+sources (``REVISION=base_eco1`` and ``final_eco1``), synthesizes the copy
+and then changes the routed 1.2 database in five steps:
 
 1. ``scripts/eco_diff.py`` drives every register output, macro output and
    input port of release 1.2's netlist and of the new netlist with the same
@@ -1474,22 +1476,38 @@ the patch ``eco/status_tb.patch``) fails on release 1.2's RTL and routed
 netlists of both revisions. The fix sets B_BUSY also while an update waits
 for C1 (``status_b_busy <= busy || c1_valid`` in the scheduler), which gives
 the rule of the Interface Specification, section 5.3. It is the patch
-``eco/status_rtl.patch``, which the build applies to a copy of each
-revision's sources. Release 1.2's RTL stays as it is, and the change is made
-on release 1.2's layouts by metal and via masks alone (section 8.8).
+``eco/status_rtl.patch``. Release 1.2.1 made the change on release 1.2's
+layouts by metal and via masks alone (section 8.8). From release 1.2.2 it
+is part of the RTL, and the patch only makes the copy without the fix on
+which the STATUS poll must fail.
 
-Release 1.3's speed grade changes the RTL of both revisions for timing
+Release 1.2.2 changes the function of both revisions. Its reason is a
+failing case: an update whose start fell on the first ``clk`` edge at which
+the core saw ENABLE at 0, after a write of CTRL or an AXI reset, still
+started, took the channel's update number and sent an estimate with the
+disabling write's SYSTEM, against the Interface Specification, sections 2.5
+and 3.3. The intake offered the update queue's head by its registered
+pending flag, which a disable clears only at the edge at which the head
+leaves. The fix gates that flag with the channel's ENABLE of the same
+cycle (``queue_pend`` in the intake), so the head is neither offered nor
+started and is dropped as cancelled. ENABLE reaches no other unit, and every
+other decision of the intake reads it directly. The case ``disable_edge``
+of ``tests/cases/gen_enable_cases.py`` fails on release 1.2.1's RTL and
+passes on both revisions' RTL and routed netlists. Both revisions are laid
+out anew (run R24).
+
+The speed grade (section 14) changes the RTL of both revisions for timing
 alone. Its reason is the path report of release 1.2's layouts at 6.109 ns,
 in which the ACS loop failed by up to 0.354 ns and the compare of each
 state was a 16-bit ripple carry, with the two candidate sums shared as one
 adder behind the select. The patches ``eco/speed_base.patch`` and
-``eco/speed_final.patch``, which the build applies after the STATUS fix to
-a copy of each revision's sources, rewrite that compare as a carry-save
+``eco/speed_final.patch``, which the build applies to a copy of each
+revision's sources, rewrite that compare as a carry-save
 layer and a parallel-prefix carry and select between both complete sums
 (section 14.3). They change no register, so every port and every SRAM pin
-behaves as in release 1.2.1 in every cycle, and the equivalence checker
-proves each speed grade netlist equal to release 1.2.1's RTL. Release
-1.2.1's RTL stays as it is.
+behaves as in the revision in every cycle, and the equivalence checker
+proves each speed grade netlist equal to its revision's RTL. The revisions'
+RTL stays as it is.
 
 13 Power
 ========
@@ -1573,8 +1591,9 @@ The faster receiver runs the front end's sample clock of 20.46 MHz times
 eight. Both revisions are built for it as two further levels,
 ``bte_base_164`` and ``bte_final_164``, with the function, outline, pins,
 pin order, macro placement, power grid, published abstract and published
-clock latency of release 1.2.1. The levels of releases 1.2 and 1.2.1 stay
-as they are.
+clock latency of the revisions at 143.22 MHz. The grade's layouts and
+figures in this section are those of run R23, built from release 1.2.1's
+RTL; the grade has not been laid out from release 1.2.2's RTL.
 
 14.1 Clocks and budgets
 -----------------------

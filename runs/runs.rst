@@ -60,6 +60,8 @@ R23    68b450a   4      sign-off    +0.577   0        +0.218 / +0.060  0        
 R23    68b450a   4      sign-off    +0.234   0        +0.206 / +0.056  0         0    968,204
 R23    68b450a   4      slack       +0.106   0        \-/ +0.047       0         \-   932,217
 R23    68b450a   4      slack       +0.143   0        \-/ +0.038       0         \-   995,098
+R24    e9bec64   4      sign-off    +0.172   0        +0.191 / +0.047  0         0    913,077
+R24    e9bec64   4      sign-off    +0.167   0        +0.231 / +0.063  0         0    974,220
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -175,5 +177,11 @@ Records:
 - ``r23_release_1_3.rst``: release 1.3: release 1.2's layouts timed at
   163.68 MHz by class of path, the attempts at the speed grade with each
   fix's gain, the lane corner blockages over twelve placement seeds, the
-  function checks against release 1.2.1, and the sign-off of all six
-  levels from three clean clones of one commit with the release runs.
+  function checks against release 1.2.1, and one commit's sign-off from
+  three clean clones, which passed the four levels of releases 1.2 and
+  1.2.1 and did not finish the speed grade's.
+- ``r24_release_1_2_2.rst``: release 1.2.2: the case that shows an update
+  starting on a disabling edge, both revisions laid out anew with the fix,
+  reset assertion timed to every clear, the placed netlist's equivalence
+  and the chain check in CI, the bench at three, five and six lanes, and
+  one ``make signoff`` of both revisions from a clean clone.

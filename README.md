@@ -10,46 +10,157 @@ pass-through bus crosses the block in exactly two register stages. The block
 is built flat in IHP SG13G2 at 143.22 MHz with twelve 256x64 SRAMs, in two
 revisions with one outline, one pin placement and one macro placement: the
 base revision `bte_base`, and the final revision `bte_final`, which adds
-known-bit aiding and is built from the base's database as an ECO. Release
-1.3 adds a 163.68 MHz speed grade of both revisions, `bte_base_164` and
-`bte_final_164`, in the same outline, pins and macro placement.
+known-bit aiding and is built from the base's database as an ECO. A
+163.68 MHz speed grade of both revisions, `bte_base_164` and
+`bte_final_164`, builds in the same outline, pins and macro placement but
+is not signed off.
 
 ![Routed base revision, four lanes](doc/images/bte_base_routed.png)
 
-The picture shows the routed base of release 1.2 (run R21, made by `make
-doc-pictures`): SRAM pairs face their channels, where most of the
-Metal5 wiring runs, the spine runs north to south, and the pass-through
-corridor crosses west to east between its two fenced stages. Release 1.2.1
-changes only seven nets of this layout, which the section Pictures shows.
+The picture shows the routed base of release 1.2.2 (run R24, made by `make
+doc-pictures`): SRAM pairs face their channels, where most of the Metal5
+wiring runs, the spine runs north to south, and the pass-through corridor
+crosses west to east between its two fenced stages.
 
 ## Status
 
-Release 1.3 adds the 163.68 MHz speed grade, eight times the front end's
-sample clock of 20.46 MHz: core clock 6.109 ns, AXI4-Lite 12.218 ns,
-every port budget scaled by 7/8 (specification, section 14). Both
-revisions are synthesized and laid out anew for it as `bte_base_164` and
-`bte_final_164`, with release 1.2.1's function, outline, pins, pin order,
-macro placement, power grid, published abstract and published clock
-latency. The released levels of 1.2 and 1.2.1 are unchanged.
-Release 1.3 is **not signed off** in this round. One commit, 68b450a, was
-taken through `make signoff` in three clean clones at once (run R23). The
-parts of release 1.2 and 1.2.1 gave **SIGNOFF PASS** for `bte_base`,
-`bte_final`, `bte_base_eco1` and `bte_final_eco1`, with release 1.2's
-DEFs and release 1.2.1's DEFs byte for byte those of R21 and R22 and their
-GDS equal to R22's once the dates are cleared. The speed grade's part passed
-its own checks, but its two sign-off runs were stopped by the kernel for
-lack of memory, with three sign-offs side by side; its rerun did not end
-within the session. `signoff/pending` lists both speed grade levels. An
-earlier whole sign-off of `bte_base_164`, on its layout before the lane
-corner blockages, passed every check but `record`, and sign-off's slack
-and electrical checks pass on both released speed grade layouts (below).
+Release 1.2.2 fixes an update that started on the first `clk` edge at which
+the core saw a channel's ENABLE at 0, after a write of CTRL or an AXI reset,
+and then sent an estimate with the disabling write's SYSTEM (interface
+specification, sections 2.5 and 3.3). The update queue now cancels such an
+update in that cycle (specification, section 12.1). Both revisions are laid
+out anew with this fix and release 1.2.1's STATUS fix in their RTL, with
+release 1.2's outline, pins, pin order, macro placement, power grid,
+published abstract and published clock latency. One `make signoff
+FLOW_THREADS=8` of e9bec64, from a clean clone beside the locked files with
+an empty build folder and an empty HOME, gave **SIGNOFF PASS** for
+`bte_base` (30 checks) and `bte_final` (31 checks, the frozen outline, pins
+and macros included), after every own check with its failing case (run R24).
+`signoff/pending` lists the speed grade, which is not signed off.
 
-The speed grade's sources are release 1.2.1's RTL of each revision with one
+The project's case `disable_edge` (`make enable-case`) fails on release
+1.2.1's RTL (`make enable-case-bad`) and passes on both revisions' RTL and
+routed netlists. `make reset-assert` times reset assertion from each reset
+pin to every asynchronous clear of the routed layout, and CI proves the
+placed netlist equal to the RTL (`make equiv-place`) and holds the placed
+design's scan chains in the floorplan check.
+
+Release 1.2.1's metal-only ECOs, `bte_base_eco1` and `bte_final_eco1`, are
+no longer built. Their scripts (`flow/metal_eco.tcl`, `flow/eco_route.tcl`,
+`flow/report_eco.tcl`, `flow/def_to_db.tcl`, `scripts/eco_diff.py`,
+`scripts/def_splice.py`, `scripts/eco_picture.py`, `tests/spares/spares.mk`)
+and configurations (`signoff/bte_*_eco1.toml`, `eco/bte_*_eco1.json`) stay
+in the tree, outside the build and CI, and run at commit 68b450a, where
+`make REVISION=base_eco1 metal-eco` and the other targets of release 1.2.1
+rebuild them (R23). `eco/status_rtl.patch` now makes the copy of the RTL
+without the STATUS fix, on which the STATUS poll must fail, and
+`eco/status_tb.patch` adds the poll to a copy of the bench.
+
+The RTL of the base was frozen at commit 57be84c (four lanes) and changed
+after the freeze for power at release 1.1 and for function at releases
+1.2.1 and 1.2.2 (specification, section 12.1). The final revision is the
+base with the aiding patches of `eco/`, laid out again inside the base's
+frozen outline, pins, macros and power grid.
+
+The table gives the specification's targets against what was measured, with
+the run that measured each figure (see `runs/runs.rst`). R24 is the single
+`make signoff` of both revisions of release 1.2.2.
+
+| Target | Specification | `bte_base` | `bte_final` | Run |
+|---|---|---|---|---|
+| Update rate, update_cycles x LANES | at most 640 | 114.94 x 4 = 459.8 | 114.94 x 4 = 459.8, aided | R24 bench |
+| Standard cells | about 30,000 and 32,500 (estimates); planned 60,000 and 67,500 (locked) | 63,181 (59,461 logic) | 66,948 (63,082 logic) | R24 size |
+| Setup, both modes, slow and fast | no violation | +0.172 ns | +0.167 ns | R24 slack |
+| Hold, both modes, slow and fast | no violation | +0.047 ns fast, +0.191 ns slow | +0.063 ns fast, +0.231 ns slow | R24 slack |
+| ACS loop, register to register, slow | closes at 6.982 ns (plan 4.9 ns) | 6.013 ns, +0.384 ns | 5.960 ns, +0.395 ns | R24 final stage |
+| SRAM clock lead, slow | at least 0.75 ns | 0.786 ns | 0.929 ns | R24 `make check-latency` |
+| Mean clock latency, core / AXI | within 0.1 ns of 1.90 ns slow, 0.80 ns fast | 1.995 / 1.936 slow, 0.838 / 0.813 fast | 1.945 / 1.914 slow, 0.830 / 0.805 fast | R24 `make check-latency` |
+| Reset assertion, pin to every asynchronous clear, slow | within one core period, 6.982 ns | 6.513 ns (1,505 clears) | 6.474 ns (1,505 clears) | R24 `make reset-assert` |
+| Outline | 3:2, die area 3,243,000 to 3,243,300 um2 | 2205.60 x 1470.42 um, 3,243,160 um2 | the same, frozen | R24 goals |
+| Utilization, scan-inserted netlist | 50% base, near 54% final | 50.36% (51.46% with spares) | 53.83% (54.93% with spares) | R24 floorplan check |
+| Density of every region | at most 65% base, 70% final | 45.4% to 63.9% (corridor 18.5%, gaps 4%) | 46.1% to 67.0% (corridor 18.5%, gaps 4%) | R24 floorplan check |
+| Scan chains | eight, seven on `clk` and one on `axi_clk`, balanced | 1,026 or 1,027 and 864 flip-flops | 1,066 or 1,067 and 1,264 | R24 floorplan check |
+| Pins and macros | identical in both revisions | published | equal to the base | R24 frozen, floorplan check |
+| Abstract | final equals base | published `views/siegenite_bte.lef` | equal | R24 rebuilt |
+| Global route overflow, router and antenna violations, DRC, LVS | none | none | none | R24 |
+| Global route overflow over placement seeds | none (release 1.2) | none on seeds 1 to 3 | none on seeds 1 to 3 | R24 `make seed-table` |
+| Static IR drop | within 3% per rail | 0.07% (0.89 mV) | 0.11% (1.37 mV) | R24 ir |
+| Static IR drop, one TopVia2 a strap | within 3% per rail | 0.45% (5.4 mV) | 0.43% (5.1 mV) | R24 `make ir-feed` |
+| Power, sustained workload | at most 76.0 / 78.8 mW (locked) | 61.0 mW | 60.4 mW | R24 power, goals |
+| Idle power | at most a third of 1.0's (41.56 / 45.13 mW) | 13.79 mW (0.332) | 13.78 mW (0.305) | R24 `make idle-power` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | R24 mutants |
+| Line and branch coverage | 90% | 98.5% and 95.0% | 99.6% and 95.7% | R24 coverage |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R24 |
+
+Spare cells, from `make spare-report` on each routed DEF (R24). Each of the
+90 groups holds two NAND2 and two NOR2 at drive 2, a NAND3, AOI21 at drive
+2, OAI21, AOI22, MUX2 at drive 2, XOR2, two inverters, a buffer at drive 4
+and a scan flip-flop with asynchronous reset, with four tie-low and one
+tie-high cells (specification, section 8.7). The flip-flops hang on the
+clock tree and are in no scan chain.
+
+| Figure | `bte_base` | `bte_final` | Run |
+|---|---|---|---|
+| Spare gates and flip-flops, ties | 1,260 and 450, none used | 1,260 and 450, none used | R24 |
+| Area of spares and ties | 22,535 um2, 2.2% of the scan-inserted cells | 22,535 um2, 2.1% | R24 |
+| Largest distance from a unit's cell to a spare of each type (limit 200 um) | 166.1 to 175.9 um | 170.5 to 178.0 um | R24 `make spare-report` |
+| A DEF without one group | rejected | rejected | R24 `make spare-report-bad` |
+
+Routing margin: overflowing global-route edges by placement seed (`make
+seed-table`; seed 1 is the released layout's). Release 1.1's flow
+overflowed at the west window channel's mouth and at the die's edge beside
+the macro columns; the fix and the diagnosis are in R21.
+
+| Flow | Revision | Seed 1 | 2 | 3 | 4 | 5 | 6 |
+|---|---|---|---|---|---|---|---|
+| Release 1.1 | base | 0 | 0 | 4 | 0 | 1 | 0 |
+| Release 1.1 | final | 0 | 0 | 0 | 0 | 0 | 0 |
+| Release 1.2 | base | 0 | 0 | 0 | 0 | 0 | 0 |
+| Release 1.2 | final | 0 | 0 | 0 | 0 | 0 | 1 |
+| Release 1.2.2 | base | 0 | 0 | 0 | not run | not run | not run |
+| Release 1.2.2 | final | 0 | 0 | 0 | not run | not run | not run |
+
+Release 1.1 cut power with 69 new clock gates on the register groups that
+hold for many cycles (specification, sections 7.4, 12.1 and 13). The power
+figures of each release, each with the run that made it:
+
+| Figure | Goal | `bte_base` | `bte_final` | Run |
+|---|---|---|---|---|
+| Power, sustained workload, 1.0 | | 89.4 mW | 92.7 mW | R17 power |
+| Power, sustained workload, 1.1 | at most 76.0 / 78.8 mW | 62.3 mW | 60.7 mW | R19 power, goals |
+| Power, sustained workload, 1.2 | at most 76.0 / 78.8 mW (locked) | 61.3 mW | 60.9 mW | R21 power, goals |
+| Power, sustained workload, 1.2.2 | at most 76.0 / 78.8 mW (locked) | 61.0 mW | 60.4 mW | R24 power, goals |
+| Idle power, 1.0 | | 41.56 mW | 45.13 mW | R18 `make idle-power-ref` |
+| Idle power, 1.1 | at most a third of 1.0's | 12.62 mW (0.304) | 12.56 mW (0.278) | R19 `make idle-power` |
+| Idle power, 1.2 | at most a third of 1.0's | 13.58 mW (0.327) | 14.07 mW (0.312) | R21 `make idle-power` |
+| Idle power, 1.2.2 | at most a third of 1.0's | 13.79 mW (0.332) | 13.78 mW (0.305) | R24 `make idle-power` |
+| Receiver average, GPS L1 / Galileo E1, 1.2.2 | | 13.80 / 13.81 mW | 13.79 / 13.80 mW | R24 |
+| Energy of one update, 1.2.2 | | 36.8 nJ | 36.7 nJ | R24 |
+| Clock-gate pulses, held enables caught, 1.2.2 | as the specification's table, every one | 91 of 91, 91 of 91 | 91 of 91, 91 of 91 | R24 |
+
+Open: the items under "Known weaknesses" below, and the sign-off of the
+speed grade, which `signoff/pending` lists. None of the weaknesses fails a
+sign-off check.
+
+### Speed grade
+
+The 163.68 MHz speed grade, eight times the front end's sample clock of
+20.46 MHz, runs the core clock at 6.109 ns and AXI4-Lite at 12.218 ns, with
+every port budget scaled by 7/8 (specification, section 14). It builds as
+`REVISION=base_164` and `final_164` from each revision's sources with one
 patch of the ACS lane (`eco/speed_base.patch`, `eco/speed_final.patch`),
-which changes no register. `make REVISION=base_164 equiv-release` proves
-each synthesized netlist equal to release 1.2.1's RTL, and `make
-same-function` runs both RTLs on every bench run and the full-queue case
-and finds the same estimate words and register reads in the same cycles.
+which changes no register, and keeps the outline, pins, pin order, macro
+placement, power grid, published abstract and published clock latency.
+`make REVISION=base_164 equiv-revision` proves its synthesized netlist
+equal to its revision's RTL, and `make same-function` runs both RTLs on
+every bench run and the full-queue case and compares the estimate words and
+register reads cycle for cycle.
+
+The speed grade is **not signed off**. Its layouts and the figures below
+are those of run R23, built at 68b450a from release 1.2.1's RTL, which
+lacks release 1.2.2's ENABLE fix. From this commit the grade builds from
+the fixed RTL; it has not been laid out or signed off from it.
+`signoff/pending` lists it.
 
 Release 1.2's routed layouts timed at the new clocks, and the speed grade's
 layouts, by class of path (`make class-report`, worst setup slack at the
@@ -66,7 +177,7 @@ slow corner, failing endpoints in brackets; R23):
 | Others | -0.389 (284) | +0.134 | -0.700 (396) | +0.106 |
 | Resets in `scan_shift` | +0.438 | +1.305 | +0.310 | +0.432 |
 
-The speed grade's targets, beside release 1.2's (below), from R23:
+The speed grade's targets, from R23:
 
 | Target | Specification | `bte_base_164` | `bte_final_164` | Run |
 |---|---|---|---|---|
@@ -80,160 +191,16 @@ The speed grade's targets, beside release 1.2's (below), from R23:
 | Utilization with spares | each revision's target, band of 3 points | 52.40% | 55.95% | R23 floorplan check |
 | Global route overflow, seeds 1 to 3 | none | 0, 0, 0 | 0, 0, 0 | R23 `make seed-table` |
 | Same function as release 1.2.1 | every run, cycle for cycle | 13 of 13 runs | 13 of 13 runs | R23 `make same-function` |
-| Netlist against release 1.2.1's RTL | equivalent | equivalent | equivalent | R23 `make equiv-release` |
+| Netlist against release 1.2.1's RTL | equivalent | equivalent | equivalent | R23 equivalence |
 | Sign-off | SIGNOFF PASS | not finished | not finished | R23 |
-
-Release 1.2.1 of both revisions is signed off (run R22). It fixes the
-STATUS gap of releases 1.0 to 1.2 (interface specification, section 5.3)
-by a metal-only ECO of release 1.2's routed layouts, on release 1.2's spare
-cells, as `bte_base_eco1` and `bte_final_eco1`. One `make signoff
-FLOW_THREADS=8` of 3459491, from a clean clone beside the locked files
-with an empty build folder and an empty HOME, rebuilt both revisions of
-release 1.2 byte for byte and both ECOs, and gave **SIGNOFF PASS** for
-`bte_base`, `bte_final`, `bte_base_eco1` and `bte_final_eco1`. The release
-runs are listed under Releases. Excerpts are in `runs/r22_release_1_2_1.rst`.
-
-Each ECO keeps every cell of release 1.2, fill included, in its place, and
-sign-off's frozen check holds the base layers, the pins, their order, the
-outline and the masks above the change. The change is one AOI21 and one
-inverter of spare group 40 before the D pin of `status_b_busy`
-(specification, section 8.8).
-
-| Figure | `bte_base_eco1` | `bte_final_eco1` | Run |
-|---|---|---|---|
-| Changed compare points of the netlist | 1 of 24,861 | 1 of 26,892 | R22 `make metal-eco` |
-| Cells added, removed, moved or resized | none | none | R22 frozen |
-| Nets routed | 7 | 7 | R22 `make metal-eco` |
-| Masks that change | Metal1 to Metal4, Via1 to Via3 | Metal1 to Metal5, Via1 to Via4 | R22 frozen |
-| STATUS poll, patched RTL and routed netlist | 9 of 9 and 9 of 9 pass | 9 of 9 and 9 of 9 pass | R22 `make status-checks` |
-| STATUS poll, release 1.2's RTL and netlist | 7 and 7 of 9 reject | 6 and 6 of 9 reject | R22 `make status-checks` |
-| Setup, hold at the changed input | +4.404 ns, +0.305 ns (1.2: +4.852, +0.313) | +4.006 ns, +0.356 ns (1.2: +4.473, +0.391) | R22 `make eco-timing` |
-| Setup, hold, whole block | +0.577 ns, +0.060 ns fast (1.2: the same) | +0.234 ns, +0.056 ns fast (1.2: the same) | R22 slack |
-| Power, sustained workload | 61.315 mW (1.2: 61.314 mW) | 60.907 mW (1.2: 60.906 mW) | R22 power |
-| Abstract | equal to the published one | equal | R22 rebuilt |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | R22 |
-
-Release 1.2 of both revisions is signed off (run R21). One `make signoff
-FLOW_THREADS=8` of 5d63147, from a clean clone beside the locked files with
-an empty build folder and an empty HOME, gave **SIGNOFF PASS** for
-`bte_base` (30 checks) and for `bte_final` (31 checks, the frozen
-outline, pins and macros included), after every own check with its failing
-case, both revisions' hand-off views with their checks, the idle-power run
-and the pulse check of every clock gate. Both release runs passed (section
-Releases). The `lock` check found the testbench, its models and cases and
-the limits, which now hold release 1.1's power goals, equal to the locked
-copies, and both revisions' abstracts equal the published
-`views/siegenite_bte.lef`. Excerpts of the reports are in
-`runs/r21_release_1_2.rst`.
-
-Release 1.2 adds spare cells for metal-only changes and gives global
-routing a margin that holds over placements (specification, sections 8.2,
-8.3 and 8.7). Function, outline, pins, macro placement, power grid,
-abstract, published clock latency and every target of release 1.1 are
-kept; both revisions are placed and routed anew.
-
-Spare cells, from `make spare-report` on each routed DEF (R21). Each of
-the 90 groups holds two NAND2 and two NOR2 at drive 2, a NAND3, AOI21 at
-drive 2, OAI21, AOI22, MUX2 at drive 2, XOR2, two inverters, a buffer at
-drive 4 and a scan flip-flop with asynchronous reset, with four tie-low
-and one tie-high cells. Groups stand on a 157 um grid over every
-standard-cell region and beside the scheduler, registers, intake,
-traceback and estimator. The flip-flops hang on the clock tree and are in
-no scan chain.
-
-| Figure | `bte_base` | `bte_final` | Run |
-|---|---|---|---|
-| Spare gates and flip-flops, ties | 1,260 and 450 | 1,260 and 450 | R21 |
-| Area of spares and ties | 22,535 um2, 2.2% of the scan-inserted cells | 22,535 um2, 2.1% | R21 |
-| Largest distance from a unit's cell to a spare of each type (limit 200 um) | 170.9 to 177.1 um | 169.3 to 175.2 um | R21 `make spare-report` |
-| Utilization with spares (band 50 +- 2% base, 54 +- 2% final) | 51.61% | 54.64% | R21 floorplan check |
-| A DEF without one group | rejected | rejected | R21 `make spare-report-bad` |
-| Idle power with spares, and the spare flip-flops' part | 13.58 mW, 0.54 mW | 14.07 mW, 0.53 mW | R21 `make idle-power` |
-
-Routing margin: overflowing global-route edges by placement seed (`make
-PLACE_SEED=N global-route`; seed 1 is the released layout's). Release
-1.1's flow overflowed at the west window channel's mouth and at the die's
-edge beside the macro columns, and release 1.0's gave 0, 1 and 34 edges on
-three placements of the base (R18). The fix and the diagnosis are in R21.
-
-| Flow | Revision | Seed 1 | 2 | 3 | 4 | 5 | 6 |
-|---|---|---|---|---|---|---|---|
-| Release 1.1 | base | 0 | 0 | 4 | 0 | 1 | 0 |
-| Release 1.1 | final | 0 | 0 | 0 | 0 | 0 | 0 |
-| Release 1.2 | base | 0 | 0 | 0 | 0 | 0 | 0 |
-| Release 1.2 | final | 0 | 0 | 0 | 0 | 0 | 1 |
-
-Release 1.1 of both revisions was signed off by R19 from the two halves of
-`make signoff` in clean clones of 1cc52d1, after a first pass at 0b44311
-that failed the final revision on setup in shift mode; R20 repeated it in
-one piece (`runs/r19_release_1_1.rst`, `runs/r20_make_signoff.rst`).
-
-Release 1.1 cuts power with 69 new clock gates on the register groups that
-hold for many cycles (specification, sections 7.4, 12.1 and 13). Function,
-outline, pins, macro placement, abstract, published clock latency and every
-timing target are those of release 1.0. The power figures, each with the
-run that made it, with those of release 1.2's layouts:
-
-| Figure | Goal | `bte_base` | `bte_final` | Run |
-|---|---|---|---|---|
-| Power, sustained workload, 1.0 | | 89.4 mW | 92.7 mW | R17 power |
-| Power, sustained workload, 1.1 | at most 76.0 / 78.8 mW | 62.3 mW | 60.7 mW | R19 power, goals |
-| Idle power, 1.0 | | 41.56 mW | 45.13 mW | R18 `make idle-power-ref` |
-| Idle power, 1.1 | at most a third of 1.0's | 12.62 mW (0.304) | 12.56 mW (0.278) | R19 `make idle-power` |
-| Receiver average, GPS L1 / Galileo E1, 1.0 | | 41.56 / 41.58 mW | 45.13 / 45.15 mW | R18 |
-| Receiver average, GPS L1 / Galileo E1, 1.1 | | 12.62 / 12.64 mW | 12.56 / 12.58 mW | R19 |
-| Energy of one update, 1.0 / 1.1 | | 37.6 / 38.8 nJ | 37.8 / 37.8 nJ | R18, R19 |
-| Clock-gate pulses, held enables caught | as the specification's table, every one | 91 of 91, 91 of 91 | 91 of 91, 91 of 91 | R19 |
-| Power, sustained workload, 1.2 | at most 76.0 / 78.8 mW (locked) | 61.3 mW | 60.9 mW | R21 power, goals |
-| Idle power, 1.2 | at most a third of 1.0's | 13.58 mW (0.327) | 14.07 mW (0.312) | R21 `make idle-power` |
-| Receiver average, GPS L1 / Galileo E1, 1.2 | | 13.58 / 13.60 mW | 14.07 / 14.09 mW | R21 |
-| Energy of one update, 1.2 | | 37.2 nJ | 36.7 nJ | R21 |
-| Clock-gate pulses, held enables caught, 1.2 | as the specification's table, every one | 91 of 91, 91 of 91 | 91 of 91, 91 of 91 | R21 |
-
-Open: the items under "Known weaknesses" below, and the sign-off of the
-speed grade, which `signoff/pending` lists. None of the weaknesses fails a
-sign-off check.
-
-The RTL of the base was frozen at commit 57be84c (four lanes) and changed
-after the freeze for power alone, at release 1.1 (specification, section
-12.1). The final revision is the base with the aiding patches of `eco/`,
-laid out again inside the base's frozen outline, pins, macros and power
-grid.
-
-The table gives the specification's targets against what was measured, with
-the run that measured each figure (see `runs/runs.rst`). R21 is the single
-`make signoff` of both revisions of release 1.2.
-
-| Target | Specification | `bte_base` | `bte_final` | Run |
-|---|---|---|---|---|
-| Update rate, update_cycles x LANES | at most 640 | 114.94 x 4 = 459.8 | 114.94 x 4 = 459.8, aided | R21 bench |
-| Standard cells | about 30,000 and 32,500 (estimates); planned 60,000 and 67,500 (locked) | 63,970 (60,415 logic) | 66,676 (62,879 logic) | R21 size |
-| Setup, both modes, slow and fast | no violation | +0.577 ns | +0.234 ns | R21 slack |
-| Hold, both modes, slow and fast | no violation | +0.060 ns fast, +0.218 ns slow | +0.056 ns fast, +0.206 ns slow | R21 slack |
-| ACS loop, register to register, slow | closes at 6.982 ns (plan 4.9 ns) | 5.853 ns, +0.519 ns | 5.778 ns, +0.620 ns | R21 final stage |
-| SRAM clock lead, slow | at least 0.75 ns | 0.857 ns | 0.919 ns | R21 `make check-latency` |
-| Mean clock latency, core / AXI | within 0.1 ns of 1.90 ns slow, 0.80 ns fast | 1.881 / 1.932 slow, 0.798 / 0.811 fast | 1.928 / 1.931 slow, 0.822 / 0.810 fast | R21 `make check-latency` |
-| Outline | 3:2, die area 3,243,000 to 3,243,300 um2 | 2205.60 x 1470.42 um, 3,243,160 um2 | the same, frozen | R21 goals |
-| Utilization, scan-inserted netlist | 50% base, near 54% final | 50.51% (51.61% with spares) | 53.54% (54.64% with spares) | R21 floorplan check |
-| Density of every region | at most 65% base, 70% final | 44.6% to 62.7% (corridor 18.5%, gaps 4 to 6%) | 43.8% to 67.2% (corridor 18.7%, gaps 4%) | R21 floorplan check |
-| Pins and macros | identical in both revisions | published | equal to the base | R21 frozen, floorplan check |
-| Abstract | final equals base | published `views/siegenite_bte.lef` | equal | R21 rebuilt |
-| Global route overflow, router and antenna violations, DRC, LVS | none | none | none | R21 |
-| Global route overflow over placement seeds | none (release 1.2) | none on seeds 1 to 6 | none on seeds 1 to 5, one edge on seed 6 | R21 `make PLACE_SEED=N global-route` |
-| Static IR drop | within 3% per rail | 0.09% (1.06 mV) | 0.07% (0.88 mV) | R21 ir |
-| Static IR drop, one TopVia2 a strap | within 3% per rail | 0.45% (5.4 mV) | 0.45% (5.4 mV) | R21 `make ir-feed` |
-| Power, sustained workload | at most 76.0 / 78.8 mW (locked) | 61.3 mW | 60.9 mW | R21 power, goals |
-| Idle power | at most a third of 1.0's (41.56 / 45.13 mW) | 13.58 mW (0.327) | 14.07 mW (0.312) | R21 `make idle-power` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | R21 mutants |
-| Line and branch coverage | 90% | 98.5% and 95.0% | 99.6% and 95.7% | R21 coverage |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | R21 |
 
 Known weaknesses, not fixed:
 
 - The finish stage reports the worst setup path in shift mode, but no own
   check fails on it. The final revision's shift-mode miss of R19 was first
-  failed by sign-off's `slack` check. In R21 the path has +1.311 ns in the
-  base and +1.183 ns in the final revision by that report.
+  failed by sign-off's `slack` check. In R24 the path, from `rst_n` to an
+  SRAM wrapper's read register, has +0.295 ns in the base and +0.157 ns in
+  the final revision by that report.
 - Idle power is judged with the timer of sign-off's power check, which adds
   each flip-flop's unconditional clock-pin power to the power of its state.
   The router's own timer counts it once, and by it idle power fell from
@@ -244,54 +211,58 @@ Known weaknesses, not fixed:
   from the root to the gates and the free-running flip-flops. A gate above
   all datapath gates was tried, and the tree builder then put the core
   tree's mean 0.35 to 0.5 ns above the published latency (R18).
-- Sign-off's mutant run on the 1.1 RTL leaves one survivor in the intake in
-  both revisions: the condition of a stored beat (`rtl/bte_intake.sv`, line
-  339) stuck at 1 for channel 4. In sign-off's mutated netlist it changes
-  only the multiplexer of that channel's first-update flag, which a beat
-  that completes a half then clears whenever the channel's clock gate
-  opens. No run of the locked testbench shows it, and sign-off's twelve
-  runs stay as they are. The project's own case `full_queue` enables
-  channel 4 while a completing beat waits behind a full queue, and `make
-  intake-mutant` shows that it catches this mutant and a wider one (the
-  whole beat-stored branch of channel 4) in both revisions.
-- Global routing has no overflow on placement seeds 1 to 6 of the base
-  and 1 to 5 of the final revision, but one edge on the final revision's
-  seed 6, at the mouth of lane channel 3 (R21). The released layouts use
-  seed 1.
+- Sign-off's mutant run on the 1.1 RTL left one survivor in the intake in
+  both revisions: the condition of a stored beat stuck at 1 for channel 4.
+  In sign-off's mutated netlist it changes only the multiplexer of that
+  channel's first-update flag, which a beat that completes a half then
+  clears whenever the channel's clock gate opens. No run of the locked
+  testbench shows it, and sign-off's twelve runs stay as they are. The
+  project's own case `full_queue` enables channel 4 while a completing beat
+  waits behind a full queue, and `make intake-mutant` shows that it catches
+  this mutant and a wider one (the whole beat-stored branch of channel 4)
+  in both revisions.
+- The case `disable_edge` meets the fault of release 1.2.1 in the base
+  only through a queued update and through an AXI reset: the base's bench
+  holds the stream during every write, so the disabling write one edge after
+  the completing beat, with the pipeline idle, is made only by the final
+  revision's posted writes. The case's edges are fixed in its generator for
+  four lanes and the bench's timing, and `make enable-case-bad` reports when
+  a change of either leaves the fault unmet.
+- The base's core tree is 0.005 ns inside its latency tolerance
+  at slow (1.995 ns against 1.90 +- 0.10 ns), and its
+  SRAM clock lead is 0.036 ns above the minimum (R24).
 - The plan puts the lag products in the west window channel and the
-  traceback in the east one. In release 1.2 the lag products stand in the
-  spine, and the window channels' inner parts hold the traceback in the
-  base and lanes 0 and 2 in the final revision (R21). A placement started
-  from the plan's arrangement overflowed global routing by 16 to 197 edges
-  in the base.
+  traceback in the east one. The final revision of release 1.2.2 has them
+  so. In the base the lag products stand at the north end of the spine, and
+  the inner parts of both window channels hold the traceback (R24). A
+  placement started from the plan's arrangement overflowed global routing
+  by 16 to 197 edges in release 1.2's base (R21).
+- Global routing was judged on placement seeds 1 to 3 of both revisions
+  (R24); seeds 4 to 6, which release 1.2 also ran, were not run.
 - No spare flip-flop is in a scan chain. A fix that uses one leaves it
-  outside the chains unless the fix also stitches it.
-- Idle power rose from 12.62 to 13.58 mW in the base and from 12.56 to
-  14.07 mW in the final revision, of which the 90 spare flip-flops take
-  0.54 mW; the base's is 0.327 of release 1.0's, against a limit of a
-  third (R21).
-- Releases 1.0 to 1.2 read STATUS as zero for one cycle between stage B
-  and C1, in both revisions, so software that polls STATUS for idle can
-  take a running update for idle. Release 1.2.1 fixes it. The STATUS poll
-  counts updates at the ports and so runs only on cases without malformed
-  blocks, resets or enable changes, and on release 1.2 two or three of its
-  nine runs a revision miss the one-cycle gap by their read phase (R22).
-- `make spare-report` on an ECO's layout still counts the AOI21 and the
-  inverter of group 40 that the ECO uses as spares, since it tells spares
-  by name (R22).
-- Placement and setup repair insert 9,294 buffers in the base, 970 more
-  than in release 1.0, since the published pin places were chosen for
-  release 1.0's netlist. Most are forced by Liberty's fanout limit of 8, and
-  about 1.1 mW of their power could be saved, less than the spread between
-  placement seeds (R18, R19).
-
+  outside the chains unless the fix also stitches it. The floorplan check's
+  chain trace tells a spare flip-flop by its name and passes only buffers,
+  delay cells and inverters along a chain.
+- The STATUS poll counts updates at the ports and so runs only on cases
+  without malformed blocks, resets or enable changes, and on a copy of the
+  RTL without the STATUS fix two or three of its nine runs a revision miss
+  the one-cycle gap by their read phase.
+- `make reset-assert` counts a clear tied to a constant as never asserted,
+  so a clear wrongly tied off would pass; the counts by class are reported
+  but not held to figures taken from the RTL. The timer's arrival at a
+  clear is the larger of both corners, and only the worst clear is
+  confirmed against a path at the slow corner.
+- `make equiv-place-bad`, which shows the placed netlist's proof failing on
+  a copy with two register inputs swapped, takes about 1.5 minutes and is
+  not run in CI.
+- Placement and setup repair insert about 9,300 buffers in the base, since
+  the published pin places were chosen for release 1.0's netlist. Most are
+  forced by Liberty's fanout limit of 8, and about 1.1 mW of their power
+  could be saved, less than the spread between placement seeds (R18, R19).
 - The plan budgets the add-compare-select loop at 4.9 ns from register to
   register, so that the aiding would fit. Neither layout meets that budget
-  (5.85 ns in the base, 5.78 ns in the final revision), but both close the
-  loop at 6.982 ns with 0.52 and 0.62 ns to spare (R21).
-- The base's AXI tree is 0.068 ns inside its latency tolerance at slow, the
-  least of both trees in both revisions, and its SRAM clock lead is 0.107 ns
-  above the minimum (R21).
+  (6.013 ns in the base, 5.960 ns in the final revision), but both close
+  the loop at 6.982 ns with 0.38 and 0.40 ns to spare (R24).
 - A MASK write whose handshake falls exactly on an update's start edge is
   not tested, because the bench cannot tell which of two outcomes to
   expect. Mutants of single valid flags in the floor search are only partly
@@ -306,45 +277,48 @@ Known weaknesses, not fixed:
   same run again passed. The command was not changed.
 - Eight chains of up to 1,264 flip-flops are flushed by the project's own
   bench; no ATPG was run.
-- Sign-off's `rtl` check rests 605 of 27,844 compare points of the base, in
-  the lane branch registers (`u_sched.g_lane[*].u_lane.branch[*]`) and the
-  estimator, and 359 of 29,875 of the final revision, on 20,000 random cycles
-  (R21).
-  The project's equivalence check proves both revisions' synthesized
-  netlists equal to their RTL at every output and SRAM pin, so no difference
-  in those registers can reach a port or a memory, but it pairs no
-  registers. A run that pairs them gave no answer, because the reference
-  leaves some registers unnamed (R16). A paired proof against a reference
-  that keeps every register's name would decide them one by one.
+- Sign-off's `rtl` check rests 621 of 27,844 compare points of the base
+  and 341 of 29,875 of the final revision on 20,000 random cycles, in the
+  lane branch registers and the estimator (R24). The
+  project's equivalence checks prove both revisions' synthesized and placed
+  netlists equal to their RTL at every output and SRAM pin, so no
+  difference in those registers can reach a port or a memory, but they
+  pair no registers. A run that pairs them gave no answer, because the
+  reference leaves some registers unnamed (R16).
 - Static IR drop with the chip's TopVia2 only at the crossings of its
-  TopMetal2 straps was run at three pitches on release 1.0's layouts (R16)
-  and on release 1.2's (R21), where even one via a strap keeps both rails
-  of both revisions under 0.46%. Release 1.1 was not analysed so. A strap
-  without a via, and the chip's own drop above TopMetal1, were not
-  analysed.
+  TopMetal2 straps (`make ir-feed`) was run at three pitches on release
+  1.0's, 1.2's and 1.2.2's layouts (R16, R21, R24), where even one via a
+  strap keeps both rails of both revisions under 0.46%. A strap without a
+  via, and the chip's own drop above TopMetal1, were not analysed.
 - The scan ports' arcs are the same in the functional and the shift models,
   so the Liberty port check would pass a functional model given as a shift
-  model. Shift hold at the fast corner has 142 ps of margin in the base
-  (`scan_in[7]`) and 132 ps in the final revision (`scan_in[1]`) (R21).
+  model.
+- `flow/report_classes.tcl` writes its `.paths` file through a command that
+  returns an empty string, so that file holds only its headers; the class
+  table itself is unaffected.
+- Speed grade: reset assertion at 6.109 ns was not timed on the grade's
+  layouts. Release 1.2.2's base layout timed against 6.109 ns misses it by
+  0.404 ns, and the grade's flow repairs only the shift mode's reset
+  bypass, so the grade's `make reset-assert` may fail until its reset tree
+  is repaired against this path.
 - Speed grade: sign-off's mutant run leaves a survivor in the new ACS
   compare in both revisions, a group propagate stuck at 1 in state 5 of
   lane 1, which changes no estimate word of the locked testbench. The
   project's `make acs-compare-mutant` catches it (R23).
 - Speed grade: the ACS loop runs 5.045 ns (base) and 5.074 ns (final)
   register to register, above the plan's 4.9 ns, with +0.46 and +0.49 ns of
-  slack. The worst paths are elsewhere, a traceback product bit in the base
-  and the scheduler's `phase` into a lane's search in the final revision.
+  slack (R23).
 - Speed grade: the base fills 52.40% of the frozen core with spares, above
   the base's band of 50 +- 2%, and the floorplan check gives the speed grade
   a band of 3 points. Lane channels 1 and 3 of `bte_base_164` stand at
   64.7% and 64.9% of their 65% budget (R23).
 - Speed grade: `make same-function` compares what leaves the block, the
   estimate words and the register reads with their cycles, and no internal
-  state; `make equiv-release` covers the registers, which the speed patches
+  state; `make equiv-revision` covers the registers, which the speed patches
   leave as they were.
 - Speed grade: the lane corner blockages were judged on global routes of
   placement seeds 1 to 12 of the final revision and 1 to 3 of the base; only
-  seed 1 was routed in detail and signed off.
+  seed 1 was routed in detail.
 
 ## Building and testing
 
@@ -355,15 +329,16 @@ The test command, which CI runs through `.ci/run`:
 It runs the reference model's self-test, the held-enable runs of the clock
 gates, the case `full_queue` on the RTL and on the intake mutants, the case
 `disable_edge` on the RTL of both revisions and on copies without the update
-queue's ENABLE gate, which it must reject, the sign-off command on the RTL and the bench of both revisions (lock, design,
-bench, coverage, mutants), synthesis, floorplan, scan swap, power grid and
-placement of the base with their own checks, the floorplan check and its
-failing case, equivalence of the placed netlist to the RTL, the early
-sign-off on the placed design, and the spare cells' report on it with its
-failing case, the STATUS poll of both ECOs on their patched RTL and on
-release 1.2's RTL, which it must reject, and for both speed grade revisions
-the sign-off command's function checks, the STATUS poll and the ACS compare
-with its mutants. Other targets:
+queue's ENABLE gate, which it must reject, the sign-off command on the RTL
+and the bench of both revisions (lock, design, bench, coverage, mutants),
+synthesis, floorplan, scan swap, power grid and placement of the base with
+their own checks, the floorplan check with the scan chains and its failing
+cases, equivalence of the placed netlist to the RTL, the early sign-off on
+the placed design, the spare cells' report on it with its failing case, the
+STATUS poll of both revisions on their RTL and on copies without the STATUS
+fix, which it must reject, and for both speed grade revisions the sign-off
+command's function checks but its mutant runs, the STATUS poll and the ACS
+compare with its mutants. Other targets:
 
 | Target | Result |
 |---|---|
@@ -373,7 +348,7 @@ with its mutants. Other targets:
 | `make gds` | clock trees, routing, repair on the routed database, fill and `build/base/final/final.gds` |
 | `make views` | hand-off views of a revision under `build/REVISION/views/` (GDS, LEF, SPEF and functional Liberty at three corners, shift Liberty at slow and fast, netlist, one plain SDC a mode and corner) |
 | `make check-views` | the standalone SDCs and the Liberty views against the project's constraints and budgets, each with its failing case |
-| `make signoff` | every level of `SIGNOFF_LEVELS`, by default both revisions, base then final, both ECOs of release 1.2.1 and both speed grade revisions: everything to GDS, the own checks with their failing cases (scan flush of the final netlist, four-state reset runs, floorplan, clock latency and SRAM lead, spare cells), the views and their checks, the idle-power run with its pulse check, the tied-gate case and the held-enable runs, and `signoff run` on the revision's configuration |
+| `make signoff` | every level of `SIGNOFF_LEVELS`, by default both revisions, base then final (`SIGNOFF_LEVELS="base_164 final_164"` for the speed grade): everything to GDS, the own checks with their failing cases (scan flush of the final netlist, four-state reset runs, floorplan and scan chains, STATUS poll, the case `disable_edge` on the RTL and the routed netlist, clock latency and SRAM lead, reset assertion, spare cells), the views and their checks, the idle-power run with its pulse check, the tied-gate case and the held-enable runs, and `signoff run` on the revision's configuration |
 | `make idle-power` | idle power, update energy and receiver averages of a revision from its views, and the pulse count of every clock gate against the specification's table, under `build/REVISION/power/` |
 | `make idle-power-ref REF_BUILD=DIR` | the same on another build of the revision, such as release 1.0's `build/REVISION` folder after its `make views` |
 | `make gate-pulses-bad` | the pulse check on a copy of the netlist with one gate's enable tied high, which it must reject |
@@ -389,16 +364,12 @@ with its mutants. Other targets:
 | `make enable-cases` | the case `disable_edge` from `tests/cases/gen_enable_cases.py` |
 | `make final-src` | the final revision's sources, `rtl/` and `tb/` with the patches of `eco/`, under `build/final/src/` |
 | `make REVISION=final TARGET` | any target above for the final revision, under `build/final/` |
-| `make REVISION=base_eco1 eco-src` | release 1.2.1's sources, a revision's sources with `eco/status_rtl.patch` and `eco/status_tb.patch`, under `build/base_eco1/src/` (`final_eco1` for the final revision) |
-| `make REVISION=base_eco1 metal-eco` | the metal-only ECO on release 1.2's routed base: the changed registers of the two netlists, the spare cells they map onto and the routed change, under `build/base_eco1/metal_eco/`; `final`, `gds`, `views` and `signoff-revision` follow as for the revisions |
-| `make REVISION=base_eco1 status-checks` | the STATUS poll on the patched RTL and the ECO's routed netlist, and on release 1.2's RTL and routed netlist, which it must reject |
-| `make REVISION=base_eco1 eco-timing` | setup and hold at each changed input, in release 1.2's layout and in the ECO's |
-| `make REVISION=base_164 sources` | the speed grade's sources, a revision's sources with the STATUS patches and `eco/speed_base.patch`, under `build/base_164/src/` (`final_164` for the final revision); every target above then runs for the speed grade under `build/base_164/` |
-| `make REVISION=base_164 class-report` | the routed layout's paths by class (resets, pass-through, ports, SRAM reads and writes, ACS loop, others) at the revision's speed grade in both modes; `CLASS_SOURCE=build/base/final` times release 1.2's layout instead |
-| `make REVISION=base_164 same-function` | release 1.2.1's RTL and the speed grade's on every bench run and the full-queue case, estimate words and register reads compared cycle for cycle; `same-function-bad` must reject a copy with one fault |
-| `make REVISION=base_164 equiv-release` | equivalence of the speed grade's synthesized netlist and release 1.2.1's RTL |
+| `make status-checks` | the STATUS poll of a copy of the bench with `eco/status_tb.patch` on the RTL and the routed netlist, and on a copy of the RTL with `eco/status_rtl.patch` taken back, which it must reject (`status-poll`, `status-poll-netlist`, `status-poll-bad`) |
+| `make REVISION=base_164 sources` | the speed grade's sources, a revision's sources with `eco/status_tb.patch` and `eco/speed_base.patch`, under `build/base_164/src/` (`final_164` for the final revision); every target above then runs for the speed grade under `build/base_164/` |
+| `make REVISION=base_164 class-report` | the routed layout's paths by class (resets, pass-through, ports, SRAM reads and writes, ACS loop, others) at the revision's speed grade in both modes; `CLASS_SOURCE=build/base/final` times another layout, such as the revision's at 143.22 MHz, instead |
+| `make REVISION=base_164 same-function` | the revision's RTL and the speed grade's on every bench run and the full-queue case, estimate words and register reads compared cycle for cycle; `same-function-bad` must reject a copy with one fault |
+| `make REVISION=base_164 equiv-revision` | equivalence of the speed grade's synthesized netlist and its revision's RTL |
 | `make REVISION=base_164 acs-compare` | the lane alone, every state's decision against the specification's difference; `acs-compare-mutant` must catch two mutants of the compare |
-| `make REVISION=base_eco1 spare-report-used` | the spares that the ECO used, told by their connections, against the ECO's record; `spare-report-used-bad` must reject the ECO's DEF when every spare is claimed free |
 | `make global-route` | the route stage to the end of global route, for the congestion map (`scripts/congestion_map.py`) |
 | `make PLACE_SEED=N global-route` | placement with the placer's seed N, the clock trees and global route under `build/REVISION/seeds/N` (seed 1, the placer's default, is the released layout's) |
 | `make seed-table` | global route of seeds 1 to 3 (`SEEDS` to change them) and the table of overflowing edges; fails where a seed overflows |
@@ -414,7 +385,6 @@ with its mutants. Other targets:
 | `make doc-picture` | the README's picture, with ImageMagick's `convert` |
 | `make doc-pictures` | the pictures of both revisions under `doc/images/`, routed and placed by unit, from `build/base/final/final.def` and `build/final/final/final.def` |
 | `make grade-pictures` | the same pictures of both speed grade revisions |
-| `make eco-pictures` | the nets that each ECO routed, from its routing session's DEF, with KLayout |
 
 The project needs the installed sign-off command `signoff`, which alone signs
 the design off, the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD, Verilator,
@@ -426,12 +396,12 @@ their versions and the step that each runs.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the base revision, one module per file, top `siegenite_bte` |
-| `eco/` | the final revision's RTL and testbench patches, release 1.2.1's STATUS patches, the speed grade's patches, and the design files of the final revision, both ECOs and both speed grade revisions |
+| `eco/` | the final revision's RTL and testbench patches, the STATUS patches, the speed grade's patches, and the design files of the final revision and both speed grade revisions; the design files of release 1.2.1's ECOs, which are not built |
 | `tb/`, `model/`, `tests/` | testbench with its SRAM model, bit-exact reference model, generated cases |
 | `constraints/` | the SDC of both modes, `func` and `scan_shift`, at both speed grades |
-| `flow/`, `scripts/` | layout stages, the final revision's first stage, the metal-only ECO, views, and the project's own checks |
+| `flow/`, `scripts/` | layout stages, the final revision's first stage, views, the project's own checks, and release 1.2.1's metal-only ECO, which is not built |
 | `tools/` | tool command lines, synthesis script, versions |
-| `signoff/` | sign-off configuration of both revisions, both ECOs and both speed grade revisions, and the locked limits |
+| `signoff/` | sign-off configuration of both revisions and both speed grade revisions, and the locked limits; those of release 1.2.1's ECOs, which are not built |
 | `views/` | the published LEF abstract, which both revisions must rebuild unchanged |
 | `doc/` | specification, interface specification, integration notes, review table |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -440,7 +410,7 @@ their versions and the step that each runs.
 
 `make doc-pictures` draws these pictures and the one at the top from the
 final DEF of each revision. Those committed here are from the layouts of
-release 1.2 that R21 signed off.
+release 1.2.2 (R24).
 
 ![Routed final revision](doc/images/bte_final_routed.png)
 
@@ -461,26 +431,14 @@ corridor and the gaps between the lane pairs.
 ![Placement of the final revision by unit](doc/images/bte_final_units.png)
 
 The final revision's placement is drawn the same way from its own final DEF.
-Lanes 0 and 2 take the inner parts of the window channels and the traceback
-the north of the spine, and the register group, which holds the aiding
-masks, has grown.
-
-![Routed change of the base's ECO](doc/images/bte_base_eco1.png)
-
-`make eco-pictures` draws the seven nets that release 1.2.1's ECO routed in
-each revision, 4 pixels wide in each layer's colour with their vias, over
-the cells around their pins as faint outlines, from the DEF of the ECO's
-routing session, which holds no other wire (R22's ECOs, redrawn in R23). In the base, `c1_valid`'s
-net runs from the scheduler at the top left to spare group 40 at the bottom
-right, where the AOI21 and the inverter meet the reset and the old input of
-`status_b_busy`.
-
-![Routed change of the final revision's ECO](doc/images/bte_final_eco1.png)
+The lag products take the north of the spine and the inner part of the west
+window channel, and the traceback that of the east one, and the register
+group, which holds the aiding masks, has grown.
 
 ![Routed base revision at 163.68 MHz](doc/images/bte_base_164_routed.png)
 
-`make grade-pictures` draws the speed grade's layouts that R23 signed off,
-like those of release 1.2. The floorplan, the macros and the grid are the
+`make grade-pictures` draws the speed grade's layouts of R23, built from
+release 1.2.1's RTL, like those of the revisions. The floorplan, the macros and the grid are the
 base's; the notches in the spine beside the lane channels' corners are the
 soft blockages that the speed grade keeps free of cells at global
 placement (specification, section 14.4).
@@ -495,8 +453,8 @@ placement (specification, section 14.4).
 
 The repository carries only its main branch, so each release is named by
 its commit and by the run that signed it off. Where a clone has the tags
-`v1.0.1`, `v1.1`, `v1.2` and `v1.2.1`, they point at the release commits
-below.
+`v1.0.1`, `v1.1`, `v1.2`, `v1.2.1` and `v1.2.2`, they point at the release
+commits below.
 
 | Release | Release commit | Signed-off sources | Sign-off run | Change |
 |---|---|---|---|---|
@@ -505,10 +463,12 @@ below.
 | 1.1 | 3200eb0 | 1cc52d1 (base also 0b44311) | R19 | 69 clock gates for power, sustained power 62.3 and 60.7 mW, idle power 0.30 and 0.28 of 1.0's; pins, abstract, published latency and timing targets unchanged, layouts new |
 | 1.2 | 9307bd9 | 5d63147 | R21 | 90 groups of spare cells in both revisions, no global-route overflow over placement seeds 1 to 6 of the base and 1 to 5 of the final revision; pins, abstract, published latency and every target of 1.1 kept, layouts new |
 | 1.2.1 | 3f8480c | 3459491 | R22 | the STATUS gap fixed in both revisions as metal-only ECOs of 1.2's layouts on its spare cells (`bte_base_eco1`, `bte_final_eco1`); base layers, pins, abstract, upper masks and every figure of 1.2 kept |
+| 1.2.2 | this commit | e9bec64 | R24 | a disabled channel's update that started on the edge at which the core first saw ENABLE low now cancelled; both revisions laid out anew with this fix and 1.2.1's STATUS fix in their RTL (`bte_base`, `bte_final`); pins, abstract and published latency kept |
 
-Release 1.3, the 163.68 MHz speed grade, has no row yet: its sources are
-68b450a, whose sign-off of the four levels above passed again in R23, but
-the speed grade's own sign-off did not finish (Status).
+The 163.68 MHz speed grade has no release: its layouts of R23, at
+68b450a, were not signed off (Status). At 68b450a the four levels of
+releases 1.2 and 1.2.1 passed sign-off again in R23 with their DEFs byte
+for byte those of R21 and R22.
 
 For releases 1.0 and 1.0.1 one clean `make signoff` from the signed-off
 sources gave SIGNOFF PASS for both revisions. For 1.1 its two halves ran
@@ -552,12 +512,24 @@ after 3459491 change only documents and add the make target of the ECO
 pictures, and the release commit holds `runs/signoff.csv` as the four
 `--record` runs wrote it, with the rows of release 1.2 unchanged.
 
+For 1.2.2 one `make signoff FLOW_THREADS=8` of e9bec64 ran in one piece
+from a clean clone beside the locked files, with an empty HOME, and gave
+SIGNOFF PASS for `bte_base` (30 checks) and `bte_final` (31) (R24). The same
+clone then passed `signoff run --release` for `bte_base` (31 checks) and
+for `bte_final` (32), one after the other. One commit after e9bec64 changes the `ci` target alone,
+which leaves the speed grade's mutant runs out of CI, and no sign-off step
+reads it. The other commits change only documents, the pictures and
+`runs/signoff.csv`, which the release commit holds as the two `--record`
+runs wrote it; the rows of release 1.2.1's ECOs are unchanged. The
+specification's gate table, which the pulse check reads, is unchanged.
+
 A release holds the base's RTL in `rtl/`, the final revision's RTL and
 testbench patches in `eco/`, the testbench and reference model, the
 constraints of both modes, the scripts that build both revisions to GDS and
 to the hand-off views, the published abstract in `views/`, and both
 sign-off configurations with the locked limits; from 1.2.1 also the STATUS
-patches and the ECOs' configurations. It holds no layout data:
+patches and the ECOs' configurations, which from 1.2.2 are outside the
+build. It holds no layout data:
 chip integration builds the views with `make views` and `make
 REVISION=final views`, which write them under `build/base/views/` and
 `build/final/views/`, as the integration notes describe. The items under
