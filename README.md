@@ -463,7 +463,7 @@ commits below.
 | 1.1 | 3200eb0 | 1cc52d1 (base also 0b44311) | R19 | 69 clock gates for power, sustained power 62.3 and 60.7 mW, idle power 0.30 and 0.28 of 1.0's; pins, abstract, published latency and timing targets unchanged, layouts new |
 | 1.2 | 9307bd9 | 5d63147 | R21 | 90 groups of spare cells in both revisions, no global-route overflow over placement seeds 1 to 6 of the base and 1 to 5 of the final revision; pins, abstract, published latency and every target of 1.1 kept, layouts new |
 | 1.2.1 | 3f8480c | 3459491 | R22 | the STATUS gap fixed in both revisions as metal-only ECOs of 1.2's layouts on its spare cells (`bte_base_eco1`, `bte_final_eco1`); base layers, pins, abstract, upper masks and every figure of 1.2 kept |
-| 1.2.2 | this commit | e9bec64 | R24 | a disabled channel's update that started on the edge at which the core first saw ENABLE low now cancelled; both revisions laid out anew with this fix and 1.2.1's STATUS fix in their RTL (`bte_base`, `bte_final`); pins, abstract and published latency kept |
+| 1.2.2 | 378412d | e9bec64 | R24 | a disabled channel's update that started on the edge at which the core first saw ENABLE low now cancelled; both revisions laid out anew with this fix and 1.2.1's STATUS fix in their RTL (`bte_base`, `bte_final`); pins, abstract and published latency kept |
 
 The 163.68 MHz speed grade has no release: its layouts of R23, at
 68b450a, were not signed off (Status). At 68b450a the four levels of
