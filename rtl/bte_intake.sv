@@ -223,9 +223,12 @@ module bte_intake (
   logic [4:0]                  store_read_ptr;
   logic [4:0]                  store_count;
   logic                        store_empty;
+  logic [STORE_DEPTH-1:0]      store_cancel;
+  logic [STORE_DEPTH-1:0]      store_cancel_d;
   logic                        queue_valid;
   logic [3:0]                  queue_chan;
   logic                        queue_half;
+  logic                        queue_cancel;
   logic                        queue_pend;
   logic                        queue_push;
   logic                        queue_advance;
@@ -236,11 +239,14 @@ module bte_intake (
 
   assign store_empty = (store_count == 5'd0);
   assign queue_full  = queue_valid & (store_count == 5'(STORE_DEPTH));
-  assign queue_pend  = pend[queue_chan][queue_half] & enable[queue_chan];
+  assign queue_pend  = pend[queue_chan][queue_half] & enable[queue_chan] & ~queue_cancel;
 
-  // Offer the head, or drop it when its half was cancelled. A half counts as
+  // Offer the head, or drop it when it was cancelled. An entry counts as
   // cancelled from the first cycle in which its channel's ENABLE reads 0, so
   // that no update starts on the edge at which the core first sees it low.
+  // The cancellation stays with the entry: a half of the same index that the
+  // channel completes once enabled again sets pend anew, but is an entry of
+  // its own further back in the queue.
   assign upd_valid     = queue_valid & queue_pend;
   assign upd_chan      = queue_chan;
   assign upd_half      = queue_half;
@@ -258,19 +264,22 @@ module bte_intake (
       queue_valid     <= 1'b0;
       queue_chan      <= 4'd0;
       queue_half      <= 1'b0;
+      queue_cancel    <= 1'b0;
       store_write_ptr <= 5'd0;
       store_read_ptr  <= 5'd0;
       store_count     <= 5'd0;
     end else begin
       if (queue_load) begin
         if (!store_empty) begin
-          queue_valid <= 1'b1;
-          queue_chan  <= store_entry[store_read_ptr][4:1];
-          queue_half  <= store_entry[store_read_ptr][0];
+          queue_valid  <= 1'b1;
+          queue_chan   <= store_entry[store_read_ptr][4:1];
+          queue_half   <= store_entry[store_read_ptr][0];
+          queue_cancel <= store_cancel_d[store_read_ptr];
         end else begin
-          queue_valid <= queue_push;
-          queue_chan  <= head_chan;
-          queue_half  <= head_half;
+          queue_valid  <= queue_push;
+          queue_chan   <= head_chan;
+          queue_half   <= head_half;
+          queue_cancel <= 1'b0;
         end
       end
       if (store_push) begin
@@ -306,6 +315,37 @@ module bte_intake (
       store_entry <= '0;
     end else if (store_count != 5'(STORE_DEPTH)) begin
       store_entry[store_write_ptr] <= {head_chan, head_half};
+    end
+  end
+
+  // Each stored entry keeps its own cancelled flag, set from the first cycle
+  // in which its channel's ENABLE reads 0. The free entry at the write pointer
+  // holds 0, since a push needs its channel enabled. The flags' clock runs
+  // only when one of them would change.
+  logic cancel_clk;
+
+  always_comb begin
+    for (int e = 0; e < STORE_DEPTH; e++) begin
+      if (store_count != 5'(STORE_DEPTH) && store_write_ptr == 5'(e)) begin
+        store_cancel_d[e] = 1'b0;
+      end else begin
+        store_cancel_d[e] = store_cancel[e] | ~enable[store_entry[e][4:1]];
+      end
+    end
+  end
+
+  bte_clock_gate u_cancel_gate (
+    .clk         (clk),
+    .enable      ((store_cancel_d != store_cancel) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cancel_clk)
+  );
+
+  always_ff @(posedge cancel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_cancel <= '0;
+    end else begin
+      store_cancel <= store_cancel_d;
     end
   end
 
