@@ -159,12 +159,155 @@ def case_disable_edge(name='disable_edge'):
     return case
 
 
+# =============================================================================
+# A channel enabled again while its cancelled update is still queued
+# =============================================================================
+
+REQUEUE_SEED = 43
+
+# Seed of the other signal that a channel carries once enabled again
+REQUEUE_NEW_SEED = 44
+
+# Channels whose updates fill stages B, C1 and C2 while est_ready is low, the
+# fourth waiting at the head of the queue
+REQUEUE_FILLERS = [0, 1, 2, 3]
+
+# Target whose cancelled update is on half 1
+REQUEUE_HALF1 = 11
+
+# Target whose cancelled update is on half 0, and the channel whose half
+# completes between the target's enable and the target's new half 0
+REQUEUE_HALF0 = 13
+REQUEUE_OTHER = 14
+
+# Cycles with est_ready high to let one estimate go
+RELEASE_CYCLES = 4
+
+REQUEUE_CHANNELS = REQUEUE_FILLERS + [REQUEUE_HALF1, REQUEUE_HALF0, REQUEUE_OTHER]
+
+
+class RequeueCase(EnableCase):
+    def est_ready(self, level):
+        self.emit(gc.OP_EST_READY, data=level)
+
+    # est_ready high for a few cycles: the estimate waiting at the port goes,
+    # and each stage hands its update on, so that the queue pops once. The
+    # next estimate needs all of stage C2 (32 cycles), so it waits until
+    # est_ready rises again. The bench samples the level at clk's falling
+    # edge, so a level held for one cycle alone can be missed.
+    def release_one(self):
+        self.est_ready(1)
+        self.idle(RELEASE_CYCLES)
+        self.est_ready(0)
+        self.idle(gpc.SETTLE_CYCLES)
+
+    def read_counts(self, counts):
+        for chan, count in counts:
+            self.read_exact(gc.reg_count(chan), count)
+
+    def hold_and_fill(self):
+        self.settle()
+        self.est_ready(0)
+        self.rounds(REQUEUE_FILLERS, bm.HALF_BLOCKS)
+
+    # A write of CTRL = 0 cancels the queued update, which takes no number;
+    # a write of CTRL = 1 enables the channel again with another signal
+    def cancel_and_enable(self, chan):
+        count = self.model.channels[chan].count
+        self.set_enable(chan, False)
+        self.cancel(chan, 1)
+        assert self.model.channels[chan].count == (count - 1) & 0xFF
+        self.read_count(chan)
+        self.set_enable(chan, True)
+        self.sources[chan] = gc.standard_source(chan, REQUEUE_NEW_SEED)
+
+
+# Half 1: the channel runs a first update of half 0 and updates of halves 1
+# and 0, so its next half is 1. Its update U of half 1 waits behind the
+# fillers' fourth update; the channel is disabled and enabled again, and its
+# new halves 0 and 1 complete while U is still queued. U never starts: the
+# new half 0 starts a first update, which takes U's number, and the new half
+# 1 an update that sends an estimate of the new signal.
+def requeue_half1(case, chan):
+    case.hold_and_fill()
+    case.blocks(chan, bm.HALF_BLOCKS)
+    case.cancel_and_enable(chan)
+    case.blocks(chan, 2 * bm.HALF_BLOCKS)
+    records = [r for r in case.model.updates if r['chan'] == chan]
+    assert [r['first'] for r in records[-2:]] == [True, False]
+    assert [r['count'] for r in records[-2:]] == [3, 4]
+    case.est_ready(1)
+    case.settle()
+    for other in REQUEUE_FILLERS + [chan]:
+        case.read_count(other)
+
+
+# Half 0: the target's update U of half 0 waits behind the fillers' fourth
+# update H. After the disable and enable, another channel completes a half
+# (update Y), and then the target its new half 0 (first update F) and half 1.
+# est_ready then lets one estimate go at a time, so that the queue pops once
+# each time: first H, then Y, then F. A first update sends nothing and
+# leaves stage B free at its end, so the target's half 1 follows F in the
+# same step. COUNT of both channels after each step shows that Y starts
+# before F.
+def requeue_half0(case, chan, other):
+    case.hold_and_fill()
+    case.blocks(chan, bm.HALF_BLOCKS)
+    case.cancel_and_enable(chan)
+    chan_before = case.model.channels[chan].count
+    other_before = case.model.channels[other].count
+    case.blocks(other, bm.HALF_BLOCKS)
+    case.blocks(chan, 2 * bm.HALF_BLOCKS)
+    records = [r for r in case.model.updates if r['chan'] == chan]
+    assert [r['first'] for r in records[-2:]] == [True, False]
+    assert [r['count'] for r in records[-2:]] == [chan_before, (chan_before + 1) & 0xFF]
+
+    # every stage full and waiting before the first step
+    case.idle(gpc.SETTLE_CYCLES)
+    case.release_one()
+    case.read_counts([(other, other_before), (chan, chan_before)])
+    case.release_one()
+    case.read_counts([(other, (other_before + 1) & 0xFF), (chan, chan_before)])
+    case.release_one()
+    case.read_counts([(other, (other_before + 1) & 0xFF), (chan, (chan_before + 2) & 0xFF)])
+    case.est_ready(1)
+    case.settle()
+    for c in REQUEUE_CHANNELS:
+        case.read_count(c)
+
+
+# Both forms, half 1 first. The half-0 form alone is a case of its own too,
+# so that the RTL without the fix is seen to fail on each form: the bench
+# stops at the first failure, which in the whole case is the half-1 form's.
+def case_reenable_queue(name='reenable_queue', forms=('half1', 'half0')):
+    case = RequeueCase(name)
+    gc.setup(case, REQUEUE_CHANNELS, REQUEUE_SEED)
+
+    # every channel past its first update; the half-1 target three halves on
+    case.rounds(REQUEUE_CHANNELS, 2 * bm.HALF_BLOCKS)
+    if 'half1' in forms:
+        case.blocks(REQUEUE_HALF1, bm.HALF_BLOCKS)
+    case.settle()
+    for chan in REQUEUE_CHANNELS:
+        case.read_count(chan)
+
+    if 'half1' in forms:
+        requeue_half1(case, REQUEUE_HALF1)
+    if 'half0' in forms:
+        requeue_half0(case, REQUEUE_HALF0, REQUEUE_OTHER)
+
+    # both targets go on normally
+    case.rounds(REQUEUE_CHANNELS, bm.HALF_BLOCKS)
+    return case
+
+
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else HERE
-    for case in (case_disable_edge(),):
+    for case in (case_disable_edge(), case_reenable_queue(),
+                 case_reenable_queue('reenable_half0', forms=('half0',))):
         case.finish()
         case.write_files(folder)
-        print('%-12s %5d entries %4d estimates' % (case.name, len(case.ops), len(case.expected)))
+        print('%-16s %5d entries %4d estimates' % (case.name, len(case.ops), len(case.expected)))
 
 
 if __name__ == '__main__':
