@@ -735,6 +735,7 @@ u_traceback.u_sum_gate                  Sum clear or accumulate                 
 u_estimator.u_clock_gate                C2 busy or estimate register load         0     1 or more
 u_intake.g_skid[*].u_gate               Beat written to that skid entry           0     1 or more
 u_intake.u_store_gate                   Queue entry at the write pointer changes  0     any
+u_intake.u_cancel_gate                  A queue entry's cancelled flag changes    0     any
 u_intake.g_chan[*].u_gate               Channel's beat, update or release,        0     any
                                         enable change, reset
 u_regs.g_chan[*].u_gate                 Register group write, synchronous reset   0     0
