@@ -174,7 +174,7 @@ proc sram_lead {pins} {
   return [expr {[mean_clock_arrival core_clk slow] - [sram_clock_latest $pins slow]}]
 }
 
-# A buffer moves the lead by about 0.13 ns, and what it adds also goes into
+# A buffer moves the lead by about 0.12 ns, and what it adds also goes into
 # the published latency of both trees. Buffers go in while the lead falls
 # short of its target, or the core tree's mean, less what routing takes off
 # it, falls short of the published latency, each by more than half a step.

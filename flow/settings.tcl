@@ -138,8 +138,11 @@ set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_buffer  sg13g2_buf_16
 
 # Buffers that delay the register trees' roots, and the lead of the mean
-# register arrival over the latest SRAM clock pin at the slow corner
-set clock_delay_buffer    sg13g2_buf_4
+# register arrival over the latest SRAM clock pin at the slow corner. Each
+# buffer of drive 8 adds about 0.12 ns at slow; one of drive 4 added 0.17 to
+# 0.22 ns (R25), close to the 0.2 ns window of the published latency, so a
+# tree could meet the lead target only above the window.
+set clock_delay_buffer    sg13g2_buf_8
 set clock_delay_cells_max 24
 set sram_lead_target      1.05
 
