@@ -80,6 +80,10 @@ TopVia2 spacing on a strap   Base, 1.0       Final, 1.0      Base, 1.2       Fin
 One via a strap              0.565% (VDD)    0.585% (VDD)    0.453% (VDD)    0.446% (VDD)    0.446% (VDD)    0.428% (VDD)
 ===========================  ==============  ==============  ==============  ==============  ==============  ==============
 
+On release 1.2.3's layouts (R25) the worst rail is 0.098% and 0.092% at
+200 um, 0.176% and 0.183% at 600 um, and 0.433% and 0.456% with one via a
+strap (base and final, VDD but at 600 um, where VSS is worst).
+
 The block stays within its 3% at any TopVia2 spacing up to the strap's
 length, so one via on each strap is enough. The chip must still land a via
 on every strap, because the straps are joined only through Metal5 and
@@ -507,7 +511,8 @@ unchanged. Every mask below TopMetal1 changes.
   Software that disables a channel to give it to another satellite receives
   no estimate of the old signal after that edge.
 
-The table gives the figures for the chip's budgets (run R24).
+The table gives the figures for the chip's budgets (run R24). Release
+1.2.3 replaces these layouts (section 13).
 
 =================================  ==============  ==============
 Figure                             Base            Final
@@ -521,8 +526,49 @@ Power, sustained workload          61.0 mW         60.4 mW
 Idle power                         13.8 mW         13.8 mW
 =================================  ==============  ==============
 
+================
+13 Release 1.2.3
+================
+
+Release 1.2.3 fixes, in both revisions, a cancelled update that came back
+when its channel was enabled again and completed a half of the same index
+before the update reached the head of the update queue (Interface
+Specification, sections 2.4, 2.5 and 3.3). Both revisions are laid out
+anew with the fix in their RTL. The outline, the pins and their shapes, the
+pin order, the macro placement, the supply straps, the published abstract,
+the published clock latency and every port budget are those of release
+1.2, and both revisions write the committed ``views/siegenite_bte.lef``
+unchanged. Every mask below TopMetal1 changes.
+
+- Take the views of ``make views`` and ``make REVISION=final views`` under
+  ``build/base/views/`` and ``build/final/views/``. The chip is timed again
+  with them.
+- A write of CTRL that clears ENABLE cancels every update of the channel
+  that has not started by the first ``clk`` edge after its handshake edge,
+  also when software enables the channel again at once. Software that
+  disables a channel to give it to another satellite receives no estimate
+  of the old signal after that edge, and the new signal's first update
+  takes its place in the queue when its first half completes.
+- The base's idle power is 14.2 mW, 0.4 mW more than release 1.2.2's and
+  above a third of release 1.0's (13.85 mW); the chip's budget for the
+  block in idle must allow for it. The final revision's is 13.7 mW.
+
+The table gives the figures for the chip's budgets (run R25).
+
+=================================  ==============  ==============
+Figure                             Base            Final
+=================================  ==============  ==============
+Setup slack                        +0.312 ns       +0.246 ns
+Hold slack, fast                   +0.036 ns       +0.054 ns
+Mean latency core / AXI, slow      1.915 / 1.905   1.957 / 1.926
+Mean latency core / AXI, fast      0.816 / 0.812   0.804 / 0.818
+Reset assertion, ``rst_n``         6.016 ns        5.477 ns
+Power, sustained workload          61.4 mW         61.7 mW
+Idle power                         14.2 mW         13.7 mW
+=================================  ==============  ==============
+
 ==============
-13 Speed grade
+14 Speed grade
 ==============
 
 The speed grade of both revisions runs at 163.68 MHz,
@@ -532,7 +578,7 @@ own layout with the outline, the pins and their shapes, the pin order, the
 macro placement, the supply straps and the published abstract of release
 1.2.1; both speed grade revisions write the committed
 ``views/siegenite_bte.lef`` unchanged. A chip at 143.22 MHz keeps the views
-of section 12.
+of section 13.
 
 - ``clk`` runs at 163.68 MHz (6.109 ns) and ``axi_clk`` at 81.84 MHz
   (12.218 ns), divided by two outside the block with its rising edges
@@ -549,8 +595,9 @@ of section 12.
 - The function is that of the revision at 143.22 MHz, cycle for cycle: the
   speed grade's netlists are proved equal to their revision's RTL. The
   layouts and figures of this section are those of run R23, built from
-  release 1.2.1's RTL, which lacks the ENABLE fix of release 1.2.2, and
-  the grade has not been laid out or signed off from release 1.2.2's RTL.
+  release 1.2.1's RTL, which lacks the ENABLE fixes of releases 1.2.2 and
+  1.2.3, and the grade has not been laid out or signed off from the RTL of
+  either.
 - Take the views of ``make REVISION=base_164 views`` and ``make
   REVISION=final_164 views`` under ``build/base_164/views/`` and
   ``build/final_164/views/``: the GDS, the netlist, parasitics at three

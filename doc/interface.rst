@@ -174,7 +174,10 @@ clears the channel in the following way.
 - The beat counter returns to 0, the window position to block 0 of half 0,
   and both halves are freed.
 - A queued update of the channel is cancelled. It never starts, takes no
-  update number and sends no estimate.
+  update number and sends no estimate. It stays cancelled when the channel
+  is enabled again before it reaches the head of the queue, also when the
+  channel then completes a half of the same index: that half queues an
+  update of its own, in the order in which it completes (section 3.3).
 - The next half that completes starts a first update (section 3.3).
 - An update of the channel that has already started runs to completion,
   and sends its estimate unless it is a first update. Until it releases its
@@ -498,7 +501,8 @@ of every case in which requests meet on one address or resource.
    * - Channel disabled while its update is queued
      - The update is cancelled. It takes no number and sends no estimate.
        This holds also for an update that would start at the first ``clk``
-       edge at which the core sees ENABLE at 0.
+       edge at which the core sees ENABLE at 0, and for one that is still
+       queued when the channel, enabled again, completes new halves.
    * - Channel disabled while its update is in flight
      - The update finishes and sends its estimate unless it is a first
        update. The channel's halves stay protected until it releases its

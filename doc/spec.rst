@@ -415,8 +415,8 @@ no crossbar traffic.
 The functions and the main flip-flop groups are listed below.
 
 - ``bte_intake`` holds the two-entry skid buffer (138), the beat and half
-  state of 16 channels (256) and the 32-entry update queue (160). It writes
-  the correlation window.
+  state of 16 channels (256) and the 32-entry update queue (192, with each
+  entry's cancelled flag). It writes the correlation window.
 - ``bte_lag`` holds the prompt buffer of 11 blocks (220) and forms the lag
   products of one block a cycle with three complex 10 x 10 multipliers. It
   broadcasts them to every lane.
@@ -488,8 +488,13 @@ given in the SIEGENITE-BTE Interface Specification, section 7.
 ----------
 
 A channel's update is queued when its eighth new block is stored. The intake
-pushes {channel, half} onto the update queue, which keeps arrival order. The
-scheduler pops the head when stage B is idle and its handoff register to C1 is
+pushes {channel, half} onto the update queue, which keeps arrival order.
+Each entry also holds a cancelled flag, set from the first cycle in which its
+channel's ENABLE reads 0, and the head is offered only while neither its flag
+nor its channel's ENABLE of that cycle marks it cancelled. A cancelled entry
+is dropped when it reaches the head. A half that the channel completes once
+enabled again is an entry of its own, further back (Interface Specification,
+section 2.5). The scheduler pops the head when stage B is idle and its handoff register to C1 is
 empty. At the pop it samples SYSTEM, DOPPLER and CODE of the channel, AID in
 the final revision (section 11.1), and its update number COUNT, which then
 increments modulo 256. The update then runs through the overlapped stages
@@ -962,7 +967,10 @@ buffers go in ahead of each tree's root while its mean at placement, less
 what routing takes off it, falls short of 1.90 ns by more than half a
 buffer. Routing took 0.08 ns off the core tree and 0.02 ns off the AXI tree
 in both revisions of release 1.0 (R18). The register tree also takes delay
-buffers while the SRAM clock lead falls short.
+buffers while the SRAM clock lead falls short. From release 1.2.3 the delay
+buffers have drive 8 and add about 0.12 ns each at the slow corner; those of
+drive 4 added 0.17 to 0.22 ns, and the final revision's core tree, given one
+to reach the lead, came out at 2.005 ns after routing (R25).
 
 8.6 Routing
 -----------
@@ -1497,6 +1505,19 @@ of ``tests/cases/gen_enable_cases.py`` fails on release 1.2.1's RTL and
 passes on both revisions' RTL and routed netlists. Both revisions are laid
 out anew (run R24).
 
+Release 1.2.3 changes the function of both revisions. A cancelled update
+whose channel was enabled again before it reached the head of the queue,
+and which then completed a half of the same index, was offered again at its
+old place with the new half, against the Interface Specification, sections
+2.4, 2.5 and 3.3. Each queue entry now keeps its own cancelled flag
+(section 6.1), so a disable cancels the entries that are queued when it
+acts and no later one. ``first``, the only other value that the head takes
+from its channel, belongs to the newest half of that index, which is then
+the only live entry of it. The case ``reenable_queue`` of
+``tests/cases/gen_enable_cases.py`` fails on release 1.2.2's RTL and passes
+on both revisions' RTL and routed netlists. Both revisions are laid out
+anew (run R25).
+
 The speed grade (section 14) changes the RTL of both revisions for timing
 alone. Its reason is the path report of release 1.2's layouts at 6.109 ns,
 in which the ACS loop failed by up to 0.354 ns and the compare of each
@@ -1576,6 +1597,10 @@ Receiver average, Galileo E1     13.60 mW     14.09 mW
 The spare flip-flops take 0.54 mW of the idle power in either revision.
 Release 1.2's idle power is 0.327 (base) and 0.312 (final) of release
 1.0's.
+Release 1.2.3's layouts give 14.21 mW (base, 0.342 of release 1.0's) and
+13.71 mW (final, 0.304) from ``make idle-power`` (R25). The base's rise over
+release 1.2's is in the free-running part of the core clock tree, which its
+placement left larger, and the base is above a third of release 1.0's.
 
 At these rates the updates add less than 0.03 mW, and the receiver's
 average is the idle power. The idle power of release 1.1 is 0.304 (base)
@@ -1594,7 +1619,8 @@ eight. Both revisions are built for it as two further levels,
 pin order, macro placement, power grid, published abstract and published
 clock latency of the revisions at 143.22 MHz. The grade's layouts and
 figures in this section are those of run R23, built from release 1.2.1's
-RTL; the grade has not been laid out from release 1.2.2's RTL.
+RTL; the grade has not been laid out from the RTL of release 1.2.2 or
+1.2.3.
 
 14.1 Clocks and budgets
 -----------------------

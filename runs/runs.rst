@@ -62,6 +62,10 @@ R23    68b450a   4      slack       +0.106   0        \-/ +0.047       0        
 R23    68b450a   4      slack       +0.143   0        \-/ +0.038       0         \-   995,098
 R24    e9bec64   4      sign-off    +0.172   0        +0.191 / +0.047  0         0    913,077
 R24    e9bec64   4      sign-off    +0.167   0        +0.231 / +0.063  0         0    974,220
+R25    64e42c5   4      sign-off    +0.129   0        +0.195 / +0.041  0         0    918,525
+R25    64e42c5   4      GDS         +0.079   0        \-               0         \-   982,065
+R25    12000b3   4      sign-off    +0.312   0        +0.168 / +0.036  0         0    918,525
+R25    12000b3   4      sign-off    +0.246   0        +0.185 / +0.054  0         0    982,065
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -115,6 +119,12 @@ levels of one commit in three clean clones: release 1.2's base and final
 revision and release 1.2.1's two ECOs, signed off, and the two speed grade
 revisions, whose sign-off did not finish, with sign-off's slack check
 alone (fast-corner hold only).
+
+R24 signed off release 1.2.2, base row first, then final. R25 is release
+1.2.3: a first ``make signoff`` of 64e42c5, which signed off the base and
+stopped in the final revision's own checks on its core tree latency (the
+final row gives the flow's final stage), and one ``make signoff`` of
+12000b3, which signed off both revisions.
 
 Records:
 
@@ -185,3 +195,9 @@ Records:
   reset assertion timed to every clear, the placed netlist's equivalence
   and the chain check in CI, the bench at three, five and six lanes, and
   one ``make signoff`` of both revisions from a clean clone.
+- ``r25_release_1_2_3.rst``: release 1.2.3: the case that shows a cancelled
+  update coming back after its channel is enabled again, on half 1 and on
+  half 0, the first ``make signoff`` that stopped on the final revision's
+  core tree latency, the delay buffers of drive 8, the idle power of the new
+  base layout, and one ``make signoff`` of both revisions from a clean
+  clone.
