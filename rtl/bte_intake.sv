@@ -25,6 +25,7 @@ module bte_intake (
   output logic        upd_half,
   output logic        upd_first,
   input  logic        upd_pop,
+  output logic        queue_live,
 
   input  logic        rel_valid,
   input  logic [3:0]  rel_chan,
@@ -254,6 +255,16 @@ module bte_intake (
   assign update_taken  = upd_valid & upd_pop;
   assign queue_advance = queue_valid & (~queue_pend | upd_pop);
   assign queue_push    = beat_write & half_done;
+
+  // Live entries for STATUS. A channel's pend flag of a half is set with its
+  // entry and cleared when that update starts or the channel reads ENABLE = 0,
+  // so cancelled entries, which keep their place until the head, never count.
+  always_comb begin
+    queue_live = 1'b0;
+    for (int c = 0; c < 16; c++) begin
+      queue_live = queue_live | (enable[c] & (pend[c][0] | pend[c][1]));
+    end
+  end
 
   assign queue_load = ~queue_valid | queue_advance;
   assign store_pop  = queue_load & ~store_empty;

@@ -16,6 +16,7 @@ module bte_sched #(
   input  logic              upd_half,
   input  logic              upd_first,
   output logic              upd_pop,
+  input  logic              queue_live,
   output logic              first_end_valid,
   output logic [3:0]        first_end_chan,
 
@@ -181,7 +182,7 @@ module bte_sched #(
       status_queue  <= 1'b0;
       status_b_busy <= 1'b0;
     end else begin
-      status_queue  <= upd_valid;
+      status_queue  <= queue_live;
       // Stage B's bit also covers an update that waits for C1, so that
       // STATUS never reads 0 in the cycle of the hand-off
       status_b_busy <= busy || c1_valid;

@@ -99,6 +99,7 @@ module siegenite_bte #(
   logic              upd_half;
   logic              upd_first;
   logic              upd_pop;
+  logic              queue_live;
   logic              first_end_valid;
   logic [3:0]        first_end_chan;
   logic              rel_valid;
@@ -176,6 +177,7 @@ module siegenite_bte #(
     .upd_half        (upd_half),
     .upd_first       (upd_first),
     .upd_pop         (upd_pop),
+    .queue_live      (queue_live),
     .rel_valid       (rel_valid),
     .rel_chan        (rel_chan),
     .rel_half        (rel_half),
@@ -199,6 +201,7 @@ module siegenite_bte #(
     .upd_half        (upd_half),
     .upd_first       (upd_first),
     .upd_pop         (upd_pop),
+    .queue_live      (queue_live),
     .first_end_valid (first_end_valid),
     .first_end_chan  (first_end_chan),
     .win_wr_en       (win_wr_en),
