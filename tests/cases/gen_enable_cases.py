@@ -301,10 +301,86 @@ def case_reenable_queue(name='reenable_queue', forms=('half1', 'half0')):
     return case
 
 
+# =============================================================================
+# STATUS while cancelled entries leave the head
+# =============================================================================
+
+STATUS_SEED = 45
+
+# H starts a first update, which holds stage B and leaves C1 and C2 idle. C's
+# update waits at the head behind it, the D updates are cancelled behind C,
+# and Y's update waits at the tail.
+STATUS_FIRST = 15
+STATUS_HEAD = 4
+STATUS_CANCELLED = [14, 7, 3, 5, 0, 1, 2, 6]
+STATUS_LIVE = 8
+
+STATUS_CHANNELS = [STATUS_FIRST, STATUS_HEAD] + STATUS_CANCELLED + [STATUS_LIVE]
+
+# Idle cycles ahead of the write that disables C, swept across the end of
+# H's stage B at four and at three lanes
+STATUS_WAITS = list(range(0, 36, 2))
+
+STATUS_MASK = 0xF
+
+
+class StatusCase(EnableCase):
+    def wait_idle(self):
+        self.wait_status(STATUS_MASK, 0)
+
+
+# If C's disable lands in the cycles in which stage B ends, C and then each D
+# entry leave the head one a cycle with every stage idle, while Y still
+# waits. Software that polls STATUS until it reads 0 must then find the block
+# idle, so a second read returns 0 too. C's update is a first update, which
+# sends nothing whether it starts or is cancelled, and OP_SYNC takes COUNT of
+# C from the port.
+def status_trial(case, wait):
+    case.settle()
+    for chan in (STATUS_FIRST, STATUS_HEAD):
+        case.set_enable(chan, False)
+        case.set_enable(chan, True)
+    for chan in STATUS_CANCELLED:
+        if not case.model.enable[chan]:
+            case.set_enable(chan, True)
+
+    case.rounds(STATUS_CHANNELS, bm.HALF_BLOCKS - 1)
+    beats = {chan: case.next_beats(chan) for chan in STATUS_CHANNELS}
+    for chan in STATUS_CHANNELS:
+        for k in range(BLOCK_BEATS - 1):
+            case.beat(chan, beats[chan][k], False)
+    case.align(STATUS_LIVE)
+    for chan in STATUS_CHANNELS:
+        case.beat(chan, beats[chan][BLOCK_BEATS - 1], True)
+    firsts = {r['chan']: r['first'] for r in case.model.updates[-len(STATUS_CHANNELS):]}
+    assert firsts[STATUS_FIRST] and firsts[STATUS_HEAD] and not firsts[STATUS_LIVE]
+
+    for chan in STATUS_CANCELLED:
+        case.set_enable(chan, False)
+        case.cancel(chan, 1)
+    case.idle(wait)
+    case.set_enable(STATUS_HEAD, False)
+    case.cancel(STATUS_HEAD, 1)
+    case.wait_idle()
+    case.read_exact(gc.REG_STATUS, 0)
+    case.settle()
+    case.sync(STATUS_HEAD)
+
+
+def case_status_cancelled(name='status_cancelled'):
+    case = StatusCase(name)
+    gc.setup(case, STATUS_CHANNELS, STATUS_SEED)
+    case.rounds(STATUS_CHANNELS, bm.HALF_BLOCKS)
+    for wait in STATUS_WAITS:
+        status_trial(case, wait)
+    return case
+
+
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else HERE
     for case in (case_disable_edge(), case_reenable_queue(),
-                 case_reenable_queue('reenable_half0', forms=('half0',))):
+                 case_reenable_queue('reenable_half0', forms=('half0',)),
+                 case_status_cancelled()):
         case.finish()
         case.write_files(folder)
         print('%-16s %5d entries %4d estimates' % (case.name, len(case.ops), len(case.expected)))

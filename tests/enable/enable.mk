@@ -16,8 +16,14 @@
 #   reenable_half0  the half-0 form of reenable_queue alone, for the failing
 #                   run only, since the bench stops at the whole case's
 #                   first failure, which is the half-1 form's
-ENABLE_CASES   := disable_edge reenable_queue
-ENABLE_BAD     := disable_edge:enable reenable_queue:cancel reenable_half0:cancel
+#   status_cancelled
+#                   a head's disable swept across the end of a first update's
+#                   stage B, with cancelled entries behind it and a live one
+#                   at the tail; polls STATUS for 0 and reads it again; needs
+#                   STATUS QUEUE from the live entries (status)
+ENABLE_CASES   := disable_edge reenable_queue status_cancelled
+ENABLE_BAD     := disable_edge:enable reenable_queue:cancel reenable_half0:cancel \
+                  status_cancelled:status
 ENABLE_DIR     := $(BUILD)/enable
 ENABLE_HEX     := $(foreach case,$(ENABLE_CASES) reenable_half0,tests/cases/$(case)_stream.hex tests/cases/$(case)_expect.hex)
 ENABLE_NETLIST ?= $(BUILD)/views/$(TOP).v
@@ -62,7 +68,7 @@ enable_run = mkdir -p $(3); log=$(3)/$(5).log; rm -f $$log; \
   [ $$status -eq 124 ] && summary="time-out after $(ENABLE_TIMEOUT) s"; \
   [ -n "$$summary" ] || summary=$$(grep -h '^$(5): [0-9]* beats' $$log); \
   [ -n "$$summary" ] || summary="exit status $$status: $$(tail -n 1 $$log)"; \
-  printf '%-16s %-34s %-8s %6.1f s  %s\n' $(5) "$(4)" $$result $$(echo "$$(date +%s.%N) - $$start" | bc) "$$summary"
+  printf '%-17s %-34s %-8s %6.1f s  %s\n' $(5) "$(4)" $$result $$(echo "$$(date +%s.%N) - $$start" | bc) "$$summary"
 
 enable-case: $(ENABLE_SOURCES) $(ENABLE_HEX)
 	@failed=0; \
@@ -79,7 +85,7 @@ $(ENABLE_DIR)/bad_%/files.f: $(RTL_LIST) $(RTL_FILES) tests/enable/drop_fix.py
 	$(PYTHON) tests/enable/drop_fix.py --fix $* $(RTL_LIST) $(@D)
 
 # Each case on a copy of the RTL without the term that it needs
-enable-case-bad: $(ENABLE_SOURCES) $(ENABLE_HEX) $(ENABLE_DIR)/bad_enable/files.f $(ENABLE_DIR)/bad_cancel/files.f
+enable-case-bad: $(ENABLE_SOURCES) $(ENABLE_HEX) $(foreach fix,enable cancel status,$(ENABLE_DIR)/bad_$(fix)/files.f)
 	@failed=0; \
 	$(foreach pair,$(ENABLE_BAD),\
 	  $(call enable_run,simulate,-f $(ENABLE_DIR)/bad_$(word 2,$(subst :, ,$(pair)))/files.f -f $(BENCH_TB) $(BENCH_MODELS),$(ENABLE_DIR)/bad_$(word 2,$(subst :, ,$(pair))),$(REVISION) RTL without '$(word 2,$(subst :, ,$(pair)))',$(word 1,$(subst :, ,$(pair)))); \
