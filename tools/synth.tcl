@@ -67,8 +67,10 @@ if {[llength $clock_gates] > 0} {
 # Build
 # ------------------------------------------------------------------------------
 
+# Any change of the text draws the cells anew, and one draw can come out
+# several percent worse than another, so the best of four builds stands
 file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+synthesize -tries 4 -stages $out_dir/stages
 
 report_results               > $out_dir/results.txt
 report_cell_usage            > $out_dir/cell_usage.txt
