@@ -82,7 +82,10 @@ One via a strap              0.565% (VDD)    0.585% (VDD)    0.453% (VDD)    0.4
 
 On release 1.2.3's layouts (R25) the worst rail is 0.098% and 0.092% at
 200 um, 0.176% and 0.183% at 600 um, and 0.433% and 0.456% with one via a
-strap (base and final, VDD but at 600 um, where VSS is worst).
+strap (base and final, VDD but at 600 um, where VSS is worst). On release
+1.2.4's layouts (R26) they are 0.095% and 0.085% at 200 um, 0.173% and
+0.166% at 600 um, and 0.425% and 0.421% with one via a strap, on the same
+rails.
 
 The block stays within its 3% at any TopVia2 spacing up to the strap's
 length, so one via on each strap is enough. The chip must still land a via
@@ -553,7 +556,8 @@ unchanged. Every mask below TopMetal1 changes.
   above a third of release 1.0's (13.85 mW); the chip's budget for the
   block in idle must allow for it. The final revision's is 13.7 mW.
 
-The table gives the figures for the chip's budgets (run R25).
+The table gives the figures for the chip's budgets (run R25). Release
+1.2.4 replaces these layouts (section 14).
 
 =================================  ==============  ==============
 Figure                             Base            Final
@@ -567,8 +571,46 @@ Power, sustained workload          61.4 mW         61.7 mW
 Idle power                         14.2 mW         13.7 mW
 =================================  ==============  ==============
 
+14 Release 1.2.4
+================
+
+Release 1.2.4 fixes, in both revisions, STATUS reading 0 while a live
+update waited in the update queue behind cancelled entries that were
+leaving its head (Interface Specification, section 5.3). QUEUE now reads 1
+exactly while the queue holds an update that is not cancelled. Both
+revisions are laid out anew with the fix in their RTL, and synthesis keeps
+the best of four builds of each netlist. The outline, the pins and their
+shapes, the pin order, the macro placement, the supply straps, the
+published abstract, the published clock latency and every port budget are
+those of release 1.2, and both revisions write the committed
+``views/siegenite_bte.lef`` unchanged. Every mask below TopMetal1 changes.
+
+- Take the views of ``make views`` and ``make REVISION=final views`` under
+  ``build/base/views/`` and ``build/final/views/``. The chip is timed again
+  with them.
+- Software may take a STATUS read of 0 as idle also after it has disabled
+  channels whose updates were still queued, provided that no beat
+  completed a half in the two core cycles before the read.
+- Reset assertion from ``rst_n`` reaches its last clear at 6.715 ns in the
+  base and 6.808 ns in the final revision, within the core period of
+  6.982 ns but later than release 1.2.3's 6.016 and 5.477 ns.
+
+The table gives the figures for the chip's budgets (run R26).
+
+=================================  ==============  ==============
+Figure                             Base            Final
+=================================  ==============  ==============
+Setup slack                        +0.118 ns       +0.094 ns
+Hold slack, fast                   +0.077 ns       +0.050 ns
+Mean latency core / AXI, slow      1.914 / 1.969   1.988 / 1.906
+Mean latency core / AXI, fast      0.814 / 0.842   0.830 / 0.812
+Reset assertion, ``rst_n``         6.715 ns        6.808 ns
+Power, sustained workload          61.3 mW         60.5 mW
+Idle power                         14.0 mW         14.1 mW
+=================================  ==============  ==============
+
 ==============
-14 Speed grade
+15 Speed grade
 ==============
 
 The speed grade of both revisions runs at 163.68 MHz,
@@ -578,7 +620,7 @@ own layout with the outline, the pins and their shapes, the pin order, the
 macro placement, the supply straps and the published abstract of release
 1.2.1; both speed grade revisions write the committed
 ``views/siegenite_bte.lef`` unchanged. A chip at 143.22 MHz keeps the views
-of section 13.
+of section 14.
 
 - ``clk`` runs at 163.68 MHz (6.109 ns) and ``axi_clk`` at 81.84 MHz
   (12.218 ns), divided by two outside the block with its rising edges
@@ -596,8 +638,8 @@ of section 13.
   speed grade's netlists are proved equal to their revision's RTL. The
   layouts and figures of this section are those of run R23, built from
   release 1.2.1's RTL, which lacks the ENABLE fixes of releases 1.2.2 and
-  1.2.3, and the grade has not been laid out or signed off from the RTL of
-  either.
+  1.2.3 and the STATUS fix of release 1.2.4, and the grade has not been
+  laid out or signed off from the RTL of any of them.
 - Take the views of ``make REVISION=base_164 views`` and ``make
   REVISION=final_164 views`` under ``build/base_164/views/`` and
   ``build/final_164/views/``: the GDS, the netlist, parasitics at three

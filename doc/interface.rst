@@ -336,7 +336,7 @@ Register  Bits     Field        Meaning
 ID        [7:0]    LANES        Number of ACS lanes
 ID        [15:8]   REVISION     1 in the base, 2 in the final revision
 ID        [31:16]  KEY          0xB7E5
-STATUS    [0]      QUEUE        Update queue not empty
+STATUS    [0]      QUEUE        An update queued and not cancelled
 STATUS    [1]      B_BUSY       Stage B busy, or its update waiting for C1
 STATUS    [2]      C1_BUSY      C1 busy
 STATUS    [3]      C2_BUSY      C2 busy or an estimate waiting at the port
@@ -364,12 +364,16 @@ An update is pending from the handshake edge of the beat that completes its
 half until the handshake edge of its estimate. A read whose handshake edge
 lies from the third ``clk`` edge after that beat's handshake edge up to and
 including the estimate's handshake edge returns STATUS[3:0] other than 0. A
-first update sends no estimate and is pending until its stage B ends. Once
-no update is pending, STATUS reads 0 from the second ``clk`` edge after the
-last estimate's handshake edge. Software can therefore take a read of 0 as
-idle, provided that no beat completed a half in the two cycles before it.
-Releases 1.0 to 1.2 read 0 for one core cycle while stage B hands an update
-that is not a first update to C1 (SIEGENITE-BTE Specification, section 12.1).
+first update sends no estimate and is pending until its stage B ends. A
+cancelled update stops being pending at the first ``clk`` edge at which the
+core sees its channel's ENABLE at 0, although its entry stays in the queue
+until it reaches the head. Once no update is pending, STATUS reads 0 from the
+second ``clk`` edge after the last estimate's handshake edge. Software can
+therefore take a read of 0 as idle, provided that no beat completed a half in
+the two cycles before it. Releases 1.0 to 1.2 read 0 for one core cycle while
+stage B hands an update that is not a first update to C1, and releases 1.0
+to 1.2.3 read 0 while cancelled entries leave the head ahead of a live one
+(SIEGENITE-BTE Specification, section 12.1).
 
 5.4 When a written value acts
 -----------------------------

@@ -524,6 +524,14 @@ below.
 Estimates leave in the order in which updates start. A low ``est_ready`` holds
 the estimate and stalls C2, then C1, then stage B and finally the intake.
 
+STATUS takes one flip-flop from each part of the pipeline. QUEUE follows the
+live entries of the queue, the OR over the channels of ENABLE and the pend
+flags of both halves. A channel's pend flag of a half is set with its entry
+and cleared when that update starts or when ENABLE reads 0, so cancelled
+entries, which leave the head one a cycle, never count. B_BUSY covers stage B
+and its handoff register to C1, C1_BUSY stage C1, and C2_BUSY stage C2 and
+the estimate register.
+
 6.2 Cycle counts
 ----------------
 
@@ -1517,6 +1525,17 @@ the only live entry of it. The case ``reenable_queue`` of
 ``tests/cases/gen_enable_cases.py`` fails on release 1.2.2's RTL and passes
 on both revisions' RTL and routed netlists. Both revisions are laid out
 anew (run R25).
+
+Release 1.2.4 changes the function of both revisions. STATUS QUEUE is taken
+from the queue's live entries (section 6.1) in place of the head's offer,
+which was 0 while a cancelled entry left the head, so STATUS read 0 for a few
+cycles while a live update waited behind cancelled ones (Interface
+Specification, section 5.3). The case ``status_cancelled`` of
+``tests/cases/gen_enable_cases.py`` fails on release 1.2.3's RTL and passes
+on both revisions' RTL and routed netlists. Both revisions are laid out anew
+(run R26), and synthesis now keeps the best of four builds of each netlist,
+because the single build of the fixed base came out 0.5% larger than
+release 1.2.3's and over the utilization band.
 
 The speed grade (section 14) changes the RTL of both revisions for timing
 alone. Its reason is the path report of release 1.2's layouts at 6.109 ns,

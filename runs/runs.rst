@@ -66,6 +66,9 @@ R25    64e42c5   4      sign-off    +0.129   0        +0.195 / +0.041  0        
 R25    64e42c5   4      GDS         +0.079   0        \-               0         \-   982,065
 R25    12000b3   4      sign-off    +0.312   0        +0.168 / +0.036  0         0    918,525
 R25    12000b3   4      sign-off    +0.246   0        +0.185 / +0.054  0         0    982,065
+R26    53d05e9   4      GDS         \-       \-       \-               \-        \-   928,321
+R26    3ab8ded   4      sign-off    +0.118   0        +0.225 / +0.077  0         0    920,424
+R26    3ab8ded   4      sign-off    +0.094   0        +0.206 / +0.050  0         0    980,182
 =====  ========  =====  ==========  =======  =======  ===============  ========  ===  ===========
 
 R02 ran on RTL that was changed again before its first commit, so it has no
@@ -124,7 +127,10 @@ R24 signed off release 1.2.2, base row first, then final. R25 is release
 1.2.3: a first ``make signoff`` of 64e42c5, which signed off the base and
 stopped in the final revision's own checks on its core tree latency (the
 final row gives the flow's final stage), and one ``make signoff`` of
-12000b3, which signed off both revisions.
+12000b3, which signed off both revisions. R26 is release 1.2.4: a first
+layout of the fix at 53d05e9, whose base stopped in the floorplan check on
+its utilization with spares (only its synthesized area is given), and one
+``make signoff`` of 3ab8ded, which signed off both revisions.
 
 Records:
 
@@ -201,3 +207,8 @@ Records:
   core tree latency, the delay buffers of drive 8, the idle power of the new
   base layout, and one ``make signoff`` of both revisions from a clean
   clone.
+- ``r26_release_1_2_4.rst``: release 1.2.4: the case that shows STATUS
+  reading 0 while a live update waits behind cancelled queue entries, the
+  base synthesis that came out over the utilization band and the best of
+  four builds that followed, and one ``make signoff`` of both revisions
+  from a clean clone.

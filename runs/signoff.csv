@@ -4,20 +4,20 @@ bte_base,bench_stage_b_cycles,84
 bte_base,bench_stage_c1_cycles,56
 bte_base,bench_stage_c2_cycles,32
 bte_base,bench_update_cycles,114.94
-bte_base,cell_area_um2,1.16447e+06
+bte_base,cell_area_um2,1.16892e+06
 bte_base,core_area_um2,3.16395e+06
 bte_base,die_area_um2,3.24316e+06
 bte_base,excepted_endpoints,5054
 bte_base,exceptions,6
-bte_base,hold_slack_ns,0.036055
+bte_base,hold_slack_ns,0.077376
 bte_base,max_delays_ns,6.982
 bte_base,period_ns,6.982
-bte_base,power_mw,61.3978
-bte_base,setup_slack_ns,0.311506
-bte_base,synth_cells,63646
+bte_base,power_mw,61.3215
+bte_base,setup_slack_ns,0.117727
+bte_base,synth_cells,64076
 bte_base,timed_endpoints,37962
 bte_base,update_lane_cycles,459.76
-bte_base,wire_length_um,4.1429e+06
+bte_base,wire_length_um,4.1297e+06
 bte_base_eco1,bench_lanes,4
 bte_base_eco1,bench_stage_b_cycles,84
 bte_base_eco1,bench_stage_c1_cycles,56
@@ -42,20 +42,20 @@ bte_final,bench_stage_b_cycles,84
 bte_final,bench_stage_c1_cycles,56
 bte_final,bench_stage_c2_cycles,32
 bte_final,bench_update_cycles,114.94
-bte_final,cell_area_um2,1.24853e+06
+bte_final,cell_area_um2,1.23963e+06
 bte_final,core_area_um2,3.16395e+06
 bte_final,die_area_um2,3.24316e+06
 bte_final,excepted_endpoints,6114
 bte_final,exceptions,6
-bte_final,hold_slack_ns,0.053768
+bte_final,hold_slack_ns,0.049506
 bte_final,max_delays_ns,6.982
 bte_final,period_ns,6.982
-bte_final,power_mw,61.6883
-bte_final,setup_slack_ns,0.246342
-bte_final,synth_cells,67756
+bte_final,power_mw,60.5427
+bte_final,setup_slack_ns,0.093762
+bte_final,synth_cells,67705
 bte_final,timed_endpoints,40670
 bte_final,update_lane_cycles,459.76
-bte_final,wire_length_um,4.50245e+06
+bte_final,wire_length_um,4.43994e+06
 bte_final_eco1,bench_lanes,4
 bte_final_eco1,bench_stage_b_cycles,84
 bte_final_eco1,bench_stage_c1_cycles,56
