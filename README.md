@@ -530,7 +530,7 @@ point at the release commits below.
 | 1.2.1 | 3f8480c | 3459491 | R22 | the STATUS gap fixed in both revisions as metal-only ECOs of 1.2's layouts on its spare cells (`bte_base_eco1`, `bte_final_eco1`); base layers, pins, abstract, upper masks and every figure of 1.2 kept |
 | 1.2.2 | 378412d | e9bec64 | R24 | a disabled channel's update that started on the edge at which the core first saw ENABLE low now cancelled; both revisions laid out anew with this fix and 1.2.1's STATUS fix in their RTL (`bte_base`, `bte_final`); pins, abstract and published latency kept |
 | 1.2.3 | 0858108 | 12000b3 | R25 | a cancelled update no longer comes back when its channel is enabled again before it leaves the queue (a cancelled flag in each queue entry); delay buffers of drive 8 ahead of the clock trees' roots; both revisions laid out anew; pins, abstract and published latency kept; the base's idle power, 0.342 of 1.0's, above the third |
-| 1.2.4 | this commit | 3ab8ded | R26 | STATUS no longer reads 0 while a live update waits behind cancelled queue entries (QUEUE from the queue's live entries); synthesis keeps the best of four builds; both revisions laid out anew; pins, abstract and published latency kept; the base's idle power, 0.337 of 1.0's, above the third |
+| 1.2.4 | d64adf8 | 3ab8ded | R26 | STATUS no longer reads 0 while a live update waits behind cancelled queue entries (QUEUE from the queue's live entries); synthesis keeps the best of four builds; both revisions laid out anew; pins, abstract and published latency kept; the base's idle power, 0.337 of 1.0's, above the third |
 
 The 163.68 MHz speed grade has no release: its layouts of R23, at
 68b450a, were not signed off (Status). At 68b450a the four levels of
